@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 31000        # twice the lane's measured size (15,525 cells at REPLAY_WIDTH 8)
 
 [limits]
 ir_drop_pct = 1.0    # lane share of the 3% static drop; the top holds 2.0
@@ -25,3 +25,14 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# OUTLINE AT RTL FREEZE
+# (2,638 um2 of scan-inserted cells + 5,056 um2 of macros) / 0.52
+[[goal]]
+figure = "die_area_um2"
+max = 14796
+
+# LITERAL MATCH LATENCY
+[[goal]]
+figure = "bench_match_latency"
+max = 8

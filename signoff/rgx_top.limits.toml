@@ -90,3 +90,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_text_gbps"
 min = 6.8
+
+# OUTLINE AT RTL FREEZE
+# eight lanes of 103.68 x 142.56 um, 12 um channels, the spine and the west region
+[[goal]]
+figure = "die_area_um2"
+max = 163410
