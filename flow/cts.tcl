@@ -69,9 +69,13 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $srams] macros taken off the clock"
 
 # TREE
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
-report_cts -out_file $build_dir/cts/cts.rpt
-estimate_parasitics -placement
+if {$clock_trunk} {
+  source flow/clock_trunk.tcl
+} else {
+  clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+  report_cts -out_file $build_dir/cts/cts.rpt
+  estimate_parasitics -placement
+}
 
 # SRAM CLOCK FEED
 # The macros get a branch of their own beside the register tree, from the
@@ -184,7 +188,7 @@ if {[llength $srams] > 0} {
 
 # BLOCK CLOCK PINS
 # The copies of a hardened block are brought to one clock arrival.
-if {[llength $block_names] > 0} {
+if {[llength $block_names] > 0 && !$clock_trunk} {
   estimate_parasitics -placement
   balance_block_clock_pins placement
   detailed_placement
@@ -216,12 +220,63 @@ foreach name $test_ports {
   }
 }
 
+# TEST CONTROL RAILS
+# At the top each test control runs from a buffer at its pin along the spine,
+# with a repeater every rail step, and each load hangs from the repeater
+# nearest it. The port then drives one buffer, not loads across the die.
+if {$test_rail_step > 0} {
+  set rail_cells {}
+  foreach name $test_ports {
+    set port_net [[$block findBTerm $name] getNet]
+    set loads [$port_net getITerms]
+    set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set x [expr {[$pin_box xMax] + int(2.0 * $dbu)}]
+    set east $x
+    foreach iterm $loads {
+      set east [expr {max($east, [lindex [iterm_centre $iterm] 0])}]
+    }
+    set step [expr {int($test_rail_step * $dbu)}]
+    set input $port_net
+    set rail {}
+    for {set index 0} {$x <= $east + $step / 2} {incr index} {
+      set y [expr {$index == 0 ? [$pin_box yMin] : $spine_y}]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $test_rail_buffer] ${name}_rail_$index]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_rail_$index]
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $net
+      lappend rail [list $x $net]
+      lappend rail_cells $inst
+      set input $net
+      incr x $step
+    }
+    foreach iterm $loads {
+      set load_x [lindex [iterm_centre $iterm] 0]
+      set best [lindex $rail 0]
+      foreach stop $rail {
+        if {abs([lindex $stop 0] - $load_x) < abs([lindex $best 0] - $load_x)} {
+          set best $stop
+        }
+      }
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+    }
+    puts "cts: $name rail of [llength $rail] buffers for [llength $loads] loads"
+  }
+  set_dont_touch [lmap inst $rail_cells {get_cells [$inst getName]}]
+  detailed_placement
+}
+
 # Inverters and buffers that a test control drives directly take a stronger
 # size, since their nets are held constant too.
 foreach name $test_ports {
   foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     if {[regsub {^((INV|BUF)x)[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $master "\\1$test_driver_size\\3" stronger]} {
       set stronger_master [[ord::get_db] findMaster $stronger]
       if {$stronger_master != "NULL" && $stronger != $master} {

@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 # BLOCK CLOCK PINS
 # On extracted wires the blocks' clock pins can drift apart again, so their
 # buffers are sized once more.
-if {[llength $block_names] > 0} {
+if {[llength $block_names] > 0 && !$clock_trunk} {
   balance_block_clock_pins extracted
 }
 set resized {}

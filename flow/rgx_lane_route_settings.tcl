@@ -9,6 +9,7 @@ set clock_max_skew 40                 ;# ps, the lane's sink spread
 set clock_max_slew 50                 ;# ps at SS, about 40 at TT
 set clock_rule_layers {M5:M6}         ;# double spacing
 set clock_trunk_layers M5-M6
+set clock_trunk 0
 set block_clock_pins {clk wclk rclk}  ;# macro clock pins
 set report_clocks {clk}
 set sram_masters {fakeram_256x128 fakeregfile_128x64}
@@ -21,6 +22,7 @@ set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
 set test_ports {scan_en test_mode}     ;# held by case analysis in both modes
 set repair_case_ports 0
 set test_buffer BUFx4_ASAP7_75t_L
+set test_rail_step 0
 set test_driver_size 5                ;# drive of the inverters and buffers on a test control
 set cts_setup_margin 10.0             ;# ps, routing takes some back
 set route_setup_margin 5.0

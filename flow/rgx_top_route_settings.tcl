@@ -9,8 +9,24 @@ set port_buffer_skip {clk apb_clk ft_in_data* ft_out_* scan_en test_mode}
 set port_buffer_cell BUFx4_ASAP7_75t_L
 
 # CLOCK TREE
-# The lanes' clock pins count as sinks with the tree delay inside each lane,
-# which its timing view gives, so the top's flops are balanced to the lanes'.
+# A trunk of our own reaches the lane clock pins, and the tree builder makes
+# the leaves of each set of the top's sinks under it.
+set clock_trunk 1
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_repeat_distance 135.0       ;# um
+set trunk_root_offset 2.0             ;# um east of the clock pin
+set chain_buffer BUFx4f_ASAP7_75t_L
+set chain_trim_buffers {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set chain_repeat_distance 60.0        ;# um
+set chain_far_distance 80.0          ;# um from the spine
+set clock_gate_pattern ICGx*
+set tree_root_buffer BUFx12f_ASAP7_75t_L
+set lane_tap_buffers {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set own_tree_clocks {apb_clk}
+# The top's sinks lead the lanes' a little. Scan inputs into the far lanes run
+# 430 um from the west edge against a port budget counted from the top's own
+# registers, and the lead comes off that path.
+set top_sink_lead 15.0                ;# ps, the specification allows 25
 set clock_wire_layer M5
 set clock_max_skew 30                 ;# ps
 set clock_max_slew 50                 ;# ps at SS
@@ -25,6 +41,8 @@ set sram_masters {}
 set test_ports {scan_en test_mode}     ;# held by case analysis in both modes
 set repair_case_ports 1
 set test_buffer BUFx4_ASAP7_75t_L
+set test_rail_step 80.0                ;# um between repeaters on scan_en and test_mode
+set test_rail_buffer BUFx12f_ASAP7_75t_L
 set test_driver_size 5                ;# drive of the inverters and buffers on a test control
 set cts_setup_margin 10.0
 set route_setup_margin 5.0

@@ -5,7 +5,7 @@ endif
 # STAGES AFTER PLACEMENT
 # The same stamps as the placement stages: a stage is redone when the hash of
 # its scripts, settings, constraints and the stage before it changes.
-ROUTE_COMMON    := flow/common.tcl flow/platform.tcl flow/route_common.tcl
+ROUTE_COMMON    := flow/common.tcl flow/platform.tcl flow/route_common.tcl flow/clock_trunk.tcl
 ROUTE_THREADS   ?= 8
 KIT_DIR         := $(FLOW_HOME)/platforms/asap7
 PYTHON_RUN      ?= $(PYTHON_EXE)
@@ -54,7 +54,7 @@ $(eval $(call route_stage,rgx_lane,final,finish,$(LANE_LAYOUT)/detail_route/deta
 
 $(eval $(call route_stage,rgx_lane,eco,eco,$(LANE_LAYOUT)/final/final.odb,))
 
-$(eval $(call route_stage,rgx_top,cts,cts,$(TOP_LAYOUT)/detail_place/detail_place.odb,$(LANE_ROUTED_VIEWS)))
+$(eval $(call route_stage,rgx_top,cts,cts,$(TOP_LAYOUT)/detail_place/detail_place.odb,$(LANE_ROUTED_VIEWS) $(LANE_VIEWS)/clock.rpt))
 $(eval $(call route_stage,rgx_top,global_route,global_route,$(TOP_LAYOUT)/cts/cts.odb,$(LANE_ROUTED_VIEWS)))
 $(eval $(call route_stage,rgx_top,detail_route,detail_route,$(TOP_LAYOUT)/global_route/global_route.odb,$(LANE_ROUTED_VIEWS)))
 $(eval $(call route_stage,rgx_top,final,finish,$(TOP_LAYOUT)/detail_route/detail_route.odb,$(LANE_ROUTED_VIEWS)))
@@ -114,6 +114,11 @@ endef
 
 $(eval $(call routed_views,$(LANE_LAYOUT),$(LANE_ROUTED_VIEWS),rgx_lane))
 $(eval $(call routed_views,$(TOP_LAYOUT),$(TOP_LAYOUT)/views/routed.sha,rgx_top))
+
+# The top's clock aims at the lanes' mean flop arrival in the routed lane.
+$(LANE_VIEWS)/clock.rpt: $(LANE_LAYOUT)/final/final.odb
+	@mkdir -p $(@D)
+	cp $(LANE_LAYOUT)/final/clock_clk.rpt $@
 
 # HAND-OFF
 # GDS, abstract, timing views, netlist, parasitics and constraints of each
