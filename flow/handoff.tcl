@@ -95,6 +95,21 @@ if {$view == "lef"} {
   exit
 }
 
+# CONSTRAINTS
+# Each mode's constraints as the timer holds them once the tree is built, with
+# every port budget tied to a register clock pin, so that they stand without
+# the helper that the committed files source.
+if {$view in {func shift}} {
+  read_kit $corner_slow
+  read_db $build_dir/eco/eco.odb
+  read_spef $build_dir/eco/eco.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  write_sdc $build_dir/views/${design}_$view.sdc
+  exit
+}
+
 # TIMING VIEW
 # One corner a session, from the last database's parasitics and an SDC without
 # port drivers, which would otherwise be counted into every arc.

@@ -115,9 +115,23 @@ endef
 $(eval $(call routed_views,$(LANE_LAYOUT),$(LANE_ROUTED_VIEWS),rgx_lane))
 $(eval $(call routed_views,$(TOP_LAYOUT),$(TOP_LAYOUT)/views/routed.sha,rgx_top))
 
+# The constraints of each mode, from the same database and parasitics. They
+# stay out of routed.sha, which the top's stages take as an input.
+VIEW_MODES := func shift
+
+define mode_view
+$(1)/views/$(2)_$(3).sdc: $(1)/eco/eco.odb flow/handoff.tcl constraints/$(2).common.sdc constraints/$(2).$(3).sdc
+	@mkdir -p $(1)/views
+	DESIGN=$(2) BUILD_DIR=$(1) SDC_FILE=constraints/$(2).$(3).sdc VIEW=$(3) THREADS=$$(THREADS) \
+	  $(PNR_RUN) flow/handoff.tcl > $(1)/views/handoff_$(3).log 2>&1 || (tail -20 $(1)/views/handoff_$(3).log; exit 1)
+endef
+
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_view,$(LANE_LAYOUT),rgx_lane,$(mode))))
+$(foreach mode,$(VIEW_MODES),$(eval $(call mode_view,$(TOP_LAYOUT),rgx_top,$(mode))))
+
 # HAND-OFF
 # GDS, abstract, timing views, netlist, parasitics and constraints of each
 # level, from the database after the ECO stage (build/<level>/eco/eco.*).
 handoff: handoff-lane handoff-top
-handoff-lane: $(LANE_LAYOUT)/eco/eco.gds $(LANE_ROUTED_VIEWS)
-handoff-top: $(TOP_LAYOUT)/eco/eco.gds $(TOP_LAYOUT)/views/routed.sha
+handoff-lane: $(LANE_LAYOUT)/eco/eco.gds $(LANE_ROUTED_VIEWS) $(foreach mode,$(VIEW_MODES),$(LANE_LAYOUT)/views/rgx_lane_$(mode).sdc)
+handoff-top: $(TOP_LAYOUT)/eco/eco.gds $(TOP_LAYOUT)/views/routed.sha $(foreach mode,$(VIEW_MODES),$(TOP_LAYOUT)/views/rgx_top_$(mode).sdc)
