@@ -6,6 +6,8 @@ import sys
 from pathlib import Path
 
 LANES = [f"u_lane{lane}" for lane in range(8)]
+LANE_GROUPS = ["in", "in_ready", "out", "out_ready", "tbl", "sts", "scan_in", "scan_out", "rst_n"]
+REGISTER_GROUPS = ["feedthrough", "dispatcher", "other_top", "macros"]
 
 GROUP = re.compile(r"^(max_delay/setup|min_delay/hold) group (.+)$")
 ENDPOINT = re.compile(r"^(\S+)(?: \(([^)]*)\))?\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$")
@@ -149,6 +151,21 @@ def judge_run(folder, args, failures, lines):
             lines.append(f"{label:10s} {side:5s} lane ports: {len(timed)} ports timed in 8 lanes, worst {slack:.2f} ps at {lane}/{port}")
     args.port_tables.append((label, ports))
 
+    # Lane clock pins and path groups
+    with open(folder / "lane_clocks.tsv") as handle:
+        args.lane_clocks[label] = {row["lane"]: float(row["late_ps"]) for row in csv.DictReader(handle, delimiter="\t")}
+    with open(folder / "groups.tsv") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    for group in [f"lane:{name}" for name in LANE_GROUPS] + REGISTER_GROUPS:
+        for side in ("setup", "hold"):
+            found = [row for row in rows if row["group"] == group and row["side"] == side]
+            if not found:
+                # test_mode holds the lanes' reset in scan shift, so no reset path is timed there
+                if mode == "func":
+                    failures.append(f"{label}: no {side} path in group {group}")
+                continue
+            args.groups[(label, group, side)] = min(found, key=lambda row: float(row["slack_ps"]))
+
     # Macro inputs
     with open(folder / "macro_pins.tsv") as handle:
         drivers = {row["pin"]: row["driver"] for row in csv.DictReader(handle, delimiter="\t")}
@@ -179,6 +196,75 @@ def judge_run(folder, args, failures, lines):
             lines.append(f"{label:10s} {side:5s} macro inputs: {len(slacks)} of {len(drivers)} timed, worst {slack:.2f} ps at {pin}")
 
 
+def write_tsv(path, header, rows):
+    path.parent.mkdir(parents=True, exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("\t".join(header) + "\n")
+        for row in rows:
+            handle.write("\t".join(str(field) for field in row) + "\n")
+
+
+def register(name):
+    """A path's start or end point without its pin and the register suffix that synthesis adds."""
+    return re.sub(r"\$_\w+$", "", name.rsplit("/", 1)[0]) if "/" in name else name
+
+
+def ps(value):
+    return "-" if value in ("-", None) else f"{float(value):.1f}"
+
+
+def write_hand_off_tables(args, lines):
+    setup_run, hold_run = "func SS", "func FF"
+    if args.lane_table:
+        rows = []
+        for lane in LANES:
+            worst = {}
+            for run, side in ((setup_run, "setup"), (hold_run, "hold")):
+                slacks = [(slack, pin.split("/", 1)[1]) for label, ports in args.port_tables if label == run
+                          for (pin, other), (_, slack, _) in ports.items()
+                          if other == side and slack is not None and pin.startswith(lane + "/")]
+                worst[side] = min(slacks)
+            rows.append([lane, ps(args.lane_clocks[setup_run][lane]), ps(args.lane_clocks[hold_run][lane]),
+                         ps(worst["setup"][0]), worst["setup"][1], ps(worst["hold"][0]), worst["hold"][1]])
+        write_tsv(args.lane_table, ["placement", "clock pin SS (ps)", "clock pin FF (ps)", "setup SS (ps)",
+                                    "at pin", "hold FF (ps)", "at pin"], rows)
+
+    # A port path is split where it crosses the lane's edge, between the launch clock pin (or the top
+    # port) and the capture register's data pin (or the top port), as the specification splits it.
+    if args.port_group_table:
+        rows = []
+        for group in LANE_GROUPS:
+            for run, side in ((setup_run, "setup"), (hold_run, "hold")):
+                row = args.groups[(run, f"lane:{group}", side)]
+                start, first, last, end = (row[key] for key in ("start_ps", "first_lane_ps", "last_lane_ps", "end_ps"))
+                launch = row["launch_clock_ps"] if row["launch_clock_ps"] != "-" else start
+                if row["startpoint"].startswith("u_lane"):
+                    lane, top = float(last) - float(launch), float(end) - float(last)
+                else:
+                    lane, top = float(end) - float(first), float(first) - float(launch)
+                rows.append([group, f"{side} {run.split()[1]}", ps(row["slack_ps"]), register(row["startpoint"]),
+                             register(row["endpoint"]), ps(top), ps(lane)])
+        write_tsv(args.port_group_table, ["group", "check", "slack (ps)", "launch", "capture",
+                                          "top's part (ps)", "lane's part (ps)"], rows)
+
+    if args.hold_table:
+        lane_ports = min((args.groups[(hold_run, f"lane:{group}", "hold")] for group in LANE_GROUPS),
+                         key=lambda row: float(row["slack_ps"]))
+        named = {"feedthrough": "feedthrough stations", "dispatcher": "dispatcher", "lane ports": "lane port registers",
+                 "macros": "SRAM macro inputs", "other_top": "other top registers"}
+        rows = []
+        for group in ["feedthrough", "dispatcher", "lane ports", "macros", "other_top"]:
+            row = lane_ports if group == "lane ports" else args.groups[(hold_run, group, "hold")]
+            slack = float(row["slack_ps"])
+            risk = "yes" if slack < args.hold_risk else "no"
+            if risk == "yes":
+                lines.append(f"{hold_run:10s} hold  risk: {named[group]}, {slack:.2f} ps at {row['endpoint']}")
+            rows.append([named[group], ps(slack), register(row["startpoint"]), register(row["endpoint"]),
+                         row["hold_cells"], ps(row["launch_clock_ps"]), ps(row["capture_clock_ps"]), risk])
+        write_tsv(args.hold_table, ["group", "hold FF (ps)", "launch", "capture", "hold cells",
+                                    "launch clock (ps)", "capture clock (ps)", f"risk (under {args.hold_risk:g} ps)"], rows)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Judges flat timing runs across both levels.")
     parser.add_argument("runs", nargs="+", type=Path, help="one result folder per mode and corner")
@@ -189,8 +275,14 @@ def main():
     parser.add_argument("--trial", action="store_true", help="accept ideal clocks on a layout without a tree")
     parser.add_argument("--table", type=Path, help="worst path through every pin of every lane, by run")
     parser.add_argument("--macro-table", type=Path, help="worst setup and hold at each SRAM's inputs, by run")
+    parser.add_argument("--lane-table", type=Path, help="each lane's clock pin and worst port paths, func mode")
+    parser.add_argument("--port-group-table", type=Path, help="worst path of each lane port group, func mode")
+    parser.add_argument("--hold-table", type=Path, help="worst hold path of each group at FF, func mode")
+    parser.add_argument("--hold-risk", type=float, default=5.0, help="ps; a group with less hold slack is a risk")
     args = parser.parse_args()
     args.port_tables = []
+    args.lane_clocks = {}
+    args.groups = {}
     args.macro_rows = {}
     args.seen = set()
 
@@ -218,6 +310,11 @@ def main():
                 for (pin, side), (direction, slack, endpoint) in sorted(ports.items()):
                     shown = "none" if slack is None else f"{slack:.2f}"
                     handle.write(f"{label}\t{pin}\t{direction}\t{side}\t{shown}\t{endpoint}\n")
+
+    try:
+        write_hand_off_tables(args, lines)
+    except KeyError as error:
+        failures.append(f"hand-off tables: no figure for {error}")
 
     for line in lines:
         print(line)
