@@ -104,6 +104,8 @@ def judge_corner(corner, periods, sinks, args, failures, lines, plan):
                             f"limit {args.skew:g} ps")
         plan[(corner, clock, "insertion")] = latest["late"]
         plan[(corner, clock, "skew")] = skew
+        plan[(corner, clock, "register skew")] = register_skew
+        plan[(corner, clock, "earliest")] = earliest["late"]
 
     # Lanes, as the plan budgets them
     lane_rows = []
@@ -149,6 +151,9 @@ def main():
     parser.add_argument("--skew", type=float, default=100.0, help="ps, over every register and macro clock pin of both levels")
     parser.add_argument("--macro-pins", type=int, default=18, help="macro clock pins in a lane")
     parser.add_argument("--table", type=Path, required=True, help="hand-off table of lane and macro clock pins")
+    parser.add_argument("--lane-table", type=Path, help="each lane's pin, flop range and macro lead")
+    parser.add_argument("--summary-table", type=Path, help="level and flat figures against the plan")
+    parser.add_argument("--excerpt", type=Path, help="the first lane's rows of the hand-off table")
     args = parser.parse_args()
 
     failures = []
@@ -182,27 +187,85 @@ def main():
                 figure = f"{group} {name}"
                 lines.append(f"  {figure:24s} {corner}  {plan[(corner, group, name)]:9.1f}  {target}")
 
-    # Hand-off table: every lane and macro clock pin, then each lane's flops, at every corner
+    # Hand-off table: every lane and macro clock pin, with each macro pin's lead on its lane's mean
+    # flop, then each level's flops and the flat figures, at every corner
     corners = [corner for corner in args.expect if corner in by_corner]
     rows = {}
+    lanes = {}
     for corner in corners:
-        for sink in by_corner[corner]:
-            if sink["kind"] in ("lane", "macro") and sink["clock"] == args.clock:
-                rows.setdefault((sink["kind"], sink["owner"], sink["pin"]), {})[corner] = sink["late"]
+        sinks = [sink for sink in by_corner[corner] if sink["clock"] == args.clock]
         for owner in LANES + ["top"]:
-            flops = [sink["late"] for sink in by_corner[corner]
-                     if sink["owner"] == owner and sink["kind"] == "flop" and sink["clock"] == args.clock]
+            flops = [sink["late"] for sink in sinks if sink["owner"] == owner and sink["kind"] == "flop"]
             if flops:
-                for name, value in (("min", min(flops)), ("mean", statistics.fmean(flops)), ("max", max(flops))):
-                    rows.setdefault(("flops", owner, f"{owner} flops {name}"), {})[corner] = value
+                lanes[(corner, owner)] = (min(flops), statistics.fmean(flops), max(flops))
+                for name, value in zip(("min", "mean", "max"), lanes[(corner, owner)]):
+                    rows.setdefault(("flops", owner, f"{owner} flops {name}"), {})[corner] = (value, None)
+        for sink in sinks:
+            if sink["kind"] in ("lane", "macro"):
+                lead = lanes[(corner, sink["owner"])][1] - sink["late"] if sink["kind"] == "macro" else None
+                rows.setdefault((sink["kind"], sink["owner"], sink["pin"]), {})[corner] = (sink["late"], lead)
+        for figure in ("insertion", "skew", "register skew"):
+            if (corner, args.clock, figure) in plan:
+                rows.setdefault(("flat", "both", f"{args.clock} {figure}"), {})[corner] = (plan[(corner, args.clock, figure)], None)
     args.table.parent.mkdir(parents=True, exist_ok=True)
+
+    def shown(value):
+        return "" if value is None else f"{value:.1f}"
+
     with open(args.table, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["kind", "owner", "pin"] + [f"insertion_{corner}_ps" for corner in corners])
-        order = {"lane": 0, "macro": 1, "flops": 2}
+        writer.writerow(["kind", "owner", "pin"] + [f"insertion_{corner}_ps" for corner in corners]
+                        + [f"lead_{corner}_ps" for corner in corners])
+        order = {"lane": 0, "macro": 1, "flops": 2, "flat": 3}
         for key in sorted(rows, key=lambda key: (order[key[0]], key[1], key[2])):
-            writer.writerow(list(key) + [f"{rows[key][corner]:.1f}" if corner in rows[key] else "" for corner in corners])
+            values = [rows[key].get(corner, (None, None)) for corner in corners]
+            writer.writerow(list(key) + [shown(value[0]) for value in values] + [shown(value[1]) for value in values])
     lines.append(f"hand-off table: {args.table} ({len(rows)} rows)")
+
+    # Each lane's pin, flop range and macro lead, and the summary against the plan, for the integration notes
+    def span(values):
+        return f"{min(values):.1f} to {max(values):.1f}"
+
+    if args.lane_table:
+        with open(args.lane_table, "w") as handle:
+            handle.write("\t".join(["placement"] + [f"{name} {corner} (ps)" for name in ("clock pin", "flops", "macro lead")
+                                                      for corner in corners]) + "\n")
+            for lane in LANES:
+                fields = [lane]
+                for corner in corners:
+                    fields.append(shown(rows[("lane", lane, f"{lane}/clk")][corner][0]))
+                for corner in corners:
+                    fields.append(span([lanes[(corner, lane)][0], lanes[(corner, lane)][2]]))
+                for corner in corners:
+                    fields.append(span([values[corner][1] for key, values in rows.items()
+                                        if key[0] == "macro" and key[1] == lane]))
+                handle.write("\t".join(fields) + "\n")
+
+    if args.excerpt:
+        with open(args.excerpt, "w") as handle:
+            handle.write("\t".join(["pin"] + [f"{name} {corner} (ps)" for name in ("arrival", "lead") for corner in corners]) + "\n")
+            for key in sorted(key for key in rows if key[1] == LANES[0] and key[0] in ("lane", "macro")):
+                values = [rows[key].get(corner, (None, None)) for corner in corners]
+                fields = [shown(value[0]) for value in values] + [shown(value[1]) or "-" for value in values]
+                handle.write("\t".join([key[2]] + fields) + "\n")
+
+    if args.summary_table:
+        summary = [
+            ("lane clock pins", lambda corner: f"{plan[(corner, 'lane pins', 'latest')] - plan[(corner, 'lane pins', 'spread')]:.1f} to {plan[(corner, 'lane pins', 'latest')]:.1f}", "280 or less at SS"),
+            ("spread of the lane clock pins", lambda corner: f"{plan[(corner, 'lane pins', 'spread')]:.1f}", "15 or less at SS"),
+            ("deepest lane flop below its lane's pin", lambda corner: f"{plan[(corner, 'lanes', 'depth')]:.1f}", "220 or less at SS"),
+            ("flop spread in one lane", lambda corner: f"{plan[(corner, 'lanes', 'spread')]:.1f}", "40 or less"),
+            ("macro lead on the lane's mean flop", lambda corner: f"{plan[(corner, 'sram', 'least advance')]:.1f} to {plan[(corner, 'sram', 'most advance')]:.1f}", "20 to 30 at SS, 12 or more at FF"),
+            ("top's own sinks", lambda corner: span([lanes[(corner, 'top')][0], lanes[(corner, 'top')][2]]), ""),
+            ("top's mean sink from the lanes' mean", lambda corner: f"{plan[(corner, 'top', 'offset')]:.1f}", "25 or less"),
+            ("flat insertion, every flop and macro pin", lambda corner: f"{plan[(corner, args.clock, 'earliest')]:.1f} to {plan[(corner, args.clock, 'insertion')]:.1f}", "plan 520, limit 595"),
+            ("flat skew, with the macro pins", lambda corner: f"{plan[(corner, args.clock, 'skew')]:.1f}", "plan 80, limit 100"),
+            ("flat skew over flops alone", lambda corner: f"{plan[(corner, args.clock, 'register skew')]:.1f}", ""),
+        ]
+        with open(args.summary_table, "w") as handle:
+            handle.write("\t".join([f"{args.clock} figure (ps)"] + corners + ["plan"]) + "\n")
+            for name, figure, target in summary:
+                handle.write("\t".join([name] + [figure(corner) for corner in corners] + [target or "-"]) + "\n")
 
     for line in lines:
         print(line)
