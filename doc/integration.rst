@@ -6,35 +6,49 @@ Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10
 Hand-off views
 --------------
 
-``make handoff`` builds every view below for both levels from the databases after the ECO stage. They land in ``build/rgx_top/eco/`` and ``build/rgx_lane/eco/`` (GDS, DEF, netlist, SPEF and SDC) and in each level's ``views/`` folder (LEF and Liberty). The clock report with the insertion delay at every lane and macro clock pin comes from ``make checks`` as ``build/checks/eco/clock/clock_insertion.csv``.
+``make handoff`` writes every view of both levels from the database after the ECO stage. Each timing view is written in a session of its own with one corner loaded, from the functional constraints read without any port driving cell, so that the chip's own driver on ``clk`` and on the data ports is counted once and not again inside every arc. Each mode's constraints are written from the same database with the tree built, so that every port budget is tied to a register clock pin and the file stands without the helper that the committed constraints source. No view is committed. ``make handoff-lane`` and ``make handoff-top`` build one level alone. ``<level>`` stands for ``rgx_lane`` or ``rgx_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 10 28 22 22 18
 
    * - view
-     - ``rgx_top``
-     - ``rgx_lane``
+     - build path
+     - checked against
+     - not checked
+     - written by
    * - GDS
-     - full layout, lanes merged in
-     - layout of the lane alone
+     - ``build/<level>/eco/eco.gds``, the lanes merged into the top's
+     - sign-off DRC, LVS by tracing and routing, at each level
+     - DRC of the top's last layout; the SRAM macros, which have no layout
+     - the ECO stage and the GDS merge
    * - LEF
-     - abstract with pins and obstructions
-     - abstract with pins and obstructions
+     - ``build/<level>/views/<level>.lef``
+     - the lane's, by the top's sign-off, which finds it equal to the abstract the top was laid out with, and by the top's routing over it
+     - the top's own abstract
+     - ``flow/handoff.tcl``, view ``lef``
    * - Liberty
-     - timing view at SS, TT and FF
-     - timing view at SS, TT and FF
+     - ``build/<level>/views/<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the lane's, by the top's sign-off, which checks its pins against the LEF and times the lane through it, and by flat timing across both levels, whose slack must agree with the top's own
+     - the top's own views, which nothing reads; arcs through the SRAM macros rest on their typical-only views
+     - ``flow/handoff.tcl``, views ``SS``, ``TT``, ``FF``
    * - netlist
-     - routed Verilog, lanes as instances of ``rgx_lane``
-     - routed Verilog
+     - ``build/<level>/eco/eco.v``, the top's with the lanes as instances of ``rgx_lane``
+     - the scan shift check and flat timing of ``make checks`` read the file itself; sign-off proves the same database equal to the RTL and simulates it at gate level
+     - the file itself is not compared with the RTL
+     - the ECO stage
    * - SPEF
-     - extracted parasitics of the top level
-     - extracted parasitics of the lane
+     - ``build/<level>/eco/eco.spef``
+     - flat timing, which fails on any loaded net without parasitics
+     - via resistance, which the kit's technology LEF does not give and the flow's extraction therefore leaves out (sign-off's extraction adds it)
+     - the ECO stage
    * - SDC
-     - ``func`` and ``shift`` modes
-     - ``func`` and ``shift`` modes
+     - ``build/<level>/views/<level>_func.sdc``, ``_shift.sdc``
+     - read back in place of the committed constraints, each mode gives the same worst setup and hold slack at SS at both levels (run r07)
+     - the read-back is not repeated by any target
+     - ``flow/handoff.tcl``, views ``func``, ``shift``
 
-Each Liberty view is written for one corner alone, from constraints without a port driving cell, so that the chip's own driver is counted once. The SRAM macros have only a typical view. Figures inside the block that pass through a macro are therefore estimates, but no port path passes through one. With the views come the block's port budgets and a clock report that gives the insertion delay at every lane and macro clock pin.
+The kit's extraction rules hold one set of values, which sign-off also uses for its slow, typical and fast corners, so one SPEF serves all three corners. The DEF (``build/<level>/eco/eco.def``) comes with the GDS for floorplanning. The SDC views keep the ``BUFx4_ASAP7_75t_L`` driving cell on every input and the 5 fF load on every output, because they describe the block's own context. The timing views do not.
 
 Clocks and resets
 -----------------
@@ -58,41 +72,160 @@ Both resets may be asserted and released at any time and in either order, and bo
 
 The block's clock insertion from the ``clk`` port to every flop and macro clock pin is at most 595 ps, and we plan 520 ps. The port budgets below count from the mean clock arrival at the block's port registers, not from the ``clk`` pin. The chip's registers that talk to the block should therefore be clocked about one block insertion delay after the block's ``clk`` pin, as given in the clock report.
 
-Port timing
------------
+Budgets
+-------
 
-The block's constraints take the outside delays below, counted from the mean clock arrival at the port registers, with a minimum of 0. They assume a ``BUFx4_ASAP7_75t_L`` driving every input and a 5 fF load on every output. No output depends combinationally on an input.
+Top ports
+~~~~~~~~~
+
+The block's constraints take the outside delays below, counted from the mean clock arrival at the port registers, with a minimum of 0. They assume a ``BUFx4_ASAP7_75t_L`` driving every input and a 5 fF load on every output. No output depends combinationally on an input. Each outside delay is the one the Oranmore-RGX Specification gives in section Timing budgets, and the time left inside follows from it after the 35 ps setup uncertainty.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
+     - ports
      - clock
-     - outside delay
-   * - ``page_*``
+     - outside, max
+     - left inside
+   * - page input
+     - ``page_valid``, ``page_lane*``, ``page_data*``, ``page_last`` in, ``page_ready*`` out
      - ``clk``
      - 530 ps
-   * - ``match_*``
+     - 611 ps
+   * - match output
+     - ``match_valid``, ``match_data*`` out, ``match_ready`` in
      - ``clk``
      - 470 ps
-   * - ``ft_in_*``
+     - 671 ps
+   * - feedthrough in
+     - ``ft_in_*``
      - ``clk``
      - 640 ps
-   * - ``ft_out_*``
+     - 501 ps
+   * - feedthrough out
+     - ``ft_out_*``
      - ``clk``
      - 590 ps
-   * - ``apb_*``
+     - 551 ps
+   * - APB
+     - ``apb_*``
      - ``apb_clk``
      - 4 ns
-   * - ``scan_in[18:0]``, ``scan_out[18:0]``, ``scan_en``, ``test_mode``
+     - 5,965 ps
+   * - test controls and scan
+     - ``scan_en``, ``test_mode``, ``scan_in[18:0]`` in, ``scan_out[18:0]`` out
      - ``clk``
      - 640 ps in, 590 ps out
-   * - ``scan_in[19]``, ``scan_out[19]``
+     - 501 ps, 551 ps
+   * - scan chain 19
+     - ``scan_in[19]``, ``scan_out[19]``
      - ``apb_clk``
      - 640 ps in, 590 ps out
+     - 9,325 ps, 9,375 ps
+   * - resets
+     - ``rst_n``, ``apb_rst_n``
+     - ``clk``
+     - 640 ps
+     - 400 ps to the first synchroniser stage, no hold check
    * - every port in ``shift``
+     - all
      - both at 100 MHz
      - 3 ns
+     - 6,965 ps
+
+Lane ports
+~~~~~~~~~~
+
+Every lane port path runs between a register in the lane and a register in the top, so the period is shared between the two levels. The Oranmore-RGX Specification, section Timing budgets, splits the 1176 ps into 400 ps inside the lane, 600 ps for the top's part, 35 ps of setup uncertainty and 141 ps for the skew between the two registers (80 ps planned), the capture register's setup and the OCV on both clock paths. The lane is timed alone with everything outside its own part taken as outside delay, which is 600 + 35 + 141 = 776 ps, counted from the mean clock arrival at the lane's registers. That leaves 1176 - 776 = 400 ps inside. Timed alone, the lane still takes its own uncertainty and setup out of those 400 ps, so its logic is held a little below the budget. The minimum outside delay is 0, so hold at the lane's pins is judged by flat timing only. The split replaced an earlier 700 and 476 ps, which added up to the whole period with nothing left for uncertainty and skew (Oranmore-RGX Design Review, item R9).
+
+The one set of budgets below holds for every group and for all eight placements, because every drop and relay sits within about 60 um of its lane's pins. The lane has no configuration port. Its tables are loaded through ``tbl``, and ``scan_en`` and ``test_mode`` are held constant in each mode, so they carry no timed path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - lane ports
+     - launch
+     - capture
+     - outside, max
+     - inside
+   * - in
+     - ``in_valid``, ``in_data[63:0]``, ``in_last``
+     - link registers of the column's drop channel
+     - parser slot registers
+     - 776 ps
+     - 400 ps
+   * - in
+     - ``in_ready``
+     - parser ``in_ready`` register
+     - drop channel link registers and the return path stages
+     - 776 ps
+     - 400 ps
+   * - out
+     - ``out_valid``, ``out_data[63:0]``
+     - match reporter output registers
+     - skid registers of the link relays
+     - 776 ps
+     - 400 ps
+   * - out
+     - ``out_ready``
+     - relay ``in_ready`` register
+     - match reporter output registers and their clock gates, replay credit counter
+     - 776 ps
+     - 400 ps
+   * - tbl
+     - ``tbl_valid``, ``tbl_addr[12:0]``, ``tbl_data[31:0]``
+     - table broadcast registers
+     - DFA table address and data registers
+     - 776 ps
+     - 400 ps
+   * - sts
+     - ``sts_idle``, ``sts_page_done``, ``sts_page_error``
+     - lane status registers
+     - return path stages
+     - 776 ps
+     - 400 ps
+   * - scan
+     - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - the top's ``scan_in`` ports, the lane's last chain registers
+     - the lane's first chain registers, the top's ``scan_out`` ports
+     - 776 ps
+     - 400 ps
+   * - reset
+     - ``rst_n``
+     - the top's reset stages
+     - lane registers with a synchronous reset
+     - 776 ps
+     - 400 ps
+
+In ``shift`` every lane port has 3 ns outside of the 10 ns period. The table below is written from the flat run and names the worst path of each group in all eight lanes, with its registers and how it divides between the levels. A path from or to a top port starts or ends at the port, so its top's part leaves out the port's own outside delay.
+
+.. include:: tables/port_groups.rst
+
+Each placement's lane clock pin and the worst flat slack on its own port paths follow. Setup is at SS and hold at FF.
+
+.. include:: tables/flat_lanes.rst
+
+Clock report
+------------
+
+``make checks-clock`` times both levels flat from the routed netlists and parasitics, at SS and at FF, and writes ``build/checks/eco/clock/clock_insertion.csv``. It holds the late arrival of ``clk`` at every lane clock pin and at all 144 clock pins of the 80 SRAM macros (each register file has ``rclk`` and ``wclk``, each table memory one ``clk``), each macro pin's lead on the mean arrival at its lane's flops, the lowest, mean and highest arrival at each lane's flops and at the top's own flops, and the flat insertion and skew. The report fails when a lane or macro pin is missing, when no clock reaches a pin, or when insertion or skew exceeds its limit. The chip's registers that talk to the block should be clocked about one insertion delay after the block's ``clk`` pin. The figures below are written from it with the flat timing tables by ``make integration-tables RUN=<run>``, which names the run whose layouts were read.
+
+.. include:: tables/clock_summary.rst
+
+.. include:: tables/clock_lanes.rst
+
+The excerpt below is the first lane's part of the report. The other lanes differ only by their clock pin's arrival.
+
+.. include:: tables/clock_excerpt.rst
+
+Hold across the levels
+----------------------
+
+Hold between the levels is seen only in flat timing, because each level takes 0 ps as the minimum outside delay. The table below gives the worst flat hold path at FF in each group: the feedthrough stations, the dispatcher, the lane port registers on both levels, the SRAM macro inputs, and the top's other registers. It counts the hold cells on the path and gives the clock arrival at both ends, early at the launch register and late at the capture register. A group whose worst path has under 5 ps of slack is marked as a risk, because the flat run reads hold inside a lane a few ps worse than the lane's own run does.
+
+.. include:: tables/hold_groups.rst
 
 Feedthrough
 -----------

@@ -34,7 +34,8 @@ FLAT_TRIAL = $(if $(filter ideal,$(CHECK_CLOCKS)),--trial)
 
 checks-flat-timing: $(addprefix checks-flat-,$(FLAT_RUNS))
 	python3 scripts/flat_timing.py $(FLAT_TRIAL) --table $(CHECKS_DIR)/flat_timing/lane_ports.tsv \
-	  --macro-table $(CHECKS_DIR)/flat_timing/macro_inputs.tsv \
+	  --macro-table $(CHECKS_DIR)/flat_timing/macro_inputs.tsv --lane-table $(CHECKS_DIR)/flat_timing/lanes.tsv \
+	  --port-group-table $(CHECKS_DIR)/flat_timing/port_groups.tsv --hold-table $(CHECKS_DIR)/flat_timing/hold_groups.tsv \
 	  $(addprefix $(CHECKS_DIR)/flat_timing/,$(FLAT_RUNS)) > $(CHECKS_DIR)/flat_timing/summary.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/flat_timing/summary.txt; exit $$status
 
@@ -54,6 +55,8 @@ CLOCK_CORNERS := SS FF
 
 checks-clock: $(addprefix checks-clock-,$(CLOCK_CORNERS))
 	python3 scripts/clock_report.py --table $(CHECKS_DIR)/clock/clock_insertion.csv \
+	  --lane-table $(CHECKS_DIR)/clock/lanes.tsv --summary-table $(CHECKS_DIR)/clock/summary.tsv \
+	  --excerpt $(CHECKS_DIR)/clock/excerpt.tsv \
 	  $(addprefix $(CHECKS_DIR)/clock/,$(CLOCK_CORNERS)) > $(CHECKS_DIR)/clock/summary.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/clock/summary.txt; exit $$status
 
@@ -121,3 +124,31 @@ checks-placed-spef:
 	DESIGN=rgx_top BUILD_DIR=build/rgx_top CHECK_STAGE=$(CHECK_STAGE) CHECK_SPEF=$(CHECK_TOP_SPEF) \
 	  THREADS=$(THREADS) $(PNR_RUN) scripts/placed_spef.tcl > $(CHECKS_DIR)/rgx_top_spef.log 2>&1 \
 	  || (tail -5 $(CHECKS_DIR)/rgx_top_spef.log; exit 1)
+
+# INTEGRATION TABLES
+# The figure tables of the integration notes, from the flat timing and clock report runs, named after
+# the run whose layouts they read (make integration-tables RUN=r07). The tables are deleted first, so
+# a run that stops leaves none behind, and they are written whatever the checks' verdict.
+TABLES_DIR   := doc/tables
+FLAT_TABLES  := $(addprefix $(CHECKS_DIR)/flat_timing/,lanes.tsv port_groups.tsv hold_groups.tsv)
+CLOCK_TABLES := $(addprefix $(CHECKS_DIR)/clock/,lanes.tsv summary.tsv excerpt.tsv)
+RST_TABLE     = python3 scripts/rst_table.py --run $(RUN)
+
+.PHONY: integration-tables
+integration-tables:
+	@test -n "$(RUN)" || (echo "name the run of the layouts, as in RUN=r07"; exit 1)
+	rm -f $(FLAT_TABLES) $(CLOCK_TABLES)
+	-$(MAKE) --no-print-directory -f scripts/checks.mk checks-flat-timing
+	-$(MAKE) --no-print-directory -f scripts/checks.mk checks-clock
+	$(RST_TABLE) $(CHECKS_DIR)/flat_timing/lanes.tsv --rows 8 --out $(TABLES_DIR)/flat_lanes.rst \
+	  --title "Each lane's clock pin and port paths, flat, functional mode"
+	$(RST_TABLE) $(CHECKS_DIR)/flat_timing/port_groups.tsv --rows 18 --out $(TABLES_DIR)/port_groups.rst \
+	  --title "Worst path of each lane port group in all eight lanes, flat, functional mode"
+	$(RST_TABLE) $(CHECKS_DIR)/flat_timing/hold_groups.tsv --rows 5 --out $(TABLES_DIR)/hold_groups.rst \
+	  --title "Worst hold path of each group at FF, flat, functional mode"
+	$(RST_TABLE) $(CHECKS_DIR)/clock/lanes.tsv --rows 8 --out $(TABLES_DIR)/clock_lanes.rst \
+	  --title "clk at each lane, flat, late arrivals"
+	$(RST_TABLE) $(CHECKS_DIR)/clock/summary.tsv --rows 10 --out $(TABLES_DIR)/clock_summary.rst \
+	  --title "clk insertion and skew, flat, late arrivals"
+	$(RST_TABLE) $(CHECKS_DIR)/clock/excerpt.tsv --rows 19 --out $(TABLES_DIR)/clock_excerpt.rst \
+	  --title "clk at u_lane0's clock pin and macro clock pins, flat, late arrivals"
