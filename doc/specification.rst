@@ -3,7 +3,7 @@ Oranmore-RGX Specification
 
 Oranmore-RGX searches compressed text for regular expressions. Pages arrive as independent 4 KB blocks in an LZ4-style byte-aligned format, with copy offsets up to 4 KB. Eight identical lanes each decompress one page at a time into a 4 KB history and run a 256-state DFA over the text as it is produced. Matches leave the block as 64-bit records. The block also holds the APB registers through which software loads the DFA tables, and it carries the 256-bit bus of a neighbouring block through three register stations.
 
-The design is built in ASAP7 for 850 MHz (1176 ps) in two levels. The lane ``rgx_lane`` is hardened once and placed eight times, and ``rgx_top`` contains the eight lanes and the top logic. We plan about 26,000 cells a lane, 14,000 at the top and 80 SRAM macros. Ports, beat and record formats, registers and resets are defined in the Oranmore-RGX Interface, and this document does not repeat them.
+The design is built in ASAP7 for 850 MHz (1176 ps) in two levels. The lane ``rgx_lane`` is hardened once and placed eight times, and ``rgx_top`` contains the eight lanes and the top logic. The lane has 15,525 cells after synthesis at a replay width of 8 and the top 20,783, with 80 SRAM macros in all (run r01). Ports, beat and record formats, registers and resets are defined in the Oranmore-RGX Interface, and this document does not repeat them.
 
 These names are fixed, because the sign-off configurations and limits use them.
 
@@ -573,7 +573,7 @@ The lane bench ``rgx_lane_tb`` has the runs ``smoke``, ``offsets``, ``malformed`
 Sizes
 -----
 
-Every figure in this table is an estimate.
+The plan's figures were estimates. At RTL freeze the lane came to 15,525 cells, against the first estimate of 26,000, because no replay width from 4 to 8 comes near that size (run r01). The lane's planned size is therefore its measured size, and the lane's cell limit of 31,000 is twice it. Nothing was added to or cut from the lane. The other rows keep the plan's estimates, and the Floorplan section gives the outline derived from the frozen netlist.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +581,7 @@ Every figure in this table is an estimate.
    * - item
      - figure
    * - lane cells
-     - 26,000, about 5,500 of them flops
+     - 15,525 at RTL freeze (first estimate 26,000, about 5,500 of them flops)
    * - lane standard-cell area
      - about 3,900 um2
    * - lane macro area
