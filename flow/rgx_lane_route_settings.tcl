@@ -15,7 +15,7 @@ set sram_masters {fakeram_256x128 fakeregfile_128x64}
 set sram_lead_slow {20.0 30.0}        ;# ps ahead of the flops' mean at SS
 set sram_lead_fast 12.0               ;# ps ahead at FF, at least
 set sram_branch_buffer BUFx24_ASAP7_75t_L
-set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}  ;# slow to fast
+set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}  ;# slow to fast
 
 # REPAIR
 set test_ports {scan_en test_mode}     ;# held by case analysis in both modes
