@@ -29,7 +29,7 @@ module rgx_reset_check_tb;
   logic         apb_pslverr;
   logic         ft_out_valid;
   logic [255:0] ft_out_data;
-  logic [19:0]  scan_out;
+  logic [22:0]  scan_out;
 
   rgx_top dut (
     .clk          (clk),
@@ -58,7 +58,7 @@ module rgx_reset_check_tb;
     .ft_out_data  (ft_out_data),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (20'd0),
+    .scan_in      (23'd0),
     .scan_out     (scan_out)
   );
 

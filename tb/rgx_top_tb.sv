@@ -92,8 +92,8 @@ module rgx_top_tb;
   logic [255:0] ft_out_data;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [19:0]  scan_in = '0;
-  logic [19:0]  scan_out;
+  logic [22:0]  scan_in = '0;
+  logic [22:0]  scan_out;
 
   rgx_top dut (
     .clk          (clk),

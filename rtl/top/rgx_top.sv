@@ -36,8 +36,8 @@ module rgx_top (
   // SCAN
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [22:0]  scan_in,
+  output logic [22:0]  scan_out
 );
 
   // RESETS
@@ -330,12 +330,12 @@ module rgx_top (
   );
 
   // SCAN
-  // Chains 16 to 19 belong to the top's own registers and are stitched after
+  // Chains 16 to 22 belong to the top's own registers and are stitched after
   // synthesis, so their pins stay unconnected here.
-  logic [3:0] unused_scan_in;
+  logic [6:0] unused_scan_in;
 
-  assign unused_scan_in  = scan_in[19:16];
-  assign scan_out[19:16] = '0;
+  assign unused_scan_in  = scan_in[22:16];
+  assign scan_out[22:16] = '0;
 
   // LANES
   rgx_lane u_lane0 (
