@@ -21,6 +21,10 @@ set block_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 set report_clocks {clk apb_clk}
 set sram_masters {}
 
+# SCAN ORDER
+# Scan hops between leaves of the tree took nearly every hold cell.
+set scan_leaf_order 1
+
 # REPAIR
 set test_ports {scan_en test_mode}     ;# held by case analysis in both modes
 set repair_case_ports 1

@@ -55,7 +55,7 @@ set block_names {rgx_lane}
 set block_view_dir build/rgx_lane/views
 
 # SCAN
-set scan_chains {clk {16 17 18} apb_clk {19}}
+set scan_chains {clk {16 17 18 20 21 22} apb_clk {19}}
 set scan_band 10.0
 set scan_last_avoid {sync.*meta}
 set scan_enable_fanout 24

@@ -54,7 +54,7 @@ $(eval $(call route_stage,rgx_lane,final,finish,$(LANE_LAYOUT)/detail_route/deta
 
 $(eval $(call route_stage,rgx_lane,eco,eco,$(LANE_LAYOUT)/final/final.odb,))
 
-$(eval $(call route_stage,rgx_top,cts,cts,$(TOP_LAYOUT)/detail_place/detail_place.odb,$(LANE_ROUTED_VIEWS)))
+$(eval $(call route_stage,rgx_top,cts,cts,$(TOP_LAYOUT)/detail_place/detail_place.odb,$(LANE_ROUTED_VIEWS) flow/scan_reorder.tcl))
 $(eval $(call route_stage,rgx_top,global_route,global_route,$(TOP_LAYOUT)/cts/cts.odb,$(LANE_ROUTED_VIEWS)))
 $(eval $(call route_stage,rgx_top,detail_route,detail_route,$(TOP_LAYOUT)/global_route/global_route.odb,$(LANE_ROUTED_VIEWS)))
 $(eval $(call route_stage,rgx_top,final,finish,$(TOP_LAYOUT)/detail_route/detail_route.odb,$(LANE_ROUTED_VIEWS)))
