@@ -21,7 +21,7 @@ TARGETS = {
         "max_routing_layer": "M7",
         "max_supply_layer": "M9",
         "port_edge": "west",
-        "chains": {"clk": 3, "apb_clk": 1},
+        "chains": {"clk": 6, "apb_clk": 1},
         "lanes": 8,
         "max_channel": 12.0,
         "feedthrough_channel": 2,

@@ -441,6 +441,7 @@ def index_of(bit):
 def judge(args):
     out = Path(args.out)
     chains = []
+    block_lengths = []
     with open(out / "chains.tsv") as handle:
         header = handle.readline().split()
         if header != ["level", "scan_in", "scan_out", "length", "inversions"]:
@@ -449,6 +450,11 @@ def judge(args):
             level, start, end, length, inversions = line.split()
             if level == args.top:
                 chains.append((index_of(start), index_of(end), int(length), int(inversions)))
+            else:
+                block_lengths.append(int(length))
+    # A level with blocks inside must not set the shift time: none of its chains may be longer than
+    # the longest chain of a block.
+    limit = max(block_lengths) if block_lengths else None
     pattern = [line.strip() for line in open(out / "pattern.mem") if line.strip()]
     width = len(pattern[0])
     log = Path(args.log)
@@ -483,15 +489,18 @@ def judge(args):
                 wrong.append(cycle)
         early = [cycle for cycle in known if cycle < length]
         status = "PASS"
-        if first != length or wrong or early:
+        too_long = limit is not None and length > limit
+        if first != length or wrong or early or too_long:
             status = "FAIL"
             failures.append(start)
         shown = "never" if first is None else str(first)
+        note = f", longer than the blocks' longest chain of {limit}" if too_long else ""
         print(f"chain scan_in[{start}] -> scan_out[{end}]: {length} flops, {inversions} inversions, "
               f"first known output in cycle {shown}, {len(pattern) - length - len(wrong)} of {len(pattern) - length} "
-              f"bits right: {status}")
+              f"bits right{note}: {status}")
     verdict = "FAIL" if failures or not chains else "PASS"
-    print(f"scan shift {args.top}: {len(chains)} chains, {verdict}")
+    cycles = max((chain[2] for chain in chains), default=0)
+    print(f"scan shift {args.top}: {len(chains)} chains, {cycles} shift cycles a load, {verdict}")
     return 1 if verdict == "FAIL" else 0
 
 
