@@ -84,7 +84,7 @@ The block's constraints take the outside delays below, counted from the mean clo
    * - ``apb_*``
      - ``apb_clk``
      - 4 ns
-   * - ``scan_in[18:0]``, ``scan_out[18:0]``, ``scan_en``, ``test_mode``
+   * - ``scan_in`` and ``scan_out`` bits 0 to 18 and 20 to 22, ``scan_en``, ``test_mode``
      - ``clk``
      - 640 ps in, 590 ps out
    * - ``scan_in[19]``, ``scan_out[19]``
@@ -129,7 +129,7 @@ The static drop is held to 3% of the supply on each rail from the bumps inward. 
 Scan and modes
 --------------
 
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``. Chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1), chains 16 to 18 hold the top's ``clk`` registers, and chain 19 holds the ``apb_clk`` registers. Every chain is clocked by one domain.
+The block has 23 scan chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. Chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1), chains 16 to 18 and 20 to 22 hold the top's ``clk`` registers, and chain 19 holds the ``apb_clk`` registers. Every chain is clocked by one domain, and none is longer than a lane chain (1,800 flops), so one load takes 1,800 shift cycles (run r09).
 
 .. list-table::
    :header-rows: 1

@@ -88,12 +88,12 @@ Top ports
      - in
      - static
      - scan shift enable, test mode
-   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - ``scan_in[22:0]``, ``scan_out[22:0]``
      - in, out
      - shift
      - scan chains
 
-Scan chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1). Chains 16 to 18 hold the top's ``clk`` registers and chain 19 the ``apb_clk`` registers. The RTL declares the scan ports and ties the top's own scan outputs low. The chains are stitched after synthesis.
+Scan chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1). Chains 16 to 18 and 20 to 22 hold the top's ``clk`` registers and chain 19 the ``apb_clk`` registers. The RTL declares the scan ports and ties the top's own scan outputs low. The chains are stitched after synthesis.
 
 Page input
 ----------

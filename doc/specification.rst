@@ -489,7 +489,7 @@ The feedthrough stations have no reset. ``ft_out_valid`` is known three ``clk`` 
 Test and clock gating
 ---------------------
 
-Every flop is a scan flop. Chains are stitched by location after a first placement, one clock domain to a chain, and each lane chain has its own top-level port pair.
+Every flop is a scan flop. Chains are stitched by location after a first placement, one clock domain to a chain, and each lane chain has its own top-level port pair. Once the clock tree is built, the top's chains are walked again leaf by leaf. Two flops on one leaf of the tree are clocked together, so the scan hop between them needs no hold cell, while a hop between leaves needed 0.8 of one on average on the layout of run r07.
 
 .. list-table::
    :header-rows: 1
@@ -497,21 +497,21 @@ Every flop is a scan flop. Chains are stitched by location after a first placeme
    * - chains
      - clock
      - registers
-     - length (estimate)
+     - length
    * - 0 to 15
      - ``clk``
      - lane k owns chains 2k and 2k+1
-     - about 2,750
-   * - 16 to 18
+     - 1,800
+   * - 16 to 18, 20 to 22
      - ``clk``
      - the top's ``clk`` registers, feedthrough stations included
-     - about 2,650
+     - about 1,540
    * - 19
      - ``apb_clk``
      - the ``apb_clk`` registers, in the APB half of the bridge
      - far shorter
 
-The lengths follow from about 5,500 flops a lane on two chains and about 8,000 top flops on three. The ``clk`` chains are kept within 10% of each other. Chain 19 holds only the few ``apb_clk`` registers, and since the longest chain sets the shift time, its short length costs nothing. One load of a 2,750-flop chain at 100 MHz takes about 27.5 us.
+The longest chain sets the shift time, so no chain of the top may be longer than a lane chain. A lane has 3,600 flops on its two chains, so its chains hold 1,800 each (run r06). The top has about 9,230 ``clk`` registers, which need six chains of at most 1,800, and each then holds about 1,540 (run r09). The ``clk`` chains are kept within 10% of each other. Chain 19 holds only the few ``apb_clk`` registers, and its short length costs nothing. One load of an 1,800-flop chain at 100 MHz takes 18 us.
 
 .. list-table::
    :header-rows: 1
