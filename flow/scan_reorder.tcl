@@ -214,7 +214,7 @@ dict for {domain ports} $scan_chains {
       set si [$flop findITerm SI]
       set net [$si getNet]
       if {$net != "NULL"} {
-        dict set old_nets [$net getName] $net
+        dict set old_nets [$net getName] 1
         $si disconnect
       }
       $si connect $feed
@@ -222,7 +222,7 @@ dict for {domain ports} $scan_chains {
     }
     set net [$tail getNet]
     if {$net != "NULL"} {
-      dict set old_nets [$net getName] $net
+      dict set old_nets [$net getName] 1
     }
     set held [expr {$tail_inst != "NULL" && [$tail_inst isDoNotTouch]}]
     if {$held} {
@@ -251,13 +251,14 @@ dict for {domain ports} $scan_chains {
 }
 close $out
 
-# Buffers that fed only a scan input before the walk now drive nothing.
+# Buffers that fed only a scan input before the walk now drive nothing. Nets
+# are looked up by name, since one can be met twice.
 set removed 0
-set pending [dict values $old_nets]
+set pending [dict keys $old_nets]
 while {[llength $pending]} {
-  set net [lindex $pending end]
+  set net [$block findNet [lindex $pending end]]
   set pending [lrange $pending 0 end-1]
-  if {[llength [input_loads $net]] || [llength [$net getBTerms]]} {
+  if {$net == "NULL" || [llength [input_loads $net]] || [llength [$net getBTerms]]} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -267,10 +268,10 @@ while {[llength $pending]} {
     odb::dbInst_destroy $inst
     incr removed
     if {$input != "NULL"} {
-      lappend pending $input
+      lappend pending [$input getName]
     }
   }
-  if {$driver == "NULL" || [llength [$net getITerms]] == 0} {
+  if {[llength [$net getITerms]] == 0} {
     odb::dbNet_destroy $net
   }
 }
