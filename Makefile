@@ -77,6 +77,32 @@ placement-gate-bad: build/rgx_lane/global_place/global_place.odb
 	  THREADS=$(THREADS) $(PNR_RUN) flow/placement_gate.tcl > build/placement-gate-bad/gate.log 2>&1
 	grep "placement gate: constraints:.*no_such_port" build/placement-gate-bad/gate.log
 
+# BUMP SOURCES
+# The top's drop analysis feeds each rail at its bump sites, which follow the die and the M8 and M9
+# mesh. The block in the top's sign-off configuration is generated, and the check fails when it is
+# stale or when a point misses the M9 straps of its net in the placed layout.
+BUMP_DEF ?= build/rgx_top/detail_place/detail_place.def
+
+bump-sources:
+	$(PYTHON) scripts/bump_sources.py signoff/rgx_top.toml --write
+
+bump-sources-check:
+	$(PYTHON) scripts/bump_sources.py signoff/rgx_top.toml --check --def $(BUMP_DEF)
+
+# A block written for a mesh moved by 1 um must fail both parts of the check.
+bump-sources-check-bad:
+	mkdir -p build/bump-sources-bad
+	sed 's/^set mesh_offset .*/set mesh_offset 6.0/' flow/rgx_top_settings.tcl > build/bump-sources-bad/settings.tcl
+	cp signoff/rgx_top.toml build/bump-sources-bad/rgx_top.toml
+	$(PYTHON) scripts/bump_sources.py build/bump-sources-bad/rgx_top.toml --write --settings build/bump-sources-bad/settings.tcl
+	! $(PYTHON) scripts/bump_sources.py build/bump-sources-bad/rgx_top.toml --check --def $(BUMP_DEF) \
+	  > build/bump-sources-bad/check.log
+	cat build/bump-sources-bad/check.log
+	grep -q "is not what" build/bump-sources-bad/check.log
+	grep -q "is on no VDD strap" build/bump-sources-bad/check.log
+
+.PHONY: bump-sources bump-sources-check bump-sources-check-bad
+
 # EARLY SIGN-OFF
 # Constraints and taps of each placed level, in every mode and corner.
 early-placed: layout
@@ -86,7 +112,7 @@ early-placed: layout
 .PHONY: placement-gate-lane placement-gate-top placement-gate-bad early-placed
 
 CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top \
-            layout placement-gate-lane placement-gate-top placement-gate-bad \
+            layout placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
             equiv-lane-placed equiv-top-placed early-placed floorplan-check floorplan-check-bad
 
 ci: test
