@@ -35,9 +35,9 @@ set strap_m7_spacing 0.128
 set strap_m7_pitch 5.4
 set strap_m7_offset 1.0
 set strap_m7_cut_pitch 0.078          ;# V6 spacing
-set mesh_width 1.6
+set mesh_width 2.0                    ;# the widest M8 allows
 set mesh_spacing 1.0                     ;# PDN-9521 asks 1.0 um beside wires this long
-set mesh_pitch 20.0
+set mesh_pitch 10.0                   ;# a quarter of the bump pitch
 set mesh_offset 5.0
 set mesh_cut_pitch 0.114              ;# V8 spacing
 
