@@ -268,10 +268,19 @@ if {$test_rail_step > 0} {
   detailed_placement
 }
 
-# Inverters and buffers that a test control drives directly take a stronger
-# size, since their nets are held constant too.
+# Inverters and buffers that a test control or its rail drives directly take
+# a stronger size, since their nets are held constant too.
+set test_nets {}
 foreach name $test_ports {
-  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+  lappend test_nets [[$block findBTerm $name] getNet]
+  foreach net [$block getNets] {
+    if {[string match ${name}_rail_* [$net getName]]} {
+      lappend test_nets $net
+    }
+  }
+}
+foreach net $test_nets {
+  foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[$inst isDoNotTouch]} {
@@ -290,6 +299,8 @@ if {$index > 0} {
   detailed_placement
   puts "cts: $index test control loads buffered or resized"
 }
+
+source flow/scan_reorder.tcl
 
 # REPAIR
 # The test controls are constant under case analysis, and the repair leaves

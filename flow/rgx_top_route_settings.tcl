@@ -16,7 +16,7 @@ set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_repeat_distance 135.0       ;# um
 set trunk_root_offset 2.0             ;# um east of the clock pin
 set chain_buffer BUFx4f_ASAP7_75t_L
-set chain_trim_buffers {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+set chain_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 set chain_repeat_distance 60.0        ;# um
 set chain_far_distance 80.0          ;# um from the spine
 set clock_gate_pattern ICGx*
@@ -26,7 +26,7 @@ set own_tree_clocks {apb_clk}
 # The top's sinks lead the lanes' a little. Scan inputs into the far lanes run
 # 430 um from the west edge against a port budget counted from the top's own
 # registers, and the lead comes off that path.
-set top_sink_lead 15.0                ;# ps, the specification allows 25
+set top_sink_lead 20.0                ;# ps, the specification allows 25
 set clock_wire_layer M5
 set clock_max_skew 30                 ;# ps
 set clock_max_slew 50                 ;# ps at SS
