@@ -297,6 +297,13 @@ Clock
 
 ``clk`` enters at the middle of the west edge, on the spine's centre line. The top tree is a balanced trunk along the spine, split in two levels to four column taps, and each tap feeds the north and south lanes of its column. With the clock pin in the middle of each lane's port edge, every lane clock pin is about 488 um of wire from the port (284 um to the first split, 124 um to the second, 62 um to the column tap and 18 um to the lane pin). The top's own sinks hang from a branch balanced to the lanes' sinks, using the internal latency in the lane's timing views. Clock nets are routed on M5 and above with double width and spacing. ``apb_clk`` has its own small tree in the west region.
 
+On the die of the Floorplan section the trunk runs 262 um from the port to the first split, 115 um to each second split and 58 um to each column tap, with one repeater before the first split. Each tap has two buffers side by side. One drives the clock pins of its column's two lanes, 18 um away, and the other feeds the top's sinks near that column. The top's sinks are split into sets, each with a tree of its own built by the tree builder:
+
+* the west region's flops, each feedthrough station's flops, and the spine's flops by nearest column
+* the flops behind each clock gate, with the gate's clock pin as the set's root
+
+Each set hangs from a chain of buffers that starts at its column's branch buffer, or at the second split for a set more than 80 um from the spine (the outer stations). The chain's length and its last buffer's size bring the set's mean arrival at SS to the lanes' mean sink arrival less 20 ps. The lanes' mean sink arrival is their clock pins' mean plus the mean flop latency in the routed lane's clock report. The top's sinks lead by 20 ps because the scan inputs of the far lanes run 430 um from the west edge against a port budget counted from the top's own registers. The lead stays inside the 25 ps of the table below.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
