@@ -105,3 +105,25 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - ``-``
      - ``-``
      - the project's own checks, each seen to fail
+   * - r09
+     - rgx_top
+     - 794a2b5
+     - ECO stage, GDS; sign-off without DRC, power and levels
+     - +64.9
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0 (router)
+     - 5,041
+     - the top's scan chains, shorter and ordered by clock leaf
+   * - r11
+     - rgx_lane
+     - 4d84252
+     - sign-off, SIGNOFF PASS
+     - +8.1
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 2,984
+     - SRAM clock lead at FF
