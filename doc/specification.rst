@@ -441,9 +441,70 @@ The table address comes through the DFA loop's selects and is left to hold repai
 Power
 -----
 
-The lane has M1 and M2 rails, M5 and M6 straps, and its power pins on M6. Each macro is crossed by M5 straps that reach its M4 pins. The top adds M7 straps, which drop onto the lanes' M6 pins, and a mesh on M8 and M9. The supplies enter at bump sites on M9, with each rail's bumps on a 40 um pitch, which gives about a hundred sites a rail over the die (estimate). In the drop analysis each bump is a set of source points under a 16 um pad.
+The lane has M1 and M2 rails, M5 and M6 straps, and its power pins on M6. Each macro is crossed by M5 straps that reach its M4 pins. The top adds M7 straps, which drop onto the lanes' M6 pins, and a mesh on M8 and M9.
 
-The 3% static drop is shared between the levels, because their drops add. The lane holds 1.0% from its M6 pins to its cells and macros, and the top holds 2.0% from the bumps to the lane pins and its own cells. The strap widths and pitches are set in the power-grid scripts to meet these shares. Macro power is 2.0 mW for each 128x64 and 3.5 mW for each 256x128 macro, which is 23 mW a lane and 184 mW for the block. Cell power comes from the activity of the workload run.
+.. list-table:: Supply straps of the top, each rail
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+   * - M8
+     - horizontal
+     - 2.0
+     - 10
+   * - M9
+     - vertical
+     - 2.0
+     - 10
+
+The supplies enter at bump sites on M9, with each rail's bumps on a 40 um pitch. The VSS sites are offset from the VDD sites by about half a pitch in both directions, so the two rails alternate along every row and column. Each site sits on a crossing of an M8 and an M9 strap of its own rail, and its 16 um pad keeps clear of the 5 um band along the die edges. On the 492.05 x 332.10 um die this gives 12 x 8 = 96 sites a rail. In the drop analysis each bump is nine source points, 2 um apart, along the M9 strap under its pad. ``make bump-sources`` writes these points into the top's sign-off configuration from the die and the mesh settings, and ``make bump-sources-check`` fails when they are stale or miss a strap of their rail.
+
+The 3% static drop is shared between the levels, because their drops add. The lane holds 1.0% from its M6 pins to its cells and macros, and the top holds 2.0% from the bumps to the lane pins and its own cells. Macro power is 2.0 mW for each 128x64 and 3.5 mW for each 256x128 macro, which is 23 mW a lane and 184 mW for the block. Cell power comes from the activity of the workload run.
+
+The two analyses meet at the lane's M6 pins. The lane's sign-off configuration names no sources, so its analysis is fed over its M6 pin shapes, which are 27 straps a rail across the lane's full width, each held at the supply along its whole length. At the top, the M7 straps of each rail cross every one of these pins 5.4 um apart and land on it through a via array at each crossing, 19 or 20 to a pin in every lane and in both row orientations. No point of a pin lies more than 5.1 um from a landing, so the lane's pins are fed where the top's analysis ends, and the worst drops of the two levels add.
+
+The mesh sets most of the top's drop. The top's analysis takes each lane at its own sign-off run's 70.8 mW, of which 65.6 mW is in the macros (above the 23 mW planned), and the top's cells at 9.1 mW. That is 575 mW in all, or 0.82 A a rail at 0.7 V, and about 2.7 mA for each 20 x 20 um of lane area. Each rail's straps on M8 and M9 act as a sheet of 0.40 x pitch / width ohms a square, because both layers have 0.40 ohm a square in the analysis. With the bump pitch fixed, the drop across the mesh scales with that sheet.
+
+* The first mesh had 1.6 um straps at a 20 um pitch (5.0 ohm a square). With the bumps on every second crossing, the crossing farthest from them lies one 20 um segment (5 ohm) beyond the crossings next to a bump, so the mesh alone loses about 2.7 mA x 5 ohm = 13.5 mV (1.9%, estimate). The analysis read 2.12% on VDD (run r10).
+* At 2.0 um, the widest that M8 allows, and a 10 um pitch, the sheet is 2.0 ohm a square. This is 0.4 times the first, so the mesh loses about 5.4 mV (0.8%, estimate). The rest of the top's drop lies in the M7 straps and the vias down to the lane pins.
+
+.. list-table:: Static drop, worst point of each level
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - ``rgx_top``
+     - bumps
+     - lane M6 pins and top cells
+     - 2.0%
+     - 1.16%
+     - 1.03%
+     - r10
+   * - ``rgx_lane``
+     - M6 pins
+     - cells and macros
+     - 1.0%
+     - 0.66%
+     - 0.74%
+     - r06
+   * - both
+     -
+     -
+     - 3%
+     - 1.82%
+     - 1.76%
+     - r06, r10
 
 Resets
 ------
