@@ -62,4 +62,14 @@ The rebuilt top's stages give WNS +15.1 ps at SS (was +19.2), hold +7.3 ps at FF
            note: the deck ran on 340 of the die's 1700 windows; --seed draws others
            note: 393028 markers lie in 14 rules that stock blocks break too, and are not judged
 
-Only the drop analysis and DRC of the sign-off command ran on this layout. Its timing, clock, electrical, LVS and levels checks, and the project's own checks, are still to be run on it.
+The command's slack, clock and electrical checks also ran on this layout. Setup slack is +11.1 ps and hold +7.3 ps, and the scan input path and the port skew of the first feedthrough station no longer fail, so the command asks for their rows in ``signoff/pending`` to be removed. The rebuild moved the top's cells and wires as well as its mesh, so these two items are not known to stay closed on another rebuild. The ``scan_en`` slew stays open.
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed, 336 s
+           fail pending/setup/func/SS: nothing fails under the pending row rgx_top:slack:setup/func/SS: remove the row
+   FAIL  clocks       16 of 17 items passed, 635 s
+           fail pending/port_skew/*: nothing fails under the pending row rgx_top:clocks:port_skew/*: remove the row
+   figures: period_ns=1.1765 setup_slack_ns=0.01112 hold_slack_ns=0.007299
+
+The LVS, levels and other checks of the command, and the project's own checks, were not run on this layout.
