@@ -116,6 +116,17 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0 (router)
      - 5,041
      - the top's scan chains, shorter and ordered by clock leaf
+   * - r10
+     - rgx_top
+     - c9f3b73
+     - drop analysis, DRC, slack, clocks and electrical of the sign-off command
+     - +11.1
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 5,407
+     - the top's drop from the bump sites
    * - r11
      - rgx_lane
      - 4d84252
