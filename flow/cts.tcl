@@ -223,46 +223,72 @@ foreach name $test_ports {
 # TEST CONTROL RAILS
 # At the top each test control runs from a buffer at its pin along the spine,
 # with a repeater every rail step, and each load hangs from the repeater
-# nearest it. The port then drives one buffer, not loads across the die.
+# nearest it. The port then drives one buffer, not loads across the die. An
+# inverter or buffer on a rail whose own loads spread over more than a step
+# gets a rail of its own in the same way.
+proc build_rail {name input loads x y} {
+  global block dbu spine_y test_rail_step test_rail_buffer rail_cells
+  set east $x
+  foreach iterm $loads {
+    set east [expr {max($east, [lindex [iterm_centre $iterm] 0])}]
+  }
+  set step [expr {int($test_rail_step * $dbu)}]
+  set rail {}
+  for {set index 0} {$x <= $east + $step / 2} {incr index} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $test_rail_buffer] ${name}_$index]
+    $inst setLocation $x [expr {$index == 0 ? $y : $spine_y}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_$index]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    lappend rail [list $x $net]
+    lappend rail_cells $inst
+    set input $net
+    incr x $step
+  }
+  foreach iterm $loads {
+    set load_x [lindex [iterm_centre $iterm] 0]
+    set best [lindex $rail 0]
+    foreach stop $rail {
+      if {abs([lindex $stop 0] - $load_x) < abs([lindex $best 0] - $load_x)} {
+        set best $stop
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+  }
+  puts "cts: $name of [llength $rail] buffers for [llength $loads] loads"
+  return [lmap stop $rail {lindex $stop 1}]
+}
+
 if {$test_rail_step > 0} {
   set rail_cells {}
   foreach name $test_ports {
-    set port_net [[$block findBTerm $name] getNet]
-    set loads [$port_net getITerms]
-    set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-    set x [expr {[$pin_box xMax] + int(2.0 * $dbu)}]
-    set east $x
-    foreach iterm $loads {
-      set east [expr {max($east, [lindex [iterm_centre $iterm] 0])}]
-    }
-    set step [expr {int($test_rail_step * $dbu)}]
-    set input $port_net
-    set rail {}
-    for {set index 0} {$x <= $east + $step / 2} {incr index} {
-      set y [expr {$index == 0 ? [$pin_box yMin] : $spine_y}]
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $test_rail_buffer] ${name}_rail_$index]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${name}_rail_$index]
-      [$inst findITerm A] connect $input
-      [$inst findITerm Y] connect $net
-      lappend rail [list $x $net]
-      lappend rail_cells $inst
-      set input $net
-      incr x $step
-    }
-    foreach iterm $loads {
-      set load_x [lindex [iterm_centre $iterm] 0]
-      set best [lindex $rail 0]
-      foreach stop $rail {
-        if {abs([lindex $stop 0] - $load_x) < abs([lindex $best 0] - $load_x)} {
-          set best $stop
+    set bterm [$block findBTerm $name]
+    set port_net [$bterm getNet]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set rail_nets [build_rail ${name}_rail $port_net [$port_net getITerms] \
+      [expr {[$pin_box xMax] + int(2.0 * $dbu)}] [$pin_box yMin]]
+
+    set index 0
+    foreach net $rail_nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [lsearch -exact $rail_cells $inst] >= 0 \
+          || ![regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} {
+          continue
         }
+        set output [[$inst findITerm Y] getNet]
+        set loads [lmap load [$output getITerms] {if {[$load isInputSignal]} {set load} else continue}]
+        set xs [lmap load $loads {lindex [iterm_centre $load] 0}]
+        if {[llength $xs] == 0 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < $test_rail_step * $dbu} {
+          continue
+        }
+        lassign [iterm_centre [$inst findITerm Y]] x y
+        build_rail ${name}_rail_inner${index} $output $loads $x $y
+        incr index
       }
-      $iterm disconnect
-      $iterm connect [lindex $best 1]
     }
-    puts "cts: $name rail of [llength $rail] buffers for [llength $loads] loads"
   }
   set_dont_touch [lmap inst $rail_cells {get_cells [$inst getName]}]
   detailed_placement
@@ -313,6 +339,49 @@ if {$repair_case_ports} {
   repair_design -case_ports
   unset_case_analysis [get_ports $test_ports]
   repair_design
+
+  # The repair leaves some inverters on the test controls driving gates along
+  # the spine (test_mode's drove eight at 0.32 ns after routing), so each net
+  # behind the rails that still spreads over a rail step gets a rail too.
+  if {$test_rail_step > 0} {
+    set nets {}
+    set queue [lmap name $test_ports {[$block findBTerm $name] getNet}]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[lsearch -exact $nets $net] >= 0} {
+        continue
+      }
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(INV|BUF)x} [[$inst getMaster] getName]]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set index 0
+    foreach net $nets {
+      if {[llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set driver [$net getFirstDriverTerm]
+      if {$driver == "NULL" || [lsearch -exact $rail_cells [$driver getInst]] >= 0} {
+        continue
+      }
+      set loads [lmap load [$net getITerms] {if {[$load isInputSignal]} {set load} else continue}]
+      set xs [lmap load $loads {lindex [iterm_centre $load] 0}]
+      if {[llength $xs] < 2 || [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] < $test_rail_step * $dbu} {
+        continue
+      }
+      lassign [iterm_centre $driver] x y
+      build_rail test_rail_late$index $net $loads $x $y
+      incr index
+    }
+    set_dont_touch [lmap inst $rail_cells {get_cells [$inst getName]}]
+    detailed_placement
+    estimate_parasitics -placement
+  }
   read_built_constraints
   estimate_parasitics -placement
 } else {

@@ -26,7 +26,7 @@ set own_tree_clocks {apb_clk}
 # The top's sinks lead the lanes' a little. Scan inputs into the far lanes run
 # 430 um from the west edge against a port budget counted from the top's own
 # registers, and the lead comes off that path.
-set top_sink_lead 20.0                ;# ps, the specification allows 25
+set top_sink_lead 10.0                ;# ps, the specification allows 25
 set clock_wire_layer M5
 set clock_max_skew 30                 ;# ps
 set clock_max_slew 50                 ;# ps at SS
