@@ -129,7 +129,7 @@ signoff-top: route-top signoff-lane
 	$(SIGNOFF) run signoff/rgx_top.toml -j $(SIGNOFF_JOBS)
 
 # PICTURES OF THE ROUTED LEVELS
-# doc/images/rgx_top_routed.png is the top one, copied from here.
+# doc/images/rgx_top_routed.png and rgx_lane_routed.png are copied from here.
 .PHONY: pictures
 pictures: build/rgx_lane/eco/rgx_lane.png build/rgx_top/eco/rgx_top.png
 
