@@ -207,6 +207,16 @@ At RTL freeze the lane outline is 103.68 x 142.56 um (below), and the top follow
 
 The die is 492.05 x 332.10 um (163,400 um2, 1.48 to 1). The lanes take 118,200 um2 of it (72%).
 
+.. image:: images/rgx_top_routed.png
+   :width: 480
+   :alt: rgx_top after routing
+
+.. image:: images/rgx_lane_routed.png
+   :width: 160
+   :alt: rgx_lane after routing
+
+The pictures show both levels after routing and the ECO stage, from the layouts of run r13 (``make pictures``). The spine runs east between the lane rows, and the feedthrough crosses between lane columns 2 and 3.
+
 The dispatcher's input register, the merger, the APB bridge and registers, the reset synchroniser and the clock entry sit in the west region. Its 12,700 um2 (37 x 344 um) is several times the cell area it needs, since the top's cells come to about 3,500 um2 in all (estimate), so the west region is sized by the outline and not by its logic. The drops, relays, broadcast registers and ``u_ft_station1`` sit in the spine next to the lanes they serve.
 
 Lane outline
