@@ -255,7 +255,7 @@ The exact pin positions and layers are in the LEF. The block uses every layer up
 Power
 -----
 
-The block's supply network is its own, from M1 rails up to an M8 and M9 mesh. Supplies enter at bump sites on M9, with each rail's bumps on a 40 um pitch under 16 um pads, which gives about a hundred sites a rail over the die (estimate). The chip must supply every bump site of both rails.
+The block's supply network is its own, from M1 rails up to an M8 and M9 mesh. Supplies enter at bump sites on M9, with each rail's bumps on a 40 um pitch under 16 um pads, which gives 96 sites a rail over the die, the two rails offset from each other by about half a pitch. The sites are listed in the sign-off configuration's power sources, written by ``make bump-sources``. The chip must supply every bump site of both rails.
 
 The static drop is held to 3% of the supply on each rail from the bumps inward. The lane takes 1.0% of it from its M6 pins to its cells and macros, and the top takes 2.0% from the bumps to the lane pins and its own cells. Any drop in the package and the chip's network ahead of the bumps is outside that share. The drop analysis takes the SRAM macros as 184 mW in all (64 at 2.0 mW and 16 at 3.5 mW). Cell power follows from the workload's activity.
 
