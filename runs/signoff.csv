@@ -14,16 +14,16 @@ rgx_lane,timed_endpoints,17222
 rgx_lane,wire_length_um,186165
 rgx_top,bench_cycles,5686
 rgx_top,bench_text_gbps,9.801
-rgx_top,cell_area_um2,5397.69
+rgx_top,cell_area_um2,5163.27
 rgx_top,core_area_um2,163409
 rgx_top,die_area_um2,163409
 rgx_top,excepted_endpoints,336
 rgx_top,exceptions,8
-rgx_top,hold_slack_ns,0.00622
-rgx_top,max_delays_ns,6.48501
+rgx_top,hold_slack_ns,0.007115
+rgx_top,max_delays_ns,6.50285
 rgx_top,period_ns,1.1765
-rgx_top,power_mw,9.06617
-rgx_top,setup_slack_ns,-0.003142
-rgx_top,synth_cells,20783
-rgx_top,timed_endpoints,39938
-rgx_top,wire_length_um,401791
+rgx_top,power_mw,9.76802
+rgx_top,setup_slack_ns,0.045801
+rgx_top,synth_cells,20766
+rgx_top,timed_endpoints,39944
+rgx_top,wire_length_um,392673
