@@ -22,7 +22,7 @@ rgx_top,exceptions,8
 rgx_top,hold_slack_ns,0.007115
 rgx_top,max_delays_ns,6.50285
 rgx_top,period_ns,1.1765
-rgx_top,power_mw,9.76802
+rgx_top,power_mw,575.927
 rgx_top,setup_slack_ns,0.045801
 rgx_top,synth_cells,20766
 rgx_top,timed_endpoints,39944
