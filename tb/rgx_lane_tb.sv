@@ -11,6 +11,7 @@ module rgx_lane_tb;
   localparam int  RESET_CYCLES  = 32;
   localparam int  STALL_LIMIT   = 40000;
   localparam int  LATENCY_LIMIT = 8;       // literal match latency in cycles
+  localparam int  LATENCY_PLAN  = 6;       // one cycle for each stage of the plan
   localparam int  IDLE_LIMIT    = 200;     // cycles for sts_idle after the last record
   localparam int  OPEN_LIMIT    = 8;       // cycles a page may be open before sts_idle falls
   localparam int  FAIL_LINES    = 8;
@@ -139,6 +140,7 @@ module rgx_lane_tb;
   int        probe_index [bit [28:0]];
   int        probe_beat [$];
   int        probe_ahead [$];
+  bit        probe_paired [$];   // its token, in the same beat, was read with its first literal
   bit        probe_done [$];
   bit        slot_direct [8];    // measured with no byte ahead in its beat
   bit        slot_stalled [8];   // measured as the last byte before an input stall
@@ -266,7 +268,8 @@ module rgx_lane_tb;
                        record_text(record), 8 * int'(record[24:16]) + slot));
         continue;
       end
-      latency = int'(record_first_cycle - beat_cycle[probe_beat[probe]]) - probe_ahead[probe];
+      latency = int'(record_first_cycle - beat_cycle[probe_beat[probe]]) - probe_ahead[probe]
+                + int'(probe_paired[probe]);
       latency_count++;
       if (latency > latency_worst)
         latency_worst = latency;
@@ -277,10 +280,13 @@ module rgx_lane_tb;
       end
       if (probe_ahead[probe] == 7)
         slot_stalled[slot] = 1'b1;
-      if (latency > LATENCY_LIMIT)
-        fail($sformatf("the literal at position %0d of page %h reached the output %0d cycles after its beat (%0d bytes ahead of it in the beat allowed for), limit %0d",
-                       8 * int'(record[24:16]) + slot, record[15:0], latency + probe_ahead[probe],
-                       probe_ahead[probe], LATENCY_LIMIT));
+      // The plan is checked and not only the limit, because a literal that has lost one
+      // stage's overlap, such as a token read apart from its first literal, still meets 8.
+      if (latency > LATENCY_PLAN)
+        fail($sformatf("the literal at position %0d of page %h reached the output %0d cycles after its beat (%0d parser cycles ahead of it in the beat allowed for), planned %0d, limit %0d",
+                       8 * int'(record[24:16]) + slot, record[15:0],
+                       latency + probe_ahead[probe] - int'(probe_paired[probe]),
+                       probe_ahead[probe] - int'(probe_paired[probe]), LATENCY_PLAN, LATENCY_LIMIT));
     end
   endfunction
 
@@ -385,6 +391,20 @@ module rgx_lane_tb;
     return 1'b0;
   endfunction
 
+  // The parser reads a token and the first literal of its run in one cycle, when both lie
+  // in one half and the run has no length extension.
+  function automatic bit read_with_token(input int source [$], input bit literal [$], input int position);
+    int first;
+    int last;
+    first = position;
+    while (first > 0 && literal[first - 1])
+      first--;
+    last = position;
+    while (last + 1 < literal.size() && literal[last + 1])
+      last++;
+    return source[first] / 8 == source[position] / 8 && source[first] % 8 != 0 && last - first + 1 < 15;
+  endfunction
+
   // Queues one page (descriptor and halves) with its records, checked against the
   // bench's own search. In the latency run every accepting literal becomes a probe, and
   // the gaps let the lane drain before each half and stall after a probed one.
@@ -439,6 +459,7 @@ module rgx_lane_tb;
       probe_index[{records[0][15:0], 13'(position)}] = probe_beat.size();
       probe_beat.push_back(first + half);
       probe_ahead.push_back(source[position] % 8);
+      probe_paired.push_back(read_with_token(source, literal, position));
       probe_done.push_back(1'b0);
       if (first + half + 1 < beat_gap.size())
         beat_gap[first + half + 1] = 40;
@@ -581,6 +602,41 @@ module rgx_lane_tb;
     add_text_page(tag, body, text);
   endfunction
 
+  // Latency pages with the token in the half of its probe: five filler bytes and a copy of
+  // them fill half 0, and the next token opens half 1 with 'count' literals, 'lead' filler
+  // bytes and then "error". The token and its first literal are read together.
+  function automatic void add_paired_page(input bit [15:0] tag, input int count);
+    bit [7:0] body [$];
+    bit [7:0] text [$];
+    bit [7:0] word [$];
+    int lead;
+    int slot;
+    int length;
+    lead = (count - 5) % 3;
+    slot = count % 8;
+    length = 4 + ((slot - lead - 5) % 8 + 8) % 8;
+    word = '{8'h65, 8'h72, 8'h72, 8'h6F, 8'h72};
+    body = '{8'(80 | (length - 4))};
+    repeat (5)
+      body.push_back(8'h78);
+    body.push_back(8'h01);
+    body.push_back(8'h00);
+    body.push_back(8'(count << 4));
+    repeat (lead)
+      body.push_back(8'h78);
+    foreach (word[index])
+      body.push_back(word[index]);
+    repeat (count - 5 - lead)
+      body.push_back(8'h78);
+    repeat (5 + length + lead)
+      text.push_back(8'h78);
+    foreach (word[index])
+      text.push_back(word[index]);
+    repeat (count - 5 - lead)
+      text.push_back(8'h78);
+    add_text_page(tag, body, text);
+  endfunction
+
   // RUN
   task automatic reset_lane();
     rst_n = 1'b0;
@@ -661,6 +717,8 @@ module rgx_lane_tb;
       end
       for (int slot = 0; slot < 8; slot++)
         add_latency_page(16'hE100 | 16'(slot), slot, 3);
+      for (int count = 5; count < 15; count++)
+        add_paired_page(16'hE200 | 16'(count), count);
     end
     reset_lane();
     load_tables(test_name == "stalls" ? 30 : 0);
