@@ -1176,6 +1176,8 @@ module rgx_top_tb;
     feed_mode = FEED_RANDOM;
 
     // APB RESET ALONE IN MID-TRAFFIC
+    // The write on the bus while apb_rst_n is low must not be taken, so TBL_ADDR keeps
+    // its value.
     apb_read(REG_TBL_ADDR, saved_address);
     wait_cycles(random_range(150, 400));
     note("apb_rst_n alone");
@@ -1185,10 +1187,12 @@ module rgx_top_tb;
         @(posedge apb_clk);
         #(APB_SKEW_NS);
         apb_free_time = $realtime;
-        apb_access(1'b0, REG_ID, 32'h0, value, outcome);
+        apb_access(1'b1, REG_TBL_ADDR, saved_address ^ 32'h0000_1555, value, outcome);
       end
     join
     apb_free_time = $realtime;
+    if (outcome != APB_ABORTED)
+      fail($sformatf("the TBL_ADDR write during apb_rst_n ended with outcome %0d", outcome));
     apb_expect(REG_CTRL, 32'h1, "CTRL after an APB reset alone");
     apb_expect(REG_TBL_ADDR, saved_address, "TBL_ADDR after an APB reset alone");
     wait_traffic_done();
