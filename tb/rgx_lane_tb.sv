@@ -603,8 +603,8 @@ module rgx_lane_tb;
   endfunction
 
   // Latency pages with the token in the half of its probe: five filler bytes and a copy of
-  // them fill half 0, and the next token opens half 1 with 'count' literals, 'lead' filler
-  // bytes and then "error". The token and its first literal are read together.
+  // them fill half 0, and the next token opens half 1. Its 'count' literals are 'lead'
+  // filler bytes, "error" and filler, so the token is read together with its first literal.
   function automatic void add_paired_page(input bit [15:0] tag, input int count);
     bit [7:0] body [$];
     bit [7:0] text [$];
@@ -616,7 +616,7 @@ module rgx_lane_tb;
     slot = count % 8;
     length = 4 + ((slot - lead - 5) % 8 + 8) % 8;
     word = '{8'h65, 8'h72, 8'h72, 8'h6F, 8'h72};
-    body = '{8'(80 | (length - 4))};
+    body = '{8'h50 | 8'(length - 4)};
     repeat (5)
       body.push_back(8'h78);
     body.push_back(8'h01);
