@@ -138,3 +138,25 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0
      - 2,984
      - SRAM clock lead at FF
+   * - r12
+     - rgx_top
+     - 77fdf19
+     - ECO stage, GDS; slack, clocks and electrical of the sign-off command
+     - +45.8
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 (router)
+     - 5,163
+     - the top's clock trunk, test-control rails and far scan inputs
+   * - r14
+     - both
+     - 922a95e
+     - function groups of the sign-off command (lock, design, bench, coverage, mutants)
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - surviving mutants: two caught by stronger benches, seven argued equivalent
