@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from excerpt.tsv; regenerate, do not edit.
 
-.. list-table:: clk at u_lane0's clock pin and macro clock pins, flat, late arrivals (run r07)
+.. list-table:: clk at u_lane0's clock pin and macro clock pins, flat, late arrivals (run r13)
    :header-rows: 1
 
    * - pin
@@ -9,97 +9,97 @@
      - lead SS (ps)
      - lead FF (ps)
    * - ``u_lane0/clk``
-     - 261.6
-     - 169.5
+     - 265.5
+     - 181.3
      - \-
      - \-
    * - ``u_lane0/g_bank[0].u_history.u_macro/rclk``
-     - 434.2
-     - 266.5
-     - 12.0
-     - 8.8
+     - 425.2
+     - 270.8
+     - 24.1
+     - 16.2
    * - ``u_lane0/g_bank[0].u_history.u_macro/wclk``
-     - 433.5
-     - 265.8
-     - 12.7
-     - 9.5
+     - 424.5
+     - 270.1
+     - 24.8
+     - 16.9
    * - ``u_lane0/g_bank[0].u_state.u_macro/rclk``
-     - 433.6
-     - 265.9
-     - 12.6
-     - 9.4
+     - 424.5
+     - 270.1
+     - 24.8
+     - 16.9
    * - ``u_lane0/g_bank[0].u_state.u_macro/wclk``
-     - 432.9
-     - 265.3
-     - 13.2
-     - 10.1
+     - 423.8
+     - 269.5
+     - 25.4
+     - 17.6
    * - ``u_lane0/g_bank[1].u_history.u_macro/rclk``
-     - 430.3
-     - 262.7
-     - 15.9
-     - 12.6
+     - 421.3
+     - 267.0
+     - 27.9
+     - 20.0
    * - ``u_lane0/g_bank[1].u_history.u_macro/wclk``
-     - 429.6
-     - 262.1
-     - 16.5
-     - 13.3
+     - 420.7
+     - 266.4
+     - 28.6
+     - 20.6
    * - ``u_lane0/g_bank[1].u_state.u_macro/rclk``
-     - 429.6
-     - 261.9
-     - 16.6
-     - 13.4
+     - 420.4
+     - 266.0
+     - 28.9
+     - 21.0
    * - ``u_lane0/g_bank[1].u_state.u_macro/wclk``
-     - 428.9
-     - 261.3
-     - 17.3
-     - 14.0
+     - 419.7
+     - 265.4
+     - 29.5
+     - 21.7
    * - ``u_lane0/g_bank[2].u_history.u_macro/rclk``
-     - 432.7
-     - 265.1
-     - 13.4
-     - 10.3
+     - 422.1
+     - 267.7
+     - 27.2
+     - 19.3
    * - ``u_lane0/g_bank[2].u_history.u_macro/wclk``
-     - 432.1
-     - 264.4
-     - 14.1
-     - 10.9
+     - 421.4
+     - 267.0
+     - 27.8
+     - 20.0
    * - ``u_lane0/g_bank[2].u_state.u_macro/rclk``
-     - 431.7
-     - 264.0
-     - 14.5
-     - 11.3
+     - 420.9
+     - 266.5
+     - 28.3
+     - 20.5
    * - ``u_lane0/g_bank[2].u_state.u_macro/wclk``
-     - 431.0
-     - 263.4
-     - 15.2
-     - 12.0
+     - 420.2
+     - 265.9
+     - 29.0
+     - 21.1
    * - ``u_lane0/g_bank[3].u_history.u_macro/rclk``
-     - 439.0
-     - 270.6
-     - 7.2
-     - 4.7
+     - 421.3
+     - 271.3
+     - 28.0
+     - 15.7
    * - ``u_lane0/g_bank[3].u_history.u_macro/wclk``
-     - 438.3
-     - 270.0
-     - 7.9
-     - 5.4
+     - 420.6
+     - 270.6
+     - 28.6
+     - 16.4
    * - ``u_lane0/g_bank[3].u_state.u_macro/rclk``
-     - 438.1
-     - 269.9
-     - 8.1
-     - 5.4
+     - 425.2
+     - 270.8
+     - 24.0
+     - 16.2
    * - ``u_lane0/g_bank[3].u_state.u_macro/wclk``
-     - 437.4
-     - 269.2
-     - 8.8
-     - 6.1
+     - 424.6
+     - 270.1
+     - 24.7
+     - 16.9
    * - ``u_lane0/g_table[0].u_table.u_macro/clk``
-     - 420.0
-     - 255.9
-     - 26.2
-     - 19.4
+     - 418.9
+     - 263.7
+     - 30.4
+     - 23.3
    * - ``u_lane0/g_table[1].u_table.u_macro/clk``
-     - 420.5
-     - 256.4
-     - 25.6
-     - 18.9
+     - 419.5
+     - 264.3
+     - 29.8
+     - 22.7

@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from lanes.tsv; regenerate, do not edit.
 
-.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r07)
+.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r13)
    :header-rows: 1
 
    * - placement
@@ -11,58 +11,58 @@
      - hold FF (ps)
      - at pin
    * - ``u_lane0``
-     - 261.6
-     - 169.5
-     - 230.1
-     - ``scan_in[1]``
-     - 10.9
-     - ``out_data[13]``
-   * - ``u_lane1``
-     - 261.4
-     - 169.3
-     - 228.3
-     - ``scan_in[1]``
-     - 13.5
-     - ``out_data[16]``
-   * - ``u_lane2``
-     - 274.2
-     - 179.9
-     - 141.3
-     - ``scan_out[0]``
-     - 31.6
-     - ``out_data[35]``
-   * - ``u_lane3``
-     - 274.0
-     - 179.8
-     - 124.7
-     - ``scan_in[1]``
-     - 19.6
-     - ``sts_page_error``
-   * - ``u_lane4``
-     - 265.6
-     - 178.9
-     - 39.7
-     - ``scan_in[1]``
-     - 29.3
-     - ``sts_page_error``
-   * - ``u_lane5``
-     - 266.3
-     - 179.7
-     - 97.2
+     - 265.5
+     - 181.3
+     - 206.3
      - ``scan_in[0]``
-     - 29.3
+     - 16.4
+     - ``out_data[12]``
+   * - ``u_lane1``
+     - 265.6
+     - 181.4
+     - 212.0
+     - ``scan_in[0]``
+     - 17.1
+     - ``out_data[10]``
+   * - ``u_lane2``
+     - 266.6
+     - 182.4
+     - 144.3
+     - ``scan_in[0]``
+     - 25.4
+     - ``out_data[16]``
+   * - ``u_lane3``
+     - 266.4
+     - 182.2
+     - 149.6
+     - ``scan_in[0]``
+     - 15.7
+     - ``out_data[12]``
+   * - ``u_lane4``
+     - 275.3
+     - 191.7
+     - 94.2
+     - ``scan_in[0]``
+     - 32.9
+     - ``sts_page_done``
+   * - ``u_lane5``
+     - 275.0
+     - 191.4
+     - 87.2
+     - ``scan_in[0]``
+     - 26.1
      - ``sts_page_done``
    * - ``u_lane6``
-     - 266.7
-     - 180.3
-     - 31.5
-     - ``scan_in[1]``
-     - 37.7
-     - ``sts_page_done``
+     - 275.3
+     - 192.0
+     - 68.5
+     - ``scan_in[0]``
+     - 67.8
+     - ``tbl_data[8]``
    * - ``u_lane7``
-     - 267.4
-     - 181.0
-     - 12.1
-     - ``scan_in[1]``
-     - 31.0
-     - ``sts_page_error``
+     - 275.5
+     - 192.2
+     - 74.5
+     - ``scan_in[0]``
+     - 68.9
+     - ``tbl_data[8]``

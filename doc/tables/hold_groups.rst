@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from hold_groups.tsv; regenerate, do not edit.
 
-.. list-table:: Worst hold path of each group at FF, flat, functional mode (run r07)
+.. list-table:: Worst hold path of each group at FF, flat, functional mode (run r13)
    :header-rows: 1
 
    * - group
@@ -12,42 +12,42 @@
      - capture clock (ps)
      - risk (under 5 ps)
    * - feedthrough stations
-     - 8.2
-     - ``u_ft_station1.u_data.q[136]``
-     - ``u_ft_station1.u_data.q[207]``
+     - 9.1
+     - ``u_ft_station0.u_data.q[250]``
+     - ``u_ft_station0.u_data.q[192]``
      - 0
-     - 249.5
-     - 286.6
+     - 252.9
+     - 291.8
      - no
    * - dispatcher
-     - 7.8
-     - ``g_column[2].u_drop.g_channel[1].u_channel.link_data[36]``
-     - ``u_dispatcher.bus_data[468]``
+     - 11.2
+     - ``g_column[2].u_drop.g_channel[1].u_channel.link_data[29]``
+     - ``u_dispatcher.bus_data[455]``
      - 0
-     - 244.5
-     - 280.6
+     - 256.9
+     - 298.0
      - no
    * - lane port registers
-     - 10.9
-     - ``u_lane0/u_reporter.out_data[13]``
-     - ``g_link[0].g_relay[0].u_relay.skid_data[13]``
+     - 15.7
+     - ``u_lane3/u_reporter.out_data[12]``
+     - ``g_link[3].g_relay[1].u_relay.skid_data[12]``
      - 0
-     - 233.8
-     - 286.8
+     - 244.4
+     - 294.6
      - no
    * - SRAM macro inputs
-     - 23.5
-     - ``u_lane2/u_parser.g_queue[2].stored[19]``
-     - ``u_lane2/g_bank[2].u_history.u_macro``
-     - 0
-     - 242.8
-     - 275.9
+     - 20.0
+     - ``u_lane7/u_dfa.g_staging[0].held_word[17]``
+     - ``u_lane7/g_table[0].u_table.u_macro``
+     - 1
+     - 258.8
+     - 274.8
      - no
    * - other top registers
-     - 6.9
-     - ``apb_pwdata[9]``
-     - ``u_apb_bridge.request_wdata[9]``
+     - 7.5
+     - ``apb_paddr[0]``
+     - ``u_apb_bridge.request_addr[0]``
      - 0
      - \-
-     - 45.3
+     - 39.0
      - no
