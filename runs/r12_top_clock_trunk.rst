@@ -93,4 +93,4 @@ Results
      - 7.6%
      - 3.9%
 
-The top's flops fall within 25 ps of the lanes' mean on average, but the earliest lie 27.6 ps ahead and the latest 30.1 ps behind, because each set's own tree spreads its flops by 30 to 40 ps. This target of the Clock section is missed by up to 5 ps at the extremes. The flat insertion and skew stay well inside their limits (run r13).
+These are the flow's own readings, with the lanes' mean sink arrival taken from the routed lane's clock report. The flat clock report of run r13 reads the same layout differently: there the lanes' flops lie 184 ps below their pins, not 213.7, because the lane's own run drives its clock port through the constraints' driving cell. In flat timing the top's mean sink is 16.7 ps after the lanes' mean at SS and 1.2 ps at FF, inside the Clock section's 25 ps, and the top's sinks run from 6.0 ps ahead to 51.7 ps behind. The latest is ``u_ft_station1.out_valid``, a set of one flop whose chain came out about 57 ps later after routing than its estimate. Flat insertion is 418.9 to 505.9 ps and flat skew 87.0 ps with the macro pins (limits 595 and 100 ps). Taking the lane's latency from a flat run, and a set of one flop off a chain of its own, are the next steps for the clock.
