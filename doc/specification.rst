@@ -567,7 +567,7 @@ The feedthrough stations have no reset. ``ft_out_valid`` is known three ``clk`` 
 Test and clock gating
 ---------------------
 
-Every flop is a scan flop. Chains are stitched by location after a first placement, one clock domain to a chain, and each lane chain has its own top-level port pair. Once the clock tree is built, the top's chains are walked again leaf by leaf. Two flops on one leaf of the tree are clocked together, so the scan hop between them needs no hold cell, while a hop between leaves needed 0.8 of one on average on the layout of run r07.
+Every flop is a scan flop. Chains are stitched by location after a first placement, one clock domain to a chain, and each lane chain has its own top-level port pair. Once the clock tree is built, the top's chains are walked again leaf by leaf. Two flops on one leaf of the tree are clocked together, so the scan hop between them needs no hold cell, while a hop between leaves needed 0.8 of one on average on the layout of run r07. At the top, ``scan_en`` and ``test_mode`` each start at a buffer beside their pin and run east along the spine with a repeater every 80 um, and each load hangs from the nearest repeater. A net behind those rails that still spreads over 80 um gets a rail of its own from its driver, so no test-control pin sees a slow edge across the die (run r12).
 
 .. list-table::
    :header-rows: 1
