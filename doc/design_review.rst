@@ -105,42 +105,42 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - high
      - A trunk of our own runs along the spine to one tap a lane column, and the top's sinks hang in sets from buffer chains aimed at the lanes' mean sink arrival, each station and the west region with a set of its own.
      - run r12 (clock report and trunk arrivals), run r13 (sign-off clocks check)
-     - see run r13
+     - port skew 37.3 ps at SS against 58.8; lane pins within 10.1 ps; flat skew 87.0 ps (run r13)
    * - R16
      - The ``scan_en`` port drives the two root buffers of its tree across the die, at 0.50 ns of slew against 0.32 at SS (run r07).
      - medium
      - Each test control runs from a buffer at its pin along a repeater rail, and every net behind it that still spreads over a rail step gets a rail of its own.
      - run r12, run r13 (sign-off electrical check in both modes)
-     - see run r13
+     - worst slew 0.205 ns at SS, the electrical check passes in both modes (run r13)
    * - R17
      - ``scan_in[15]`` to ``u_lane7/scan_in[1]`` misses setup by 3.1 ps in functional mode, because 430 um of wire from the west edge must fit the port budget and the lane's own input path (run r07).
      - medium
      - The top's sinks lead the lanes' by 10 ps, so the port registers' mean, from which the budget counts, moves ahead of the lanes' capture. The path stays timed under the budget of the other ports.
      - run r12, run r13 (sign-off slack check, flat timing)
-     - see run r13
+     - +45.8 ps at SS in the command, +68.5 ps in flat timing (run r13)
    * - R18
      - The sign-off configuration feeds the top's drop analysis at its M8 pin shapes, and the lanes count 0 mW when their own run is not in the build folder, so the top's 0.96% is optimistic. From the bump sites of the plan the drop is 2.12% against 2.0%.
      - high
      - The bump sites are generated from the die and the mesh pitch and written into the configuration, and the M8 and M9 mesh is widened to 2.0 um at a 10 um pitch.
      - run r10, run r13 (sign-off ir check)
-     - see run r13
+     - 1.16% on VDD and 1.03% on VSS at the top, 1.82% with the lane's own (run r13)
    * - R19
      - The top's own scan chains hold 3,076 flops against 1,800 in a lane chain, so the top sets the shift time, and most hold cells sit on scan hops between clock leaves (run r04, run r07).
      - medium
      - The top takes six ``clk`` chains, and each chain is walked again by clock leaf once the tree is built.
      - run r09, run r13 (scan shift check, hold-cell share)
-     - see run r13
+     - 1,800 shift cycles a load; hold cells 3.88% of the top's cell area (run r13)
    * - R20
      - The far SRAM banks lead their lane's flops by 5 to 15 ps at FF, against the 12 ps of the Clock section, because the feed buffer sizes jump from BUFx4 to BUFx6f.
      - medium
      - BUFx4f and BUFx5 join the feed sizes.
      - run r11, run r13 (clock report)
-     - see run r13
+     - least lead 15.7 ps at FF and 24.0 ps at SS, flat (run r13)
    * - R21
      - DRC was not run on the top's final layout in run r07.
      - high
      - The sign-off run on the final layout includes DRC.
      - run r13
-     - see run r13
+     - passes on the command's draw of 340 of the 1,700 windows; the others were not checked (run r13)
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.

@@ -149,6 +149,17 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0 (router)
      - 5,163
      - the top's clock trunk, test-control rails and far scan inputs
+   * - r13
+     - both
+     - a136d72
+     - sign-off from a clean checkout, SIGNOFF PASS at both levels, and the release runs
+     - +8.1 (lane), +45.8 (top)
+     - 0
+     - +7.5, +7.1 (FF)
+     - 0
+     - 0
+     - 2,984 (lane), 5,163 (top)
+     - release 1.0
    * - r14
      - both
      - 922a95e
