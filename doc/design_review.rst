@@ -141,6 +141,6 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - high
      - The sign-off run on the final layout includes DRC.
      - run r13
-     - passes on the command's draw of 340 of the 1,700 windows; the others were not checked (run r13)
+     - passes on two draws of 340 of the 1,700 windows each; windows outside them were not checked (run r13)
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.
