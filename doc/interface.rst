@@ -260,8 +260,17 @@ APB accesses are 32 bits wide at word addresses. ``apb_pready`` is low until the
    * - ``0x018``
      - ``ID``
      - RO
-     - ``0x52475801``
-     - design identifier
+     - ``0x52475802``
+     - design identifier, revision 2
+   * - ``0x01C``
+     - ``ERR_LANES``
+     - RW1C
+     - 0
+     - ``[7:0]`` lane k ended a page with an error record, ``[31:8]`` read 0
+
+``ERR_LANES`` bit k is set by the same page end that ``ERRORS`` counts for lane k, one cycle before the count changes, so a read of ``ERRORS`` that shows the page is never followed by a read of ``ERR_LANES`` without the bit unless software cleared it. A write clears each bit that it writes as 1 and leaves the others. When a lane's error and a write that clears its bit fall in the same cycle, the bit stays set. Only the main reset clears the register.
+
+Release 1.0 has no ``ERR_LANES``, and its ``ID`` reads ``0x52475801``. There an access to ``0x01C`` returns ``apb_pslverr``.
 
 Lane k is idle when none of its pages is open at the page input, its drop FIFO is empty, and the lane reports ``sts_idle``. A lane reports ``sts_idle`` when no page is open inside it and its pipeline holds no byte. Records may still wait in the lane and the merger. ``STATUS`` reads 0 (busy) from reset until the lanes report.
 
@@ -310,6 +319,8 @@ Requests that meet
      - the access is decided in the ``clk`` domain once; if the reset came first it returns ``apb_pslverr`` and does nothing, otherwise it completes normally
    * - the main reset asserted during a table load
      - the tables are undefined; software loads them again
+   * - a lane's error and an ``ERR_LANES`` write that clears its bit, in one cycle
+     - the bit stays set
    * - two lanes' records at the merger
      - round-robin over the lanes; order between lanes is free
    * - a copy reading a position still being written

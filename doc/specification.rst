@@ -312,7 +312,9 @@ On the die of the Floorplan section the trunk runs 262 um from the port to the f
 * the west region's flops, each feedthrough station's flops, and the spine's flops by nearest column
 * the flops behind each clock gate, with the gate's clock pin as the set's root
 
-Each set hangs from a chain of buffers that starts at its column's branch buffer, or at the second split for a set more than 80 um from the spine (the outer stations). The chain's length and its last buffer's size bring the set's mean arrival at SS to the lanes' mean sink arrival less 20 ps. The lanes' mean sink arrival is their clock pins' mean plus the mean flop latency in the routed lane's clock report. The top's sinks lead by 20 ps because the scan inputs of the far lanes run 430 um from the west edge against a port budget counted from the top's own registers. The lead stays inside the 25 ps of the table below.
+Each set hangs from a chain of buffers that starts at its column's branch buffer, or at the second split for a set more than 80 um from the spine (the outer stations). The chain's length and its last buffer's size bring the set's mean arrival at SS to the lanes' mean sink arrival less 10 ps. The lanes' mean sink arrival is their clock pins' mean plus the mean flop latency in the routed lane's clock report. The top's sinks lead a little because the scan inputs of the far lanes run 430 um from the west edge against a port budget counted from the top's own registers. A lead of 20 ps was planned first. With the test-control rails of run r12 the far scan inputs pass at 10 ps, which keeps the top's sinks closer to the lanes' (run r13). The lead stays inside the 25 ps of the table below.
+
+The lane's flop latency in its own clock report (213.7 ps) counts the constraints' driving cell on the lane's clock port, while flat timing puts the lanes' flops 184 ps below their pins. The top's sinks therefore land later than aimed. In flat timing their mean sits 16.7 ps after the lanes' mean, and single sets reach 51.7 ps (run r13). A next full build would take the lane's latency from a clock report without the driving cell, or from flat timing, and re-aim the small sets after routing.
 
 .. list-table::
    :header-rows: 1
@@ -647,6 +649,35 @@ The Python reference model holds the page format, a compressor, the DFA builder 
      - every feedthrough beat across resets of either domain
 
 The lane bench ``rgx_lane_tb`` has the runs ``smoke``, ``offsets``, ``malformed``, ``stalls`` and ``latency``. The project's own scripts cover a scan shift through every chain, a four-state reset check, flat timing across both levels, the clock report, the hold-buffer share, the SLVT share, utilisation and the floorplan rules.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the register ``ERR_LANES`` and revision 2 of ``ID`` (Oranmore-RGX Interface, Registers). It is built as a functional ECO on the routed 1.0 top, so the lanes, the macros, the ports, the outline and the power grid stay exactly those of 1.0. The 1.0 RTL and scripts are left as they are, and the RTL and testbench changes are patches in ``eco/`` that the build applies to a copy.
+
+We synthesise the patched RTL with the 1.0 synthesis script and compare it with the 1.0 netlist endpoint by endpoint (every register, clock gate and lane input, and every output port). Random patterns find the endpoints that differ, and an SMT solver proves the rest equal where their cells differ. Exactly 17 registers change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - change
+   * - ``u_regs.err_lanes[7:0]``
+     - new, set by ``lane_page_error``, cleared by a write of 1
+   * - ``u_apb_bridge.response_rdata[7:0]``
+     - the read multiplexer gains ``ERR_LANES``, and ``ID`` bits 0 and 1 change
+   * - ``u_apb_bridge.response_error``
+     - ``0x01C`` joins the address map
+
+The fan-in cones of these registers in the patched netlist hold 179 cells, down to registers and constants. They are copied into the 1.0 database under new names, the changed registers' D pins move to them, and the old cells that then drive nothing are removed. Cells of the old cones that still feed other logic stay.
+
+* Placement. The registers lie in the west region between x = 24 and 42 um at y = 146 to 165 um. Each new cell starts at the mean of the existing pins that it connects to, cells between new cells at the mean of their neighbours, and the whole set is legalised with every existing cell locked. Only new cells and buffers then move.
+* Clock. The eight new flops hang from one existing ``clk`` leaf of the west region's set, the one with the fewest sinks among those that reach within 15 um of the flops. No tree cell is added or moved, and the leaf's buffer drives eight more flops.
+* Scan. The new flops join the ``clk`` chain of the nearest flop on that leaf, right after it, so the hops between them stay on one leaf and need no hold cell. That chain grows by 8 flops, well under the 1,800 of a load.
+* Hold and setup. The router's repair runs on the new cells alone, at FF for hold with the 1.0 ECO's margin and at SS for setup. The new paths run from registers in the same region, so we expect a few hold cells and no setup repair.
+* Routing. Global routing is incremental, the wires of every net whose pins changed are removed and routed again, and fill goes back in.
+
+The ECO's sign-off configuration compares the final layout with the routed 1.0 database. It keeps the ports, pin shapes and order, the outline, the placement of every 1.0 cell, the clock tree, and the M8 and M9 mesh with its vias. It lists as exceptions the cells removed with the old cones (their places are freed) and the eight new flops (new sinks of the tree). The logic is not kept, since it changes on purpose, and the equivalence check against the patched netlist stands for it. The goals, from the figures above with room for hold cells, are at most 260 cells added, 200 removed, none moved or resized, and 700 nets rerouted.
 
 Sizes
 -----
