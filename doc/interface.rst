@@ -268,7 +268,7 @@ APB accesses are 32 bits wide at word addresses. ``apb_pready`` is low until the
      - 0
      - ``[7:0]`` lane k ended a page with an error record, ``[31:8]`` read 0
 
-``ERR_LANES`` bit k is set by the same page end that ``ERRORS`` counts for lane k, one cycle before the count changes, so a read of ``ERRORS`` that shows the page is never followed by a read of ``ERR_LANES`` without the bit unless software cleared it. A write clears each bit that it writes as 1 and leaves the others. When a lane's error and a write that clears its bit fall in the same cycle, the bit stays set. Only the main reset clears the register.
+``ERR_LANES`` bit k is set by the same page end that ``ERRORS`` counts for lane k, one cycle before the count changes, so a read of ``ERRORS`` that shows the page is never followed by a read of ``ERR_LANES`` without the bit, unless software cleared it or a main reset came between. A write clears each bit that it writes as 1 and leaves the others. When a lane's error and a write that clears its bit fall in the same cycle, the bit stays set. Of the two resets, only the main reset clears it.
 
 Release 1.0 has no ``ERR_LANES``, and its ``ID`` reads ``0x52475801``. There an access to ``0x01C`` returns ``apb_pslverr``.
 
@@ -317,6 +317,8 @@ Requests that meet
      - not taken; ``apb_pready`` stays low
    * - the main reset asserted during an APB access
      - the access is decided in the ``clk`` domain once; if the reset came first it returns ``apb_pslverr`` and does nothing, otherwise it completes normally
+   * - the APB reset asserted during an access
+     - the access may already have been decided in the ``clk`` domain and applied, and it is not answered; after an ``ERR_LANES`` clear, software reads the register before clearing again
    * - the main reset asserted during a table load
      - the tables are undefined; software loads them again
    * - a lane's error and an ``ERR_LANES`` write that clears its bit, in one cycle
