@@ -669,15 +669,15 @@ We synthesise the patched RTL with the 1.0 synthesis script and compare it with 
    * - ``u_apb_bridge.response_error``
      - ``0x01C`` joins the address map
 
-The fan-in cones of these registers in the patched netlist hold 179 cells, down to registers and constants. They are copied into the 1.0 database under new names, the changed registers' D pins move to them, and the old cells that then drive nothing are removed. Cells of the old cones that still feed other logic stay.
+The fan-in cones of these registers in the patched netlist hold 179 cells down to registers and constants, but most of that logic already stands in the 1.0 layout (the address decode, the reset and ``test_mode`` gating, the read multiplexer's other terms). A net of the new cones that carries the same function as a net of the 1.0 layout is therefore taken from the layout: candidates agree on every random pattern, and the solver proves each one. This leaves 90 cells to copy, the decode of ``0x01C``, the new multiplexer terms and the next-state logic of ``ERR_LANES``. They are copied into the 1.0 database under new names, the changed registers' D pins move to them, and the old cells that then drive nothing are removed (32 on the layout of run r15). Cells of the old cones that still feed other logic stay.
 
-* Placement. The registers lie in the west region between x = 24 and 42 um at y = 146 to 165 um. Each new cell starts at the mean of the existing pins that it connects to, cells between new cells at the mean of their neighbours, and the whole set is legalised with every existing cell locked. Only new cells and buffers then move.
-* Clock. The eight new flops hang from one existing ``clk`` leaf of the west region's set, the one with the fewest sinks among those that reach within 15 um of the flops. No tree cell is added or moved, and the leaf's buffer drives eight more flops.
-* Scan. The new flops join the ``clk`` chain of the nearest flop on that leaf, right after it, so the hops between them stay on one leaf and need no hold cell. That chain grows by 8 flops, well under the 1,800 of a load.
-* Hold and setup. The router's repair runs on the new cells alone, at FF for hold with the 1.0 ECO's margin and at SS for setup. The new paths run from registers in the same region, so we expect a few hold cells and no setup repair.
+* Placement. The register block sits in the west region between x = 24 and 42 um at y = 146 to 165 um. The eight new flops start at the centre of the block's own cells (32.7, 155.2 um), each other new cell at the mean of the cells that it connects to, and the whole set is legalised with every existing cell locked. Only new cells and buffers then move. A new input whose source reaches it through a 1.0 buffer tree, or that several 1.0 nets carry, is taken from the net whose driver is nearest, so no new wire runs back to a tree's root.
+* Clock. The eight new flops hang from one existing ``clk`` leaf, chosen among the leaves that reach within 15 um of them as the one whose slowest sink has the most room under the clock slew limit. No tree cell is added or moved, and the leaf's buffer drives eight more flops. On the 1.0 layout the candidates' slowest sinks lie at 36.6 to 44.0 ps at SS, and the west set's leaf 5 (54 sinks) is taken.
+* Scan. The new flops join the ``clk`` chain just ahead of the nearest flop on that leaf, nearest first, so the hops between them stay on one leaf and need no hold cell. That chain grows from 1,538 to 1,546 flops, under the 1,800 of a load. The eight added inversions are an even number, so the chain's polarity downstream does not change.
+* Hold and setup. The set inputs come from the return path's page-error registers, which lie on spine leaves up to 175 um east of the block. Their paths to the 1.0 error counter have over 700 ps of setup slack at SS, so the long wires cost nothing. The router's repair runs on the new cells and nets alone, at SS for setup with 5 ps of margin and at FF for hold with the 1.0 ECO's 2 ps, and we expect no repair.
 * Routing. Global routing is incremental, the wires of every net whose pins changed are removed and routed again, and fill goes back in.
 
-The ECO's sign-off configuration compares the final layout with the routed 1.0 database. It keeps the ports, pin shapes and order, the outline, the placement of every 1.0 cell, the clock tree, and the M8 and M9 mesh with its vias. It lists as exceptions the cells removed with the old cones (their places are freed) and the eight new flops (new sinks of the tree). The logic is not kept, since it changes on purpose, and the equivalence check against the patched netlist stands for it. The goals, from the figures above with room for hold cells, are at most 260 cells added, 200 removed, none moved or resized, and 700 nets rerouted.
+The ECO's sign-off configuration compares the final layout with the routed 1.0 database. It keeps the ports, pin shapes and order, the outline, the placement of every 1.0 cell, the clock tree, and the M8 and M9 mesh with its vias. It lists as exceptions the cells removed with the old cones (their places are freed) and the eight new flops (new sinks of the tree). The logic is not kept, since it changes on purpose, and the equivalence check against the patched netlist stands for it. The goals, from the figures above with room for hold cells, are at most 130 cells added, 60 removed, none moved or resized, and 400 nets rerouted.
 
 Sizes
 -----
