@@ -158,3 +158,11 @@ $(ECO1_DIR)/views/rgx_top_%.sdc: $(ECO1_DIR)/eco/eco.odb flow/handoff.tcl constr
 	  $(PNR_RUN) flow/handoff.tcl > $(@D)/handoff_$*.log 2>&1 || (tail -20 $(@D)/handoff_$*.log; exit 1)
 
 handoff-eco1: $(ECO1_DIR)/eco/eco.gds $(ECO1_DIR)/views/routed.sha $(foreach mode,$(VIEW_MODES),$(ECO1_DIR)/views/rgx_top_$(mode).sdc)
+
+handoff: handoff-eco1
+
+# EARLY SIGN-OFF
+# The 1.1 top's constraints on its synthesised netlist.
+.PHONY: early-eco1
+early-eco1: $(ECO1_SYNTH)/synth.v
+	$(SIGNOFF) run signoff/rgx_top_eco1.toml --early $< --out build/signoff/rgx_top_eco1.early
