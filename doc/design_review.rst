@@ -1,7 +1,7 @@
 Oranmore-RGX Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. Every row names the testbench run or the layout run that covers it.
+The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan (Specification, Release 1.1 ECO) and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. Every row names the testbench run or the layout run that covers it.
 
 The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_lane_tb``, selected by ``+test=``, and the timing runs on the routed design.
 
@@ -142,5 +142,41 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - The sign-off run on the final layout includes DRC.
      - run r13
      - passes on two draws of 340 of the 1,700 windows each; windows outside them were not checked (run r13)
+   * - R22
+     - The ECO plan placed each new cell at the mean of the existing pins that it connects to. The set logic of ``ERR_LANES`` starts on the return path's page-error registers at x = 93 to 175 um, so the eight flops started at x = 71 to 100 um, out of reach of every west clock leaf. Hung on a west leaf anyway, the worst sink slew reads 105 to 112 ps against the tree's 50 ps (placement estimate), and the frozen tree allows no new tree cell.
+     - high
+     - The new flops start at the centre of the register block's own cells (32.7, 155.2 um), and only the other new cells follow their neighbours. The page-error wires run long, on paths with over 700 ps of setup slack at SS.
+     - run r15 (ECO stage log, sign-off electrical and slack checks)
+     - flops legalised beside the block; electrical and slack pass (run r15)
+   * - R23
+     - Copying the new cones down to registers and constants pulls in an inverter on the ``test_mode`` port and the reset gating of ``u_reset_stage0`` to ``u_reset_stage3``. The ``test_mode`` port net gets a second load beside its rail buffer, and the inverter's output spreads 150 um with no rail, against the rule of the Test and clock gating section.
+     - medium
+     - A net of the new cones that carries the same function as a 1.0 net is taken from the layout (every pattern agrees and the SMT solver proves it), so only new logic is copied: 90 cells in place of 179, with no ``test_mode`` or reset logic. A source with a 1.0 buffer tree is taken from the tree net nearest each new cell.
+     - run r15 (the cone report, sign-off equivalence and electrical checks)
+     - no copied cell reads ``test_mode`` or a reset stage; equivalence with the patched netlist proved (run r15)
+   * - R24
+     - The ``eco/`` folder held only the RTL patch. On the patched RTL every run of the 1.0 bench fails at start-up (``ID reads 52475802, expected 52475801``), and with that mended the ``reload`` run fails on its unmapped read of ``0x01C``. No run tested ``ERR_LANES``.
+     - medium
+     - A bench patch in ``eco/``: the ``errlanes`` run, ID revision 2, ``ERR_LANES`` in every run's final checks, and ``0x024`` as the unmapped read.
+     - ``rgx_top_tb`` ``errlanes`` and all runs on the patched RTL; ``make eco1-bench-old`` (the 1.1 bench on the 1.0 RTL must fail)
+     - all 12 runs pass in both simulator modes; every run fails on the 1.0 RTL, and ``errlanes`` fails on RTL where a clear wins over a same-cycle set, where the main reset leaves the register, and where any write clears it
+   * - R25
+     - The plan took the leaf with the fewest sinks among those within reach. For flops beside the block that is leaf 1, whose slowest sink is at 46.3 ps at SS, and eight more flops bring it to about 49.5 ps against 50 ps (estimate). Leaf 5 has 36.6 ps.
+     - low
+     - The leaf whose slowest sink has the most room under the limit is taken.
+     - run r15 (ECO stage log, sign-off electrical check)
+     - leaf 5 of the west set takes the flops; electrical passes (run r15)
+   * - R26
+     - The Interface had no row for an APB reset during an access. An access whose request has reached the ``clk`` side is still applied there while the bridge's APB half resets, and it is never answered, so software cannot tell whether its ``ERR_LANES`` clear took effect. Clearing again after the reset would wipe a bit set in between that ``ERRORS`` has counted.
+     - low
+     - A row in the Interface's requests that meet: the access may have been applied and is not answered, and software reads ``ERR_LANES`` before clearing again.
+     - ``rgx_top_tb`` ``resets`` (a ``TBL_ADDR`` write begun as the APB reset asserts is not taken); ``errlanes`` (a clear-all write during the APB reset is dropped)
+     - passes; an ``ERR_LANES`` write cut by the APB reset after its request reached the ``clk`` side was not run
+   * - R27
+     - The Interface said only the main reset clears ``ERR_LANES``, which reads as if writes did not, and its rule that ``ERRORS`` never runs ahead of the bit left out a main reset between the two reads.
+     - low
+     - The wording names both exceptions.
+     - reading of the Interface
+     - mended in the Interface
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.

@@ -102,7 +102,7 @@
      apb_read(12'hFFC, value, 1'b1);
      apb_write(12'h020, 32'h1, 1'b1);
      apb_write(12'h801, 32'h1, 1'b1);
-@@ -1439,6 +1468,358 @@
+@@ -1439,6 +1468,483 @@
        fail($sformatf("only %0d feedthrough beats were checked", ft_beats));
    endtask
  
@@ -458,14 +458,140 @@
 +    finish_checks();
 +  endtask
 +
++  // CROSSING WINDOWS
++  // A copy replayed as windows of eight positions writes two records into a lane's
++  // record FIFO in one cycle when a window crosses a group boundary with accepting
++  // positions on both sides. The text repeats every three groups with accepting
++  // positions 7, 8 and 20 of the period, so every group has one record and none can
++  // merge into a record that went to the wrong entry and repair it. Three records a
++  // period move the FIFO's write index through every entry. All eight lanes run at
++  // once into one output, which keeps their FIFOs close to full, so an entry written
++  // twice overwrites a record still waiting.
++  localparam bit [7:0] CROSS_MARK   = 8'h2A;   // the only accepting byte
++  localparam int       CROSS_PERIOD = 24;
++  localparam int       CROSS_TEXT   = 2400;    // bytes a page
++
++  function automatic bit [7:0] crossing_byte(input int position);
++    int phase;
++    phase = position % CROSS_PERIOD;
++    if (phase == 7 || phase == 8 || phase == 20)
++      return CROSS_MARK;
++    return 8'h61 + 8'(phase);
++  endfunction
++
++  function automatic void crossing_tables();
++    table_clear();
++    table_image[CLASS_BASE + CROSS_MARK / 4][8 * (CROSS_MARK % 4) +: 8] = 8'd1;
++    table_image[0] = 32'h0000_0100;
++    table_image[8] = 32'h0000_0100;
++    table_image[ACCEPT_BASE] = 32'h0000_0002;
++    void'(table_mark_needed());
++  endfunction
++
++  function automatic void push_extension(ref bit [7:0] body [$], input int value);
++    while (value >= 255) begin
++      body.push_back(8'hFF);
++      value -= 255;
++    end
++    body.push_back(8'(value));
++  endfunction
++
++  // Copies at offset one period, each after a literal run of random length, so the
++  // windows start at every position of a group.
++  function automatic void crossing_body(ref bit [7:0] body [$]);
++    int position;
++    int literals;
++    int length;
++
++    body.delete();
++    position = 0;
++    literals = CROSS_PERIOD + random_range(0, 7);
++    forever begin
++      length = random_range(40, 160);
++      if (position + literals + length + 8 > CROSS_TEXT)
++        break;
++      body.push_back({4'(literals < 15 ? literals : 15), 4'(length - 4 < 15 ? length - 4 : 15)});
++      if (literals >= 15)
++        push_extension(body, literals - 15);
++      for (int index = 0; index < literals; index++)
++        body.push_back(crossing_byte(position + index));
++      position += literals;
++      body.push_back(8'(CROSS_PERIOD));
++      body.push_back(8'h00);
++      if (length - 4 >= 15)
++        push_extension(body, length - 19);
++      position += length;
++      literals = random_range(1, 7);
++    end
++
++    // The page ends with literals.
++    literals = CROSS_TEXT - position;
++    body.push_back({4'(literals < 15 ? literals : 15), 4'h0});
++    if (literals >= 15)
++      push_extension(body, literals - 15);
++    for (int index = 0; index < literals; index++)
++      body.push_back(crossing_byte(position + index));
++  endfunction
++
++  task automatic run_crossings();
++    bit [7:0]   text [$];
++    int         source [$];
++    bit         literal [$];
++    bit [7:0]   body [$];
++    bit [63:0]  records [$];
++    bit [135:0] beats [$];
++    bit [15:0]  tag;
++    string      fault;
++
++    crossing_tables();
++    start_up();
++    load_tables();
++    set_enable(1'b1);
++
++    for (int lane = 0; lane < 8 && fail_count == 0; lane++) begin
++      tag = 16'hC000 | 16'(lane);
++      crossing_body(body);
++      decode_page(body, body.size(), text, source, literal);
++      if (text.size() != CROSS_TEXT)
++        fail($sformatf("lane %0d: the crossing page decodes to %0d bytes, expected %0d", lane, text.size(),
++                       CROSS_TEXT));
++      foreach (text[position]) begin
++        if (text[position] != crossing_byte(position)) begin
++          fail($sformatf("lane %0d: the crossing page has %h at position %0d", lane, text[position], position));
++          break;
++        end
++      end
++      records.delete();
++      search_text(tag, text, records);
++      if (records.size() != 3 * CROSS_TEXT / CROSS_PERIOD + 1)
++        fail($sformatf("lane %0d: the crossing page gives %0d records", lane, records.size()));
++      foreach (records[index])
++        records[index] = with_lane(records[index], lane);
++      fault = expect_page(lane, body, body.size(), records);
++      if (fault != "")
++        fail(fault);
++      beats.delete();
++      top_beats(lane, tag, body, beats);
++      foreach (beats[index])
++        pending_beats[lane].push_back(beats[index]);
++    end
++
++    ready_mode = READY_RANDOM;
++    ready_percent = 80;
++    feed_mode = FEED_ROUND_ROBIN;
++    wait_traffic_done();
++    finish_checks();
++  endtask
++
    task automatic run_test();
      case (test_name)
        "smoke":       run_case("smoke", FEED_ROUND_ROBIN, READY_HIGH, 100);
-@@ -1457,6 +1838,7 @@
+@@ -1457,6 +1963,8 @@
        "reload":      run_reload();
        "resets":      run_resets();
        "feedthrough": run_feedthrough();
 +      "errlanes":    run_errlanes();
++      "crossings":   run_crossings();
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();

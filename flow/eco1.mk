@@ -98,7 +98,7 @@ $(ECO1_DIR)/eco/eco.gds: $(ECO1_DIR)/eco/eco.odb $(LANE_LAYOUT)/eco/eco.gds flow
 # TESTBENCH
 # The patched bench on the patched RTL passes, and on the 1.0 RTL it must fail.
 ECO1_BENCH    := $(ECO1_DIR)/bench
-ECO1_RUNS     := $(TOP_RUNS) errlanes:12
+ECO1_RUNS     := $(TOP_RUNS) errlanes:12 crossings:13
 ECO1_BENCH_FILES = $(BENCH_MODELS) $(addprefix $(ECO1_SOURCE)/,$(BENCH_TOP_RTL) $(TOP_BENCH))
 ECO1_OLD_FILES   = $(BENCH_MODELS) $(BENCH_TOP_RTL) $(addprefix $(ECO1_SOURCE)/,$(TOP_BENCH))
 
