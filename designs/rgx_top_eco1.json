@@ -75,8 +75,7 @@
       "+test=resets +seed=9",
       "+test=feedthrough +seed=10",
       "+test=smoke +seed=11",
-      "+test=errlanes +seed=12",
-      "+test=crossings +seed=13"
+      "+test=errlanes +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -85,7 +85,28 @@
            records_void = 1'b0;
          end
        end
-@@ -875,6 +903,7 @@
+@@ -654,13 +682,17 @@
+   endtask
+ 
+   // Both resets from time zero, then the design identifier and an idle STATUS.
++  // The errlanes run starts up a second time after its crossing pages, so the
++  // reset lengths count from the start of each call.
+   task automatic start_up();
++    longint apb_start;
+     rst_n = 1'b0;
+     apb_rst_n = 1'b0;
+-    rst_low_cycle = 0;
+-    apb_rst_low_cycle = 0;
++    rst_low_cycle = cycle;
++    apb_rst_low_cycle = apb_cycle;
++    apb_start = apb_cycle;
+     repeat (2 * MAIN_RESET_CYCLES) @(posedge clk);
+-    while (apb_cycle < 2 * APB_RESET_CYCLES)
++    while (apb_cycle - apb_start < 2 * APB_RESET_CYCLES)
+       @(posedge clk);
+     @(posedge apb_clk);
+     #(RESET_SKEW_NS);
+@@ -875,6 +907,7 @@
      wait_status_idle();
      apb_expect(REG_PAGES, 32'(pages_ended), "PAGES");
      apb_expect(REG_ERRORS, 32'(pages_errored), "ERRORS");
@@ -93,7 +114,7 @@
    endtask
  
    // RUNS
-@@ -1048,7 +1077,7 @@
+@@ -1048,7 +1081,7 @@
      apb_expect(REG_TBL_DATA, 32'h0, "TBL_DATA (write-only)");
      apb_write(REG_TBL_ADDR, 32'h0000_1ABC);
      apb_expect(REG_TBL_ADDR, 32'h0000_1ABC, "TBL_ADDR");
@@ -102,7 +123,7 @@
      apb_read(12'hFFC, value, 1'b1);
      apb_write(12'h020, 32'h1, 1'b1);
      apb_write(12'h801, 32'h1, 1'b1);
-@@ -1439,6 +1468,483 @@
+@@ -1439,6 +1472,483 @@
        fail($sformatf("only %0d feedthrough beats were checked", ft_beats));
    endtask
  
@@ -586,12 +607,14 @@
    task automatic run_test();
      case (test_name)
        "smoke":       run_case("smoke", FEED_ROUND_ROBIN, READY_HIGH, 100);
-@@ -1457,6 +1963,8 @@
+@@ -1457,6 +1967,10 @@
        "reload":      run_reload();
        "resets":      run_resets();
        "feedthrough": run_feedthrough();
-+      "errlanes":    run_errlanes();
-+      "crossings":   run_crossings();
++      "errlanes": begin
++        run_crossings();
++        run_errlanes();
++      end
        default:       fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();

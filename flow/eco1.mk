@@ -98,7 +98,7 @@ $(ECO1_DIR)/eco/eco.gds: $(ECO1_DIR)/eco/eco.odb $(LANE_LAYOUT)/eco/eco.gds flow
 # TESTBENCH
 # The patched bench on the patched RTL passes, and on the 1.0 RTL it must fail.
 ECO1_BENCH    := $(ECO1_DIR)/bench
-ECO1_RUNS     := $(TOP_RUNS) errlanes:12 crossings:13
+ECO1_RUNS     := $(TOP_RUNS) errlanes:12
 ECO1_BENCH_FILES = $(BENCH_MODELS) $(addprefix $(ECO1_SOURCE)/,$(BENCH_TOP_RTL) $(TOP_BENCH))
 ECO1_OLD_FILES   = $(BENCH_MODELS) $(BENCH_TOP_RTL) $(addprefix $(ECO1_SOURCE)/,$(TOP_BENCH))
 
@@ -166,3 +166,11 @@ handoff: handoff-eco1
 .PHONY: early-eco1
 early-eco1: $(ECO1_SYNTH)/synth.v
 	$(SIGNOFF) run signoff/rgx_top_eco1.toml --early $< --out build/signoff/rgx_top_eco1.early
+
+# EQUIVALENCE
+# The 1.1 netlist against the patched RTL.
+.PHONY: equiv-top-eco1
+equiv-top-eco1: $(ECO1_SYNTH)/synth.v
+	$(EQUIV_SCRIPT) --top rgx_top --files $(ECO1_SYNTH)/files.f --netlist $< \
+	  --hints $(ECO1_SYNTH)/stages --job $(ECO1_SYNTH)/equiv --clock clk --clock apb_clk --threads $(THREADS) \
+	  $(EQUIV_TWO_CLOCKS) -- --blackbox rgx_lane
