@@ -27,3 +27,18 @@ rgx_top,setup_slack_ns,0.045801
 rgx_top,synth_cells,20766
 rgx_top,timed_endpoints,39944
 rgx_top,wire_length_um,392673
+rgx_top_eco1,bench_cycles,5686
+rgx_top_eco1,bench_text_gbps,9.801
+rgx_top_eco1,cell_area_um2,5171.74
+rgx_top_eco1,core_area_um2,163409
+rgx_top_eco1,die_area_um2,163409
+rgx_top_eco1,excepted_endpoints,336
+rgx_top_eco1,exceptions,8
+rgx_top_eco1,hold_slack_ns,0.007115
+rgx_top_eco1,max_delays_ns,6.50297
+rgx_top_eco1,period_ns,1.1765
+rgx_top_eco1,power_mw,575.941
+rgx_top_eco1,setup_slack_ns,0.046114
+rgx_top_eco1,synth_cells,20808
+rgx_top_eco1,timed_endpoints,39976
+rgx_top_eco1,wire_length_um,394452
