@@ -8,6 +8,8 @@ Hand-off views
 
 ``make handoff`` writes every view of both levels from the database after the ECO stage. Each timing view is written in a session of its own with one corner loaded, from the functional constraints read without any port driving cell, so that the chip's own driver on ``clk`` and on the data ports is counted once and not again inside every arc. Each mode's constraints are written from the same database with the tree built, so that every port budget is tied to a register clock pin and the file stands without the Tcl procedures that the committed constraints source. No view is committed. ``make handoff-lane`` and ``make handoff-top`` build one level alone. ``<level>`` stands for ``rgx_lane`` or ``rgx_top``.
 
+Release 1.1 changes only the top. ``make handoff`` also writes the 1.1 top's views, with the same names, from the database after the 1.1 ECO, under ``build/rgx_top_eco1/`` in place of ``build/rgx_top/`` (``eco/eco.gds``, ``eco/eco.v``, ``eco/eco.spef``, ``eco/eco.def``, and ``views/`` for the LEF, Liberty and SDC), and ``make handoff-eco1`` writes them alone. The 1.1 top takes the same lane views as 1.0. Its pins, outline and ports are those of 1.0, and its LEF came out identical to 1.0's in run r15.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 28 22 22 18

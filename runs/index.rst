@@ -171,3 +171,25 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - ``-``
      - ``-``
      - surviving mutants: two caught by stronger benches, seven argued equivalent
+   * - r15
+     - rgx_top_eco1
+     - 1d9c887
+     - release 1.1 functional ECO on the routed 1.0 top, and every check of the sign-off command but the record
+     - +46.1
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 5,172
+     - the release 1.1 ECO: 17 changed registers, 98 cells added and 32 removed
+   * - r16
+     - all three
+     - 6474023, b5bd841
+     - sign-off from a clean checkout: SIGNOFF PASS on the lane and the 1.0 top; the 1.1 top after a bench and record fix in the same build folder
+     - +8.1 (lane), +45.8 (1.0), +46.1 (1.1)
+     - 0
+     - +7.5, +7.1, +7.1 (FF)
+     - 0
+     - 0
+     - 2,984 (lane), 5,163 (1.0), 5,172 (1.1)
+     - release 1.1
