@@ -43,7 +43,7 @@ Layout changes
      - 0
    * - nets rerouted
      - 327
-     - 251
+     - 251 by the stage, 377 by the sign-off command's count
    * - clock leaf of the new flops
      - spine set leaf 0, 48 sinks, slowest 43.0 ps
      - west set leaf 5, 54 sinks, slowest 36.6 ps
@@ -51,7 +51,7 @@ Layout changes
      - 0 and 0
      - 0 and 0
 
-The frozen check passed with 32 removed cells and the 8 new flops as its only exceptions. The new flops sit on leaf 5 at 468.8 ps at SS and 295.1 ps at FF, inside the leaf's other sinks (466.7 to 470.6 ps and 292.8 to 296.9 ps), and the leaf's slowest sink slew rose from 36.6 to 40.5 ps. The flops went into the ``scan_in[20]`` chain ahead of ``u_regs.errors[5]``, which grew from 1,538 to 1,546 flops.
+The stage destroys and reroutes the wires of each net whose pins changed, and the router then also moved wires of neighbouring nets, which the command's count includes. The frozen check passed with 32 removed cells and the 8 new flops as its only exceptions. The new flops sit on leaf 5 at 468.8 ps at SS and 295.1 ps at FF, inside the leaf's other sinks (466.7 to 470.6 ps and 292.8 to 296.9 ps), and the leaf's slowest sink slew rose from 36.6 to 40.5 ps. The flops went into the ``scan_in[20]`` chain ahead of ``u_regs.errors[5]``, which grew from 1,538 to 1,546 flops.
 
 Paths through the new logic
 ---------------------------
