@@ -118,7 +118,7 @@ early-placed: layout
 
 .PHONY: placement-gate-lane placement-gate-top placement-gate-bad early-placed
 
-CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top function-top-eco1 eco1-bench-old equiv-top-eco1 \
+CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top function-top-eco1 eco1-bench-old eco1-bench-cut-bad equiv-top-eco1 \
             layout placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
             equiv-lane-placed equiv-top-placed early-placed early-eco1 floorplan-check floorplan-check-bad eco1-cones-bad
 

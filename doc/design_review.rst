@@ -170,8 +170,8 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - The Interface had no row for an APB reset during an access. An access whose request has reached the ``clk`` side is still applied there while the bridge's APB half resets, and it is never answered, so software cannot tell whether its ``ERR_LANES`` clear took effect. Clearing again after the reset would wipe a bit set in between that ``ERRORS`` has counted.
      - low
      - A row in the Interface's requests that meet: the access may have been applied and is not answered, and software reads ``ERR_LANES`` before clearing again.
-     - ``rgx_top_tb`` ``resets`` (a ``TBL_ADDR`` write begun as the APB reset asserts is not taken); ``errlanes`` (a clear-all write during the APB reset is dropped)
-     - passes; an ``ERR_LANES`` write cut by the APB reset after its request reached the ``clk`` side was not run
+     - ``rgx_top_tb`` ``resets`` (a ``TBL_ADDR`` write begun as the APB reset asserts is not taken); ``errlanes`` (a clear-all write during the APB reset is dropped; a clear-all write cut by the APB reset 1 to 8 ``apb_clk`` cycles after its setup phase leaves ``ERR_LANES`` whole or cleared, and the ``ID`` read in the first cycle after the reset gets ``ID``); ``make eco1-bench-cut-bad`` (the cut sweep on a bridge whose APB half keeps its request through the reset must fail)
+     - passes: at seed 12 one cut clear was dropped, four were applied and not answered, three were answered; the bad bridge fails the ``ID`` read after the first cut
    * - R27
      - The Interface said only the main reset clears ``ERR_LANES``, which reads as if writes did not, and its rule that ``ERRORS`` never runs ahead of the bit left out a main reset between the two reads.
      - low

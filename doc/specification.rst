@@ -648,7 +648,7 @@ The Python reference model holds the page format, a compressor, the DFA builder 
    * - ``feedthrough``
      - every feedthrough beat across resets of either domain
    * - ``errlanes`` (1.1)
-     - replay windows across group boundaries with two records written in one cycle, at every record FIFO entry of every lane; then ``ERR_LANES`` for each lane, write-one-to-clear, a set and a clear in one cycle, each reset alone in mid-traffic and the first access after it
+     - replay windows across group boundaries with two records written in one cycle, at every record FIFO entry of every lane; then ``ERR_LANES`` for each lane, write-one-to-clear, a set and a clear in one cycle, a clear cut by the APB reset at each cycle of its access, each reset alone in mid-traffic and the first access after it
 
 The run marked 1.1 belongs to the release 1.1 bench, which is the 1.0 bench with the patch in ``eco/``, and its other runs are the 1.0 runs with ``ID`` revision 2 and a final check of ``ERR_LANES``. The lane bench ``rgx_lane_tb`` has the runs ``smoke``, ``offsets``, ``malformed``, ``stalls`` and ``latency``. The project's own scripts cover a scan shift through every chain, a four-state reset check, flat timing across both levels, the clock report, the hold-buffer share, the SLVT share, utilisation and the floorplan rules.
 

@@ -123,7 +123,7 @@
      apb_read(12'hFFC, value, 1'b1);
      apb_write(12'h020, 32'h1, 1'b1);
      apb_write(12'h801, 32'h1, 1'b1);
-@@ -1439,6 +1472,483 @@
+@@ -1439,6 +1472,559 @@
        fail($sformatf("only %0d feedthrough beats were checked", ft_beats));
    endtask
  
@@ -420,6 +420,81 @@
 +    apb_expect(REG_ERRORS, 32'(pages_errored), "ERRORS after apb_rst_n alone");
 +  endtask
 +
++  // AN ERR_LANES CLEAR CUT BY THE APB RESET
++  // A clear of every bit starts, and apb_rst_n asserts a swept number of apb_clk cycles
++  // after its setup phase. An early cut reaches the bridge before the request has
++  // crossed to clk and changes nothing; a later one finds the request applied on the
++  // clk side and never answered; the latest come after the answer. Each trial must
++  // leave ERR_LANES whole or cleared, never another value, and the read of ID in the
++  // first apb_clk cycle after the reset must get ID, not the cut access's answer. The
++  // sweep must see a cut clear that was applied and one that was not, or it did not
++  // cross the cycle in which the request reaches the clk side.
++  localparam int CUT_SPAN = 8;    // apb_clk cycles from the setup phase to the cut
++
++  task automatic errlanes_cut_clear();
++    logic [31:0] value;
++    logic [31:0] again;
++    int outcome;
++    int id_outcome;
++    int applied_count;
++    int dropped_count;
++    int answered_count;
++
++    applied_count = 0;
++    dropped_count = 0;
++    answered_count = 0;
++    for (int cut = 1; cut <= CUT_SPAN && fail_count == 0; cut++) begin
++      for (int lane = 0; lane < 8; lane++)
++        queue_short_page(lane, PAGE_UNSENT);
++      wait_traffic_done();
++      wait_errors(pages_errored);
++      apb_expect(REG_ERR_LANES, 32'hFF, $sformatf("ERR_LANES before the clear cut after %0d apb_clk cycles", cut));
++
++      @(posedge apb_clk);
++      #(APB_SKEW_NS);
++      apb_free_time = $realtime;
++      fork
++        apb_access(1'b1, REG_ERR_LANES, 32'hFF, value, outcome);
++        begin
++          repeat (cut - 1) @(posedge apb_clk);
++          apb_reset_pulse(APB_RESET_CYCLES);
++        end
++      join
++      apb_free_time = $realtime;
++      apb_access(1'b0, REG_ID, 32'h0, value, id_outcome);
++      if (id_outcome != APB_OKAY || value !== DESIGN_ID)
++        fail($sformatf("the ID read right after the clear cut after %0d apb_clk cycles ended with outcome %0d and %h",
++                       cut, id_outcome, value));
++      apb_read(REG_ERR_LANES, value);
++      apb_read(REG_ERR_LANES, again);
++      if (again !== value)
++        fail($sformatf("ERR_LANES reads %h and then %h after the clear cut after %0d apb_clk cycles", value,
++                       again, cut));
++      if (outcome == APB_OKAY) begin
++        answered_count++;
++        if (value !== 32'h0)
++          fail($sformatf("ERR_LANES reads %h after the answered clear before a cut after %0d apb_clk cycles",
++                         value, cut));
++      end else if (outcome == APB_ABORTED) begin
++        if (value === 32'h0)
++          applied_count++;
++        else if (value === 32'hFF)
++          dropped_count++;
++        else
++          fail($sformatf("ERR_LANES reads %h after the clear cut after %0d apb_clk cycles, neither whole nor cleared",
++                         value, cut));
++      end else begin
++        fail($sformatf("the ERR_LANES clear cut after %0d apb_clk cycles ended with outcome %0d", cut, outcome));
++      end
++      lanes_errored = value[7:0];
++    end
++    note($sformatf("clears cut by apb_rst_n: %0d dropped, %0d applied and not answered, %0d answered", dropped_count,
++                   applied_count, answered_count));
++    if (fail_count == 0 && (applied_count == 0 || dropped_count == 0))
++      fail($sformatf("the cut sweep did not cross the request's arrival at clk: %0d dropped, %0d applied",
++                     dropped_count, applied_count));
++  endtask
++
 +  task automatic errlanes_main_reset();
 +    logic [31:0] value;
 +    int outcome;
@@ -473,6 +548,7 @@
 +    errlanes_each_lane();
 +    errlanes_all_lanes();
 +    errlanes_sweep();
++    errlanes_cut_clear();
 +    errlanes_apb_reset();
 +    errlanes_main_reset();
 +    apb_expect(REG_ID, DESIGN_ID, "ID");
@@ -607,7 +683,7 @@
    task automatic run_test();
      case (test_name)
        "smoke":       run_case("smoke", FEED_ROUND_ROBIN, READY_HIGH, 100);
-@@ -1457,6 +1967,10 @@
+@@ -1457,6 +2043,10 @@
        "reload":      run_reload();
        "resets":      run_resets();
        "feedthrough": run_feedthrough();

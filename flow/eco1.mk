@@ -12,7 +12,7 @@ ECO1_CELL_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT,\
   $(KIT_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_$(if $(filter INVBUF,$(group)),220122,211120).lib.gz))
 ECO1_CELL_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: eco1 eco1-source eco1-synth eco1-cones eco1-cones-bad eco1-bench eco1-bench-old eco1-bench-4state \
+.PHONY: eco1 eco1-source eco1-synth eco1-cones eco1-cones-bad eco1-bench eco1-bench-old eco1-bench-4state eco1-bench-cut-bad \
         signoff-top-eco1 checks-eco1 handoff-eco1
 eco1: $(ECO1_DIR)/eco/eco.gds
 eco1-source: $(ECO1_SOURCE)/patched
@@ -129,6 +129,30 @@ eco1-bench-old: $(ECO1_BENCH)/old/rgx_top_tb $(BENCH_CASES)
 .PHONY: eco1-bench-old-runs
 eco1-bench-old-runs: $(ECO1_BENCH)/old/rgx_top_tb
 	$(call bench_judge,$<,errlanes:12 smoke:11,$(ECO1_BENCH)/old/logs)
+
+# The cut-clear sweep of errlanes must fail on a bridge whose APB half keeps its request
+# through the APB reset: a clear cut after its request reached the clk side then leaves
+# the clk half waiting for the request to fall, and the ID read after the reset is never
+# answered. The rest of the bench meets no request in flight at an APB reset.
+ECO1_CUT_BAD := $(ECO1_BENCH)/cut-bad
+ECO1_CUT_BRIDGE := $(ECO1_CUT_BAD)/source/rtl/top/rgx_apb_bridge.sv
+
+$(ECO1_CUT_BAD)/top.f: $(ECO1_SOURCE)/patched
+	rm -rf $(@D)
+	mkdir -p $(@D)/source
+	cp -r $(ECO1_SOURCE)/rtl $(ECO1_SOURCE)/tb $(@D)/source/
+	sed -i '/if (!apb_rst_n) begin/,/end else begin/{/request *<= 1.b0;/d}' $(ECO1_CUT_BRIDGE)
+	! cmp -s $(ECO1_CUT_BRIDGE) $(ECO1_SOURCE)/rtl/top/rgx_apb_bridge.sv
+	printf '%s\n' $(subst $(ECO1_SOURCE)/,$(@D)/source/,$(ECO1_BENCH_FILES)) > $@
+
+$(ECO1_CUT_BAD)/rgx_top_tb: $(ECO1_CUT_BAD)/top.f
+	$(call SIM_BUILD,rgx_top_tb,$<,$(ECO1_CUT_BAD))
+
+eco1-bench-cut-bad: $(ECO1_CUT_BAD)/rgx_top_tb $(BENCH_CASES)
+	$< +test=errlanes +seed=12 +period_ns=$(BENCH_PERIOD) > $(ECO1_CUT_BAD)/errlanes.log 2>&1; \
+	  grep -q '^BENCH FAIL errlanes' $(ECO1_CUT_BAD)/errlanes.log
+	grep -m 1 'BENCH FAIL.*the ID read right after the clear cut' $(ECO1_CUT_BAD)/errlanes.log
+	@echo "the cut-clear sweep fails on a bridge that keeps its request through the APB reset"
 
 # SIGN-OFF AND OWN CHECKS
 signoff-top-eco1: $(ECO1_DIR)/eco/eco.gds $(ECO1_SOURCE)/patched signoff-lane
