@@ -193,3 +193,14 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0
      - 2,984 (lane), 5,163 (1.0), 5,172 (1.1)
      - release 1.1
+   * - r17
+     - all three
+     - c3ca9c4
+     - sign-off of release 1.1 in one uninterrupted ``make signoff`` from a clean checkout: SIGNOFF PASS on the lane, the 1.0 top and the 1.1 top, own checks on both tops; two more DRC draws on the 1.1 top
+     - +8.1 (lane), +45.8 (1.0), +46.1 (1.1)
+     - 0
+     - +7.5, +7.1, +7.1 (FF)
+     - 0
+     - 0
+     - 2,984 (lane), 5,163 (1.0), 5,172 (1.1)
+     - release 1.1, signed off

@@ -74,5 +74,5 @@ Main figures
 Not run or not checked
 ----------------------
 
-- The 1.1 top has not passed in one uninterrupted ``make signoff`` from a clean checkout. The run that would show it takes about two and a half hours and was not started again.
+- The 1.1 top did not pass in one uninterrupted ``make signoff`` from a clean checkout in this run; run r17 did that.
 - The command's DRC ran on its default draw of 340 of 1,700 windows on the 1.1 top.
