@@ -31,6 +31,8 @@ The ``errlanes`` run printed the same outcomes of the cut-clear sweep in the com
 
 ``make handoff`` then wrote the views of the lane, the 1.0 top and the 1.1 top from this build folder in 38 s. The lane's FF view gives ``out_valid`` a clock-to-output of 154 to 269 ps against 265 to 507 ps in its SS view, so each corner's view carries its own corner's delays.
 
+``make test`` passed in a clean clone of commit aca82d0 with an empty home folder after the run (23 steps, 0 failed, 17.5 min), the cut-clear sweep's bad-input step among them.
+
 More DRC draws on the 1.1 top
 -----------------------------
 
