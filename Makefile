@@ -10,12 +10,11 @@ include flow/synth.mk
 include flow/flow.mk
 include flow/route.mk
 include scripts/checks.mk
-include flow/eco1.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test ci cases-check function-lane function-top function-top-eco1 early
+.PHONY: help test ci cases-check function-lane function-top early
 
 help:
 	@echo "make test        the checks that CI runs (model, benches, mutants, lane through global placement, equivalence, early sign-off, floorplan rules)"
@@ -24,9 +23,7 @@ help:
 	@echo "make layout      both levels through detailed placement"
 	@echo "make route       both levels to GDS, with the ECO stage and the lane's routed views"
 	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels"
-	@echo "make signoff     every level from RTL to GDS, the release 1.1 ECO, the sign-off command at each level and on the ECO, and the own checks on both top layouts"
-	@echo "make eco1        the release 1.1 top: patched RTL, synthesis, and the ECO stage on the routed 1.0 top"
-	@echo "make handoff-eco1  the release 1.1 top's views, beside those of 1.0"
+	@echo "make signoff     every level from RTL to GDS, the sign-off command at each level, then the own checks"
 
 # Each step runs even when an earlier one fails, and the last line counts them.
 test:
@@ -52,10 +49,6 @@ function-lane:
 
 function-top:
 	$(SIGNOFF) run signoff/rgx_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/rgx_top.function
-
-# The release 1.1 top's patched RTL and bench.
-function-top-eco1: eco1-source
-	$(SIGNOFF) run signoff/rgx_top_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/rgx_top_eco1.function
 
 # PLACEMENT GATE
 # The placed level fails on a constraint that matches nothing, an unconstrained
@@ -118,16 +111,16 @@ early-placed: layout
 
 .PHONY: placement-gate-lane placement-gate-top placement-gate-bad early-placed
 
-CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top function-top-eco1 eco1-bench-old eco1-bench-cut-bad equiv-top-eco1 \
+CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top bench-id-old bench-cut-bad \
             layout placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
-            equiv-lane-placed equiv-top-placed early-placed early-eco1 floorplan-check floorplan-check-bad eco1-cones-bad
+            equiv-lane-placed equiv-top-placed early-placed floorplan-check floorplan-check-bad
 
 ci: test
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, then the own checks.
 .PHONY: signoff signoff-lane signoff-top
-signoff: signoff-lane signoff-top signoff-top-eco1 checks checks-eco1
+signoff: signoff-lane signoff-top checks
 
 signoff-lane: route-lane
 	$(SIGNOFF) run signoff/rgx_lane.toml -j $(SIGNOFF_JOBS)

@@ -22,6 +22,7 @@
     "rtl/top/rgx_link_relay.sv",
     "rtl/top/rgx_match_merger.sv",
     "rtl/top/rgx_table_broadcast.sv",
+    "rtl/top/rgx_revision.sv",
     "rtl/top/rgx_regs.sv",
     "rtl/top/rgx_apb_bridge.sv",
     "rtl/top/rgx_top.sv"
@@ -74,7 +75,8 @@
       "+test=reload +seed=8",
       "+test=resets +seed=9",
       "+test=feedthrough +seed=10",
-      "+test=smoke +seed=11"
+      "+test=smoke +seed=11",
+      "+test=errlanes +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
