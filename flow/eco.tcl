@@ -1,19 +1,23 @@
 source flow/route_common.tcl
-open_route_stage final
+open_route_stage $eco_input
 read_built_constraints
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own extraction when its folder is given, else the final one.
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) != ""} {
-  foreach corner $route_corners {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+# Sign-off's own extraction when its folder is given, else the input stage's.
+proc read_eco_parasitics {} {
+  global route_corners build_dir eco_input
+  if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) != ""} {
+    foreach corner $route_corners {
+      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+  } else {
+    read_spef $build_dir/$eco_input/$eco_input.spef
   }
-} else {
-  read_spef $build_dir/final/final.spef
 }
+read_eco_parasitics
 report_route_stage eco
 
 # NETS BEFORE
@@ -44,6 +48,15 @@ foreach inst [$block getInsts] {
 if {[llength $block_names] > 0 && !$clock_trunk} {
   balance_block_clock_pins extracted
 }
+
+# MACRO CLOCK FEEDS
+# The lane's macro clock feeds are measured on the routed wires and sized
+# again. Only their drivers change, so the nets' parasitics still hold.
+if {[llength $sram_masters] > 0} {
+  source flow/sram_aim.tcl
+  read_eco_parasitics
+}
+
 set resized {}
 foreach inst [$block getInsts] {
   if {[dict get $masters [$inst getName]] != [[$inst getMaster] getName]} {
@@ -65,7 +78,7 @@ if {$worst >= 0 && [llength $resized] == 0} {
   write_def $build_dir/eco/eco.def
   write_verilog -remove_cells $filler_cells $build_dir/eco/eco.v
   write_sdc $build_dir/eco/eco.sdc
-  file copy -force $build_dir/final/final.spef $build_dir/eco/eco.spef
+  file copy -force $build_dir/$eco_input/$eco_input.spef $build_dir/eco/eco.spef
   exit
 }
 
@@ -113,6 +126,15 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose -report_file_name $build_dir/eco/check_placement.rpt
 
+# NET NAMES
+# New nets may not share a name with an instance, as in the final stage.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] != "NULL"} {
+    $net rename ${name}_net
+  }
+}
+
 # DATABASE
 write_db $build_dir/eco/eco.odb
 write_def $build_dir/eco/eco.def
@@ -120,6 +142,16 @@ write_verilog -remove_cells $filler_cells $build_dir/eco/eco.v
 write_sdc $build_dir/eco/eco.sdc
 read_extracted eco
 report_route_stage eco
+
+# The stage fails if a path still misses on the extracted wires.
+set misses {}
+foreach corner $route_corners {
+  lappend misses [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]
+}
+puts [format "eco: worst slack on the extracted wires %.1f ps" [tcl::mathfunc::min {*}$misses]]
+if {[tcl::mathfunc::min {*}$misses] < 0} {
+  error "eco: a path misses on the extracted wires"
+}
 foreach clock $report_clocks {
   report_clock_arrivals eco $clock
 }

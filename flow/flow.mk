@@ -19,7 +19,7 @@ FLOW_COMMON    := flow/common.tcl flow/platform.tcl
 STAGE_INPUTS_floorplan    = flow/$(1)_floorplan.tcl
 STAGE_INPUTS_global_place = flow/$(1)_floorplan.tcl
 STAGE_INPUTS_power_grid   = flow/$(1)_grid.tcl
-STAGE_INPUTS_scan_stitch  = flow/buffer_tree.tcl
+STAGE_INPUTS_scan_stitch  = flow/buffer_tree.tcl flow/spare_cells.tcl
 
 .PHONY: layout layout-lane layout-top lane-views layout-pictures floorplan-check FORCE
 layout: layout-lane layout-top

@@ -29,6 +29,7 @@ set route_setup_margin 5.0
 set route_repair_design 1
 set hold_margin 8.0                   ;# ps, flat timing reads lane hold a few ps worse
 set eco_hold_margin 2.0               ;# ps, on extracted wires
+set eco_input final                   ;# the stage whose database the ECO repairs
 set hold_buffer_prefix hold
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

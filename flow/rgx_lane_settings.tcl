@@ -65,3 +65,14 @@ set port_register_exclude {clk rst_n scan_en test_mode scan_in* scan_out* out_re
 set port_band 10.0                    ;# um from the port edge
 set port_register_reach 20.0
 set port_register_aim 15.0            ;# the flow moves registers past this, to leave margin
+
+# SPARE CELLS
+# One group of each kind that logic fixes use, within reach of every logic cell.
+set spare_kinds {
+  tie_high TIEHIx1_ASAP7_75t_L tie_low TIELOx1_ASAP7_75t_L inv INVx2_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L mux AO22x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L xnor2 XNOR2x1_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_L
+}
+set spare_bin 2.0                     ;# um
+set spare_reach 16.0                  ;# um, 20 less what legalising and the group's width take

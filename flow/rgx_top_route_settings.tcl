@@ -27,6 +27,7 @@ set own_tree_clocks {apb_clk}
 # 430 um from the west edge against a port budget counted from the top's own
 # registers, and the lead comes off that path.
 set top_sink_lead 10.0                ;# ps, the specification allows 25
+set clock_aim_tolerance 6.0           ;# ps, a routed set further off the aim is built again
 set clock_wire_layer M5
 set clock_max_skew 30                 ;# ps
 set clock_max_slew 50                 ;# ps at SS
@@ -56,6 +57,7 @@ set route_setup_margin 5.0
 set route_repair_design 0
 set hold_margin 8.0
 set eco_hold_margin 2.0               ;# ps, on extracted wires
+set eco_input aim                     ;# after the sink sets are aimed again on the routed wires
 set hold_buffer_prefix hold
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

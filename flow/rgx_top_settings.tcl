@@ -70,3 +70,17 @@ set port_register_exclude {clk apb_clk rst_n apb_rst_n scan_en test_mode scan_in
 set port_band 20.0                    ;# um from the west edge, inside the west region
 set port_register_reach 30.0
 set port_register_aim 25.0            ;# the flow moves registers past this, to leave margin
+
+# SPARE CELLS
+set spare_kinds {
+  tie_high TIEHIx1_ASAP7_75t_L tie_low TIELOx1_ASAP7_75t_L inv INVx2_ASAP7_75t_L buf BUFx2_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L nor2 NOR2x1_ASAP7_75t_L aoi21 AOI21x1_ASAP7_75t_L oai21 OAI21x1_ASAP7_75t_L
+  aoi22 AOI22x1_ASAP7_75t_L mux AO22x1_ASAP7_75t_L xor2 XOR2x1_ASAP7_75t_L xnor2 XNOR2x1_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_L
+}
+set spare_bin 4.0                     ;# um
+set spare_reach 30.0                    ;# um, over the logic and the pins
+set spare_row_reach 40.0               ;# um, over every row outside the lanes, where later repairs also put cells
+set spare_row_sample 16                ;# rows a sample
+set revision_cells {^u_regs\.u_revision\.g_bit\\?\[[0-9]\\?\]\.u_(high|low)$}
+set revision_bits 8

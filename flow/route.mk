@@ -52,16 +52,17 @@ $(eval $(call route_stage,rgx_lane,global_route,global_route,$(LANE_LAYOUT)/cts/
 $(eval $(call route_stage,rgx_lane,detail_route,detail_route,$(LANE_LAYOUT)/global_route/global_route.odb,))
 $(eval $(call route_stage,rgx_lane,final,finish,$(LANE_LAYOUT)/detail_route/detail_route.odb,))
 
-$(eval $(call route_stage,rgx_lane,eco,eco,$(LANE_LAYOUT)/final/final.odb,))
+$(eval $(call route_stage,rgx_lane,eco,eco,$(LANE_LAYOUT)/final/final.odb,flow/sram_aim.tcl))
 
 $(eval $(call route_stage,rgx_top,cts,cts,$(TOP_LAYOUT)/detail_place/detail_place.odb,$(LANE_ROUTED_VIEWS) $(LANE_VIEWS)/clock.rpt flow/scan_reorder.tcl))
 $(eval $(call route_stage,rgx_top,global_route,global_route,$(TOP_LAYOUT)/cts/cts.odb,$(LANE_ROUTED_VIEWS)))
 $(eval $(call route_stage,rgx_top,detail_route,detail_route,$(TOP_LAYOUT)/global_route/global_route.odb,$(LANE_ROUTED_VIEWS)))
 $(eval $(call route_stage,rgx_top,final,finish,$(TOP_LAYOUT)/detail_route/detail_route.odb,$(LANE_ROUTED_VIEWS)))
-$(eval $(call route_stage,rgx_top,eco,eco,$(TOP_LAYOUT)/final/final.odb,$(LANE_ROUTED_VIEWS)))
+$(eval $(call route_stage,rgx_top,aim,aim,$(TOP_LAYOUT)/final/final.odb,$(LANE_ROUTED_VIEWS) $(LANE_VIEWS)/clock.rpt flow/clock_aim.tcl))
+$(eval $(call route_stage,rgx_top,eco,eco,$(TOP_LAYOUT)/aim/aim.odb,$(LANE_ROUTED_VIEWS)))
 
 # Detailed routing takes more threads than the other stages.
-build/rgx_lane/detail_route/detail_route.odb build/rgx_top/detail_route/detail_route.odb: private THREADS = $(ROUTE_THREADS)
+build/rgx_lane/detail_route/detail_route.odb build/rgx_top/detail_route/detail_route.odb build/rgx_top/aim/aim.odb: private THREADS = $(ROUTE_THREADS)
 
 # GDS
 # KLayout streams the final DEF and merges the cells' own layouts, and at the
@@ -116,9 +117,11 @@ $(eval $(call routed_views,$(LANE_LAYOUT),$(LANE_ROUTED_VIEWS),rgx_lane))
 $(eval $(call routed_views,$(TOP_LAYOUT),$(TOP_LAYOUT)/views/routed.sha,rgx_top))
 
 # The top's clock aims at the lanes' mean flop arrival in the routed lane.
-$(LANE_VIEWS)/clock.rpt: $(LANE_LAYOUT)/final/final.odb
+$(LANE_VIEWS)/clock.rpt: $(LANE_LAYOUT)/eco/eco.odb flow/block_clock.tcl
 	@mkdir -p $(@D)
-	cp $(LANE_LAYOUT)/final/clock_clk.rpt $@
+	DESIGN=rgx_lane BUILD_DIR=$(LANE_LAYOUT) SDC_FILE=constraints/rgx_lane.func.sdc THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/block_clock.tcl > $(@D)/block_clock.log 2>&1 || (tail -20 $(@D)/block_clock.log; exit 1)
+	@cat $@ | grep flops
 
 # The constraints of each mode, from the same database and parasitics. They
 # stay out of routed.sha, which the top's stages take as an input.

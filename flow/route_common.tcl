@@ -323,3 +323,13 @@ proc report_clock_arrivals {stage clock} {
   puts "$stage: $summary"
   return $summary
 }
+
+# MACRO CLOCK LEAD
+# Distance from the window at SS, with a heavier price on a short lead at FF.
+proc lead_cost {lead_slow lead_fast} {
+  global sram_lead_slow sram_lead_fast
+  lassign $sram_lead_slow low high
+  set cost [expr {max(0.0, $low - $lead_slow) + max(0.0, $lead_slow - $high)}]
+  set cost [expr {$cost + 2.0 * max(0.0, $sram_lead_fast - $lead_fast)}]
+  return [expr {$cost + 0.01 * abs($lead_slow - ($low + $high) / 2.0)}]
+}

@@ -3,6 +3,7 @@ open_stage global_place $corner_slow
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+source flow/spare_cells.tcl
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates.
 proc clock_root {iterm} {
