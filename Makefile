@@ -113,9 +113,18 @@ early-placed: layout
 
 CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top bench-id-old bench-cut-bad \
             layout placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
-            equiv-lane-placed equiv-top-placed early-placed floorplan-check floorplan-check-bad
+            equiv-lane-placed equiv-top-placed early-placed floorplan-check floorplan-check-bad spares-placed spares-bad
 
 ci: test
+
+# SPARE CELLS ON THE PLACED LEVELS
+# The report on both placed levels, and its failure on a lane without one group.
+.PHONY: spares-placed spares-bad
+spares-placed: layout
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks-spares CHECK_STAGE=detail_place
+
+spares-bad: layout
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks-spares-bad CHECK_STAGE=detail_place
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, then the own checks.

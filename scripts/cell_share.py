@@ -105,7 +105,11 @@ def count(args):
         cells.append((master, name.lstrip("\\"), masters[master]["area"]))
     if not cells:
         raise Unparsed(f"{args.netlist}: no standard cell in {args.top}")
-    return cells
+    spares = [cell for cell in cells if re.search(args.spare_name, cell[1])]
+    cells = [cell for cell in cells if not re.search(args.spare_name, cell[1])]
+    if not cells:
+        raise Unparsed(f"{args.netlist}: no standard cell in {args.top} apart from spares")
+    return cells, spares
 
 
 def main():
@@ -120,10 +124,12 @@ def main():
                         help="instance names that hold repair gives its buffers")
     parser.add_argument("--hold-master", default=r"^HB\d",
                         help="delay cells, which serve hold alone whatever their name")
+    parser.add_argument("--spare-name", default=r"^spare_\d+_",
+                        help="instance names of spare cells, which count in neither share")
     args = parser.parse_args()
 
     try:
-        cells = count(args)
+        cells, spares = count(args)
     except (Unparsed, OSError, ValueError) as error:
         print(f"FAIL  input: {error}")
         print(f"{args.measure} share: FAIL")
@@ -146,6 +152,8 @@ def main():
         share = 100.0 * len(chosen) / len(cells)
         print(f"{args.top}: {len(chosen)} SLVT cells of {len(cells)} standard cells = {share:.2f}% "
               f"({100.0 * sum(area for _, _, area in chosen) / total_area:.2f}% of the area)")
+
+    print(f"{args.top}: {len(spares)} spare cells left out, {sum(area for _, _, area in spares):.1f} um2")
 
     missed = share >= args.limit if args.strict else share > args.limit
     bound = "under" if args.strict else "at most"

@@ -14,7 +14,8 @@ CHECK_LANE_LEF     ?= build/rgx_lane/views/rgx_lane.lef
 CHECK_CLOCKS       ?= propagated
 CHECKS_DIR         ?= build/checks/$(CHECK_STAGE)
 CHECK_MACRO_MODELS ?= tb/macros/fakeram_256x128.v tb/macros/fakeregfile_128x64.v
-CHECK_TARGETS      := checks-flat-timing checks-clock checks-hold-share checks-slvt-share checks-scan-shift
+CHECK_TARGETS      := checks-flat-timing checks-clock checks-hold-share checks-slvt-share checks-spares \
+                      checks-scan-shift
 
 .PHONY: checks checks-trial checks-placed-spef $(CHECK_TARGETS)
 
@@ -84,6 +85,40 @@ checks-slvt-share:
 	python3 scripts/cell_share.py slvt --limit 28 --top rgx_top --netlist $(CHECK_TOP_NETLIST) \
 	  --lef $(CHECK_LANE_LEF) || failed=1; \
 	exit $$failed
+
+# SPARE CELLS
+# Every logic cell within 20 um of a spare group in the lane and 40 um at the top, spares 1.5 to 3% of
+# the logic cells at each level, and the top's eight revision tie pairs whole.
+CHECK_LANE_DEF ?= build/rgx_lane/$(CHECK_STAGE)/$(CHECK_STAGE).def
+CHECK_TOP_DEF  ?= build/rgx_top/$(CHECK_STAGE)/$(CHECK_STAGE).def
+SPARES_DIR     := $(CHECKS_DIR)/spares
+SPARE_KINDS    := tie_high tie_low inv buf nand2 nor2 aoi21 oai21 aoi22 mux xor2 xnor2 flop
+SPARE_REPORT   := python3 scripts/spare_report.py report --min-share 1.5 --max-share 3.0 --kinds $(SPARE_KINDS)
+SPARE_LANE      = $(SPARE_REPORT) --max-distance 20
+SPARE_TOP       = $(SPARE_REPORT) --max-distance 40 --lef $(CHECK_LANE_LEF) --revision-bits 8
+
+.PHONY: checks-spares-bad
+
+checks-spares:
+	@mkdir -p $(SPARES_DIR); failed=0; \
+	$(SPARE_LANE) $(CHECK_LANE_DEF) > $(SPARES_DIR)/rgx_lane.txt || failed=1; cat $(SPARES_DIR)/rgx_lane.txt; \
+	$(SPARE_TOP) $(CHECK_TOP_DEF) > $(SPARES_DIR)/rgx_top.txt || failed=1; cat $(SPARES_DIR)/rgx_top.txt; \
+	exit $$failed
+
+# A copy of the lane without one group near the middle must fail on both distance and group count,
+# while the lane itself keeps every cell in reach. The copy is deleted afterwards, being as large as the DEF.
+checks-spares-bad:
+	@mkdir -p $(SPARES_DIR)/bad
+	@$(SPARE_LANE) $(CHECK_LANE_DEF) > $(SPARES_DIR)/bad/whole.txt; \
+	if grep -q "FAIL distance\|FAIL group count\|FAIL input" $(SPARES_DIR)/bad/whole.txt; then \
+	  grep "FAIL" $(SPARES_DIR)/bad/whole.txt; echo "checks-spares-bad: the lane itself fails"; exit 1; fi
+	@python3 scripts/spare_report.py drop $(CHECK_LANE_DEF) --max-distance 20 --out $(SPARES_DIR)/bad/rgx_lane.def
+	@$(SPARE_LANE) $(SPARES_DIR)/bad/rgx_lane.def > $(SPARES_DIR)/bad/rgx_lane.txt; \
+	status=$$?; rm -f $(SPARES_DIR)/bad/rgx_lane.def; grep "FAIL" $(SPARES_DIR)/bad/rgx_lane.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "FAIL distance" $(SPARES_DIR)/bad/rgx_lane.txt \
+	  || ! grep -q "FAIL group count" $(SPARES_DIR)/bad/rgx_lane.txt; then \
+	  echo "checks-spares-bad: the copy without a group was not failed on distance and group count"; exit 1; fi; \
+	echo "checks-spares-bad: the copy without a group fails as it should"
 
 # SCAN SHIFT
 # Each level's netlist shifts a random pattern through every chain in four-state simulation, the top
