@@ -49,14 +49,6 @@ if {[llength $block_names] > 0 && !$clock_trunk} {
   balance_block_clock_pins extracted
 }
 
-# MACRO CLOCK FEEDS
-# The lane's macro clock feeds are measured on the routed wires and sized
-# again. Only their drivers change, so the nets' parasitics still hold.
-if {[llength $sram_masters] > 0} {
-  source flow/sram_aim.tcl
-  read_eco_parasitics
-}
-
 set resized {}
 foreach inst [$block getInsts] {
   if {[dict get $masters [$inst getName]] != [[$inst getMaster] getName]} {

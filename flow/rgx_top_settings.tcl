@@ -80,7 +80,10 @@ set spare_kinds {
 }
 set spare_bin 4.0                     ;# um
 set spare_reach 30.0                    ;# um, over the logic and the pins
-set spare_row_reach 40.0               ;# um, over every row outside the lanes, where later repairs also put cells
+set spare_limit 38.0                  ;# um, every place within this of a group as placed
+set spare_row_reach 37.0               ;# um, over every row outside the lanes, where later repairs also put cells
 set spare_row_sample 16                ;# rows a sample
+set spare_station_keepout 45.0         ;# um from the die's edge, where the end stations' flops lie
+set spare_channel_margin 15.0          ;# um either side of the feedthrough channel, kept for its own groups
 set revision_cells {^u_regs\.u_revision\.g_bit\\?\[[0-9]\\?\]\.u_(high|low)$}
 set revision_bits 8

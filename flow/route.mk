@@ -52,7 +52,7 @@ $(eval $(call route_stage,rgx_lane,global_route,global_route,$(LANE_LAYOUT)/cts/
 $(eval $(call route_stage,rgx_lane,detail_route,detail_route,$(LANE_LAYOUT)/global_route/global_route.odb,))
 $(eval $(call route_stage,rgx_lane,final,finish,$(LANE_LAYOUT)/detail_route/detail_route.odb,))
 
-$(eval $(call route_stage,rgx_lane,eco,eco,$(LANE_LAYOUT)/final/final.odb,flow/sram_aim.tcl))
+$(eval $(call route_stage,rgx_lane,eco,eco,$(LANE_LAYOUT)/final/final.odb,))
 
 $(eval $(call route_stage,rgx_top,cts,cts,$(TOP_LAYOUT)/detail_place/detail_place.odb,$(LANE_ROUTED_VIEWS) $(LANE_VIEWS)/clock.rpt flow/scan_reorder.tcl))
 $(eval $(call route_stage,rgx_top,global_route,global_route,$(TOP_LAYOUT)/cts/cts.odb,$(LANE_ROUTED_VIEWS)))

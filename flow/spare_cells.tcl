@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 # Places are counted in square bins. Each new group goes to the bin that
 # reaches the most places still without a group, at the mean of that bin's
 # places, until every place has one within the reach.
-proc cover {places reach chosen} {
+proc cover {places reach chosen {forbid {}}} {
   set bin [expr {round($::spare_bin * $::dbu)}]
   set counts [dict create]
   set sums [dict create]
@@ -94,6 +94,13 @@ proc cover {places reach chosen} {
     set best ""
     set best_count 0
     dict for {key list} $near {
+      if {[llength $forbid]} {
+        lassign [dict get $sums $key] sx sy number
+        set x [expr {$sx / $number}]
+        if {$x >= [lindex $forbid 0] && $x <= [lindex $forbid 1]} {
+          continue
+        }
+      }
       set count 0
       foreach other $list {
         if {[dict exists $open $other]} {
@@ -105,6 +112,10 @@ proc cover {places reach chosen} {
         set best_count $count
       }
     }
+    if {$best == ""} {
+      puts "spare cells: [dict size $open] bins left that no allowed place reaches"
+      break
+    }
     foreach other [dict get $near $best] {
       dict unset open $other
     }
@@ -113,7 +124,39 @@ proc cover {places reach chosen} {
   }
   return $added
 }
-set chosen [cover $places [expr {$spare_reach * $dbu}] {}]
+# FEEDTHROUGH CHANNEL
+# The channel's wires are crowded already, so it gets the fewest groups that
+# reach all of it with the wider reach of the rows, evenly along its length.
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [$inst getBBox]
+  }
+}
+set skip {}
+if {[info exists feedthrough_channel]} {
+  set lefts [lsort -integer -unique [lmap box $blocks {$box xMin}]]
+  set rights [lsort -integer -unique [lmap box $blocks {$box xMax}]]
+  set skip [list [lindex $rights $feedthrough_channel] [lindex $lefts [expr {$feedthrough_channel + 1}]]]
+}
+proc in_channel {x} {
+  return [expr {[llength $::skip] && $x >= [lindex $::skip 0] && $x <= [lindex $::skip 1]}]
+}
+set forbid {}
+if {[llength $skip]} {
+  set margin [expr {round($spare_channel_margin * $dbu)}]
+  set forbid [list [expr {[lindex $skip 0] - $margin}] [expr {[lindex $skip 1] + $margin}]]
+}
+set outside {}
+set channel {}
+foreach place $places {
+  if {[in_channel [lindex $place 0]]} {
+    lappend channel $place
+  } else {
+    lappend outside $place
+  }
+}
+set chosen [cover $outside [expr {$spare_reach * $dbu}] {}]
 set logic_groups [llength $chosen]
 
 # FREE ROWS
@@ -121,20 +164,6 @@ set logic_groups [llength $chosen]
 # edges and in empty parts of the rows, so the top also covers every row
 # outside the lanes with a wider reach.
 if {[info exists spare_row_reach]} {
-  set blocks {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend blocks [$inst getBBox]
-    }
-  }
-  # The feedthrough channel is crowded already, and the logic pass covers
-  # its stations.
-  set skip {}
-  if {[info exists feedthrough_channel]} {
-    set lefts [lsort -integer -unique [lmap box $blocks {$box xMin}]]
-    set rights [lsort -integer -unique [lmap box $blocks {$box xMax}]]
-    set skip [list [lindex $rights $feedthrough_channel] [lindex $lefts [expr {$feedthrough_channel + 1}]]]
-  }
   set step [expr {round($spare_bin * $dbu)}]
   set row_step [expr {round($row_height * $dbu)}]
   set points {}
@@ -146,19 +175,54 @@ if {[info exists spare_row_reach]} {
     }
     set y [$box yCenter]
     for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
-      set free [expr {![llength $skip] || $x < [lindex $skip 0] || $x > [lindex $skip 1]}]
+      set free 1
       foreach other $blocks {
         if {$x >= [$other xMin] && $x <= [$other xMax] && $y >= [$other yMin] && $y <= [$other yMax]} {
           set free 0
           break
         }
       }
-      if {$free} {
+      if {!$free} {
+        continue
+      }
+      if {[in_channel $x]} {
+        lappend channel [list $x $y]
+      } else {
         lappend points [list $x $y]
       }
     }
   }
-  set chosen [concat $chosen [cover $points [expr {$spare_row_reach * $dbu}] $chosen]]
+  set chosen [concat $chosen [cover $points [expr {$spare_row_reach * $dbu}] $chosen $forbid]]
+}
+# Each half of the channel gets its groups evenly between the spine and the
+# end station, so none stands at the crowded mouths or among a station's
+# flops. The groups beside the channel's ends reach those stations.
+set channel_groups 0
+if {[llength $skip]} {
+  set core [$block getCoreArea]
+  set width [expr {[lindex $skip 1] - [lindex $skip 0]}]
+  set span [expr {2.0 * sqrt(pow($spare_row_reach * $dbu, 2) - pow($width / 2.0, 2))}]
+  set centre [expr {([lindex $skip 0] + [lindex $skip 1]) / 2}]
+  set south {}
+  set north {}
+  foreach box $blocks {
+    if {[$box xMax] == [lindex $skip 0] || [$box xMin] == [lindex $skip 1]} {
+      if {[$box yMax] < [$core yCenter]} {
+        lappend south [$box yMax]
+      } else {
+        lappend north [$box yMin]
+      }
+    }
+  }
+  set reach [expr {round($spare_station_keepout * $dbu)}]
+  foreach {low high} [list [expr {[$core yMin] + $reach}] [tcl::mathfunc::max {*}$south] \
+      [tcl::mathfunc::min {*}$north] [expr {[$core yMax] - $reach}]] {
+    set count [expr {int(ceil(($high - $low) / $span))}]
+    for {set i 0} {$i < $count} {incr i} {
+      set chosen [linsert $chosen 0 [list $centre [expr {int($low + ($i + 0.5) * ($high - $low) / $count)}]]]
+      incr channel_groups
+    }
+  }
 }
 puts "spare cells: [llength $chosen] groups, $logic_groups of them for the logic"
 
@@ -196,7 +260,7 @@ foreach blockage [$block getBlockages] {
   take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-proc free_slot {cx cy width} {
+proc free_slot {cx cy width {probe 0}} {
   set ordered [lsort -integer -index 0 [lmap row $::rows {list [expr {abs([lindex $row 0] - $cy)}] $row}]]
   set best ""
   set best_distance 1e18
@@ -235,14 +299,18 @@ proc free_slot {cx cy width} {
     error "spare cells: no free row near ([micron $cx], [micron $cy])"
   }
   lassign $best x y
-  take $x $y [expr {$x + $width}] [expr {$y + 1}]
+  if {!$probe} {
+    take $x $y [expr {$x + $width}] [expr {$y + 1}]
+  }
   return $best
 }
 
 # GROUPS
 # A group's cells stand side by side on one row, inputs on the group's low tie
 # and outputs open. The flop's clock and scan enable are the functional ones,
-# and its scan input is stitched with the rest.
+# and its scan input is stitched with the rest. Only the groups placed for the
+# logic hold a flop: one in an empty row or in the channel would pull its
+# clock set's tree out towards the die's edge.
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set held_nets {}
@@ -252,18 +320,22 @@ foreach net [list $clock_net $scan_enable] {
     $net setDoNotTouch 0
   }
 }
-set spares {}
-set index 0
-foreach centre $chosen {
-  lassign $centre cx cy
+proc make_group {index cx cy with_flop} {
+  global spare_kinds block clock_net scan_enable spares
   set width 0
   foreach {kind master_name} $spare_kinds {
-    incr width [[[ord::get_db] findMaster $master_name] getWidth]
+    if {$kind != "flop" || $with_flop} {
+      incr width [[[ord::get_db] findMaster $master_name] getWidth]
+    }
   }
   lassign [free_slot $cx $cy $width] x y orient
+  set centre [list [expr {$x + $width / 2}] $y]
   set low [odb::dbNet_create $block spare_${index}_low]
   set high [odb::dbNet_create $block spare_${index}_high]
   foreach {kind master_name} $spare_kinds {
+    if {$kind == "flop" && !$with_flop} {
+      continue
+    }
     set master [[ord::get_db] findMaster $master_name]
     if {$master == "NULL"} {
       error "spare cells: no master $master_name"
@@ -304,15 +376,89 @@ foreach centre $chosen {
   }
   $low setDoNotTouch 1
   $high setDoNotTouch 1
+  return $centre
+}
+
+set spares {}
+set placed {}
+set index 0
+foreach centre $chosen {
+  # The other groups keep out of the feedthrough channel and away from its
+  # mouths, where its wires cross the spine and reach the ports.
+  if {$index == $channel_groups && [llength $skip]} {
+    set core [$block getCoreArea]
+    take [lindex $forbid 0] [$core yMin] [lindex $forbid 1] [$core yMax]
+  }
+  set with_flop [expr {$index >= $channel_groups && $index < $channel_groups + $logic_groups}]
+  lappend placed [make_group $index {*}$centre $with_flop]
   incr index
 }
+
+# GAPS
+# A group stands where a free row allowed, which can be some way from the
+# place that the cover chose. Every logic cell and row place outside the
+# channel's zone is measured against the groups as placed, and a group
+# without a flop goes next to the farthest one still out of reach, where a
+# free row lies near it.
+if {[info exists spare_limit]} {
+  set targets {}
+  foreach target [concat [lrange $places 0 [expr {$logic_count - 1}]] $points] {
+    if {![llength $forbid] || [lindex $target 0] < [lindex $forbid 0] || [lindex $target 0] > [lindex $forbid 1]} {
+      lappend targets $target
+    }
+  }
+  set limit [expr {$spare_limit * $dbu}]
+  set nearest {}
+  foreach target $targets {
+    lassign $target x y
+    set best 1e18
+    foreach centre $placed {
+      set best [expr {min($best, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    lappend nearest $best
+  }
+  set gap_groups 0
+  set missed 0
+  while {1} {
+    set far -1
+    set far_distance $limit
+    for {set i 0} {$i < [llength $nearest]} {incr i} {
+      if {[lindex $nearest $i] > $far_distance} {
+        set far $i
+        set far_distance [lindex $nearest $i]
+      }
+    }
+    if {$far < 0} {
+      break
+    }
+    lassign [lindex $targets $far] x y
+    lassign [free_slot $x $y [expr {round(5.0 * $dbu)}] 1] sx sy
+    if {hypot($sx - $x, $sy - $y) > $limit / 2} {
+      lset nearest $far 0.0
+      incr missed
+      continue
+    }
+    set centre [make_group $index $x $y 0]
+    incr index
+    incr gap_groups
+    for {set i 0} {$i < [llength $nearest]} {incr i} {
+      lassign [lindex $targets $i] tx ty
+      set distance [expr {hypot($tx - [lindex $centre 0], $ty - [lindex $centre 1])}]
+      if {$distance < [lindex $nearest $i]} {
+        lset nearest $i $distance
+      }
+    }
+  }
+  puts [format "spare cells: %d groups for gaps, %d places that no free row within %.1f um reaches" \
+    $gap_groups $missed $spare_limit]
+}
+
 foreach net $held_nets {
   $net setDoNotTouch 1
 }
 global_connect
-puts [format "spare cells: %d groups of %d cells, %d cells, %.1f%% of %d logic cells, reach %.1f um" $index \
-  [expr {[llength $spare_kinds] / 2}] [llength $spares] [expr {100.0 * [llength $spares] / $logic_count}] \
-  $logic_count $spare_reach]
+puts [format "spare cells: %d groups, %d with a flop, %d cells, %.1f%% of %d logic cells, reach %.1f um" $index \
+  $logic_groups [llength $spares] [expr {100.0 * [llength $spares] / $logic_count}] $logic_count $spare_reach]
 
 # REVISION CELLS
 # Each revision bit has a tie cell of either value. Both stand side by side
