@@ -92,10 +92,10 @@ checks-slvt-share:
 CHECK_LANE_DEF ?= build/rgx_lane/$(CHECK_STAGE)/$(CHECK_STAGE).def
 CHECK_TOP_DEF  ?= build/rgx_top/$(CHECK_STAGE)/$(CHECK_STAGE).def
 SPARES_DIR     := $(CHECKS_DIR)/spares
-SPARE_KINDS    := tie_high tie_low inv buf nand2 nor2 aoi21 oai21 aoi22 mux xor2 xnor2 flop
-SPARE_REPORT   := python3 scripts/spare_report.py report --min-share 1.5 --max-share 3.0 --kinds $(SPARE_KINDS)
-SPARE_LANE      = $(SPARE_REPORT) --max-distance 20
-SPARE_TOP       = $(SPARE_REPORT) --max-distance 40 --lef $(CHECK_LANE_LEF) --revision-bits 8
+SPARE_GATES    := tie_high tie_low inv buf nand2 nor2 aoi21 oai21 aoi22 mux xor2 xnor2
+SPARE_REPORT   := python3 scripts/spare_report.py report --min-share 1.5 --max-share 3.0
+SPARE_LANE      = $(SPARE_REPORT) --kinds $(SPARE_GATES) flop --max-distance 20
+SPARE_TOP       = $(SPARE_REPORT) --kinds $(SPARE_GATES) --max-distance 40 --lef $(CHECK_LANE_LEF) --revision-bits 8
 
 .PHONY: checks-spares-bad
 
