@@ -88,14 +88,15 @@ checks-slvt-share:
 
 # SPARE CELLS
 # Every logic cell within 20 um of a spare group in the lane and 40 um at the top, spares 1.5 to 3% of
-# the logic cells at each level, and the top's eight revision tie pairs whole.
+# the logic cells in the lane and 1.5 to 3.5% at the top, whose gate groups also cover the empty rows
+# where the repairs put buffers, and the top's eight revision tie pairs whole.
 CHECK_LANE_DEF ?= build/rgx_lane/$(CHECK_STAGE)/$(CHECK_STAGE).def
 CHECK_TOP_DEF  ?= build/rgx_top/$(CHECK_STAGE)/$(CHECK_STAGE).def
 SPARES_DIR     := $(CHECKS_DIR)/spares
 SPARE_GATES    := tie_high tie_low inv buf nand2 nor2 aoi21 oai21 aoi22 mux xor2 xnor2
-SPARE_REPORT   := python3 scripts/spare_report.py report --min-share 1.5 --max-share 3.0
-SPARE_LANE      = $(SPARE_REPORT) --kinds $(SPARE_GATES) flop --max-distance 20
-SPARE_TOP       = $(SPARE_REPORT) --kinds $(SPARE_GATES) --max-distance 40 --lef $(CHECK_LANE_LEF) --revision-bits 8
+SPARE_REPORT   := python3 scripts/spare_report.py report --min-share 1.5
+SPARE_LANE      = $(SPARE_REPORT) --max-share 3.0 --kinds $(SPARE_GATES) flop --max-distance 20
+SPARE_TOP       = $(SPARE_REPORT) --max-share 3.5 --kinds $(SPARE_GATES) --max-distance 40 --lef $(CHECK_LANE_LEF) --revision-bits 8
 
 .PHONY: checks-spares-bad
 
