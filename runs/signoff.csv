@@ -1,32 +1,32 @@
 name,figure,value
 rgx_lane,bench_match_latency,6
-rgx_lane,cell_area_um2,2983.62
+rgx_lane,cell_area_um2,3033.94
 rgx_lane,core_area_um2,14780.6
 rgx_lane,die_area_um2,14780.6
 rgx_lane,excepted_endpoints,0
 rgx_lane,exceptions,2
-rgx_lane,hold_slack_ns,0.007199
+rgx_lane,hold_slack_ns,0.005494
 rgx_lane,period_ns,1.1765
-rgx_lane,power_mw,70.7684
-rgx_lane,setup_slack_ns,0.013263
+rgx_lane,power_mw,70.8727
+rgx_lane,setup_slack_ns,0.013425
 rgx_lane,synth_cells,15525
-rgx_lane,timed_endpoints,17222
+rgx_lane,timed_endpoints,17282
 rgx_lane,wire_length_um,186165
 rgx_top,bench_cycles,5686
 rgx_top,bench_text_gbps,9.801
-rgx_top,cell_area_um2,5163.27
+rgx_top,cell_area_um2,5258.03
 rgx_top,core_area_um2,163409
 rgx_top,die_area_um2,163409
 rgx_top,excepted_endpoints,336
 rgx_top,exceptions,8
-rgx_top,hold_slack_ns,0.007115
-rgx_top,max_delays_ns,6.50285
+rgx_top,hold_slack_ns,0.007251
+rgx_top,max_delays_ns,6.43034
 rgx_top,period_ns,1.1765
 rgx_top,power_mw,575.927
-rgx_top,setup_slack_ns,0.045801
-rgx_top,synth_cells,20766
-rgx_top,timed_endpoints,39944
-rgx_top,wire_length_um,392673
+rgx_top,setup_slack_ns,0.066679
+rgx_top,synth_cells,20862
+rgx_top,timed_endpoints,40036
+rgx_top,wire_length_um,398490
 rgx_top_eco1,bench_cycles,5686
 rgx_top_eco1,bench_text_gbps,9.801
 rgx_top_eco1,cell_area_um2,5171.74
