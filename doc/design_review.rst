@@ -1,7 +1,7 @@
 Oranmore-RGX Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan (Specification, Release 1.1 ECO) and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. Every row names the testbench run or the layout run that covers it.
+The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. Every row names the testbench run or the layout run that covers it.
 
 The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_lane_tb``, selected by ``+test=``, and the timing runs on the routed design.
 
@@ -170,7 +170,7 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - The Interface had no row for an APB reset during an access. An access whose request has reached the ``clk`` side is still applied there while the bridge's APB half resets, and it is never answered, so software cannot tell whether its ``ERR_LANES`` clear took effect. Clearing again after the reset would wipe a bit set in between that ``ERRORS`` has counted.
      - low
      - A row in the Interface's requests that meet: the access may have been applied and is not answered, and software reads ``ERR_LANES`` before clearing again.
-     - ``rgx_top_tb`` ``resets`` (a ``TBL_ADDR`` write begun as the APB reset asserts is not taken); ``errlanes`` (a clear-all write during the APB reset is dropped; a clear-all write cut by the APB reset 1 to 8 ``apb_clk`` cycles after its setup phase leaves ``ERR_LANES`` whole or cleared, and the ``ID`` read in the first cycle after the reset gets ``ID``); ``make eco1-bench-cut-bad`` (the cut sweep on a bridge whose APB half keeps its request through the reset must fail)
+     - ``rgx_top_tb`` ``resets`` (a ``TBL_ADDR`` write begun as the APB reset asserts is not taken); ``errlanes`` (a clear-all write during the APB reset is dropped; a clear-all write cut by the APB reset 1 to 8 ``apb_clk`` cycles after its setup phase leaves ``ERR_LANES`` whole or cleared, and the ``ID`` read in the first cycle after the reset gets ``ID``); ``make bench-cut-bad`` (the cut sweep on a bridge whose APB half keeps its request through the reset must fail)
      - passes: at seed 12 one cut clear was dropped, four were applied and not answered, three were answered; the bad bridge fails the ``ID`` read after the first cut
    * - R27
      - The Interface said only the main reset clears ``ERR_LANES``, which reads as if writes did not, and its rule that ``ERRORS`` never runs ahead of the bit left out a main reset between the two reads.
@@ -178,5 +178,66 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - The wording names both exceptions.
      - reading of the Interface
      - mended in the Interface
+
+   * - R28
+     - The re-aim of a sink set created chain nets named like their buffers, after the final stage that renames such nets. A net named like an instance stops the sign-off netlist reader (49 such names on the first 1.2 top).
+     - high
+     - New chain nets take a ``_net`` ending, and the ECO stage renames any net named like an instance before it writes the database.
+     - the top's ECO stage; sign-off ``logic`` and ``layout`` groups
+     - no net shares an instance's name; the sign-off netlist reader reads the top (run r19)
+   * - R29
+     - The unused revision tie cell was moved to x plus one cell width before legalisation, off the site grid, and detailed placement pulled every pair apart, six of eight onto other rows (0.42 to 1.43 um).
+     - high
+     - Both cells of a pair go side by side on one free row as a firm block, which no later placement moves.
+     - spare report on the routed top (revision pairs)
+     - every pair 0.16 um apart centre to centre on one row, reading ``0x03`` (run r19)
+   * - R30
+     - The first re-aim rebuilt 14 chains inside the ECO stage and then repaired hold with the old extraction, which lacks the new chain wires. On the next trial FF hold ended at -3.9 ps after extraction.
+     - high
+     - The re-aim is a stage of its own that routes and extracts its result, the ECO stage repairs on that extraction, and the ECO stage fails when a path misses on its own extraction.
+     - the top's aim and ECO stages; sign-off ``slack`` and ``corners``
+     - hold at FF +4.8 ps in the flow after the ECO stage, sign-off timing in run r19
+   * - R31
+     - Spare groups were placed at a bin's mean, inside a lane's outline or on occupied rows. Legalising moved cells up to 28.6 um and split groups over 57 um, and 71 spare cells of the lane sat in the hold-buffer strips at its bank pins.
+     - medium
+     - Each group takes the nearest free stretch of one row, clear of macros, lanes, halos, blockages and fixed cells, and stays there as a firm block.
+     - spare report (complete groups); lane floorplan check
+     - every group whole on one row at both levels (run r19)
+   * - R32
+     - Groups crowd the feedthrough channel. Eleven of 35 groups stood in it on the first top, global routing overflowed on 57 edges against 44 in 1.1, and later trials with more groups there failed global routing or left 41 detailed-routing faults at the channel's mouth on the spine.
+     - high
+     - The channel gets its own evenly spaced groups between the spine and the end stations, and other groups keep 15 um from it.
+     - global and detailed routing of the top
+     - the top routes with no fault (run r19)
+   * - R33
+     - A firm group among a station's flops made the station's data clock set route 50 to 80 ps late, beyond the reach of a chain of two buffers, and pushed the port skew to 65.9 ps against 58.8 (run r18).
+     - high
+     - No group stands among the end stations' flops or at the channel's mouths, and the groups beside the channel's ends reach those stations.
+     - flat clock report; sign-off ``clocks``
+     - top sinks within 25 ps of the lanes' mean; port skew in run r19
+   * - R34
+     - The check took the places of global placement alone, but the repairs put buffers where no logic stood then, at the ports, the macro and lane pins and along the die's edges. The lane had a hold buffer 25.5 um from a group and the top a port buffer 165 um from one.
+     - high
+     - Pins count as places, the top also covers its free rows, and a last pass measures the groups as placed and adds a gate group where a place is still out of reach.
+     - ``checks-spares`` on both routed levels; ``checks-spares-bad`` (a lane without one group must fail)
+     - farthest logic cell 16.2 um in the lane, 38.3 um at the top (run r19); the copy without a group fails
+   * - R35
+     - A spare flop in a group on an empty row or in a channel hangs on the nearest spine set, whose tree then reaches the die's edge: one such flop came 42 ps after the lanes' mean.
+     - medium
+     - Only the groups placed for the logic hold a flop, and the others hold gates and ties alone.
+     - flat clock report
+     - top sinks within 25 ps of the lanes' mean (run r19)
+   * - R36
+     - A spare flop that takes part in a chain could end a chain or break the equivalence and RTL checks as a register the RTL lacks.
+     - low
+     - The flops shift like other flops and are never read in functional mode, and the chains end on them only where the stitching puts a flop last.
+     - scan shift of every chain; equivalence of the placed netlists; sign-off ``equiv``, ``rtl``, ``crossings``
+     - chains shift at both levels; the checks pass with the spare flops in place (run r19)
+   * - R37
+     - Each spare tie drives 25 inputs, and the tie nets could draw a repair buffer or an antenna fault.
+     - low
+     - The tie nets are ``dont_touch``.
+     - sign-off ``electrical`` and antenna count
+     - no tie net buffered; antenna count 0 at both levels (run r19)
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.

@@ -260,8 +260,8 @@ APB accesses are 32 bits wide at word addresses. ``apb_pready`` is low until the
    * - ``0x018``
      - ``ID``
      - RO
-     - ``0x52475802``
-     - design identifier, revision 2
+     - ``0x52475803``
+     - ``[31:8]`` design identifier ``0x524758``, ``[7:0]`` revision, 3 in release 1.2
    * - ``0x01C``
      - ``ERR_LANES``
      - RW1C
@@ -270,7 +270,9 @@ APB accesses are 32 bits wide at word addresses. ``apb_pready`` is low until the
 
 ``ERR_LANES`` bit k is set by the same page end that ``ERRORS`` counts for lane k, one cycle before the count changes, so a read of ``ERRORS`` that shows the page is never followed by a read of ``ERR_LANES`` without the bit, unless software cleared it or a main reset came between. A write clears each bit that it writes as 1 and leaves the others. When a lane's error and a write that clears its bit fall in the same cycle, the bit stays set. Of the two resets, only the main reset clears it.
 
-Release 1.0 has no ``ERR_LANES``, and its ``ID`` reads ``0x52475801``. There an access to ``0x01C`` returns ``apb_pslverr``.
+Each bit of the revision field comes from a tie cell chosen by wiring alone, with a tie cell of the other value placed beside it. A metal-only change can therefore set ``ID[7:0]`` to any value, and it should count up with every such change. ``ID[31:8]`` is fixed in the logic and never changes in metal.
+
+Release 1.1 reads ``0x52475802`` and has the same registers as release 1.2. Release 1.0 has no ``ERR_LANES``, and its ``ID`` reads ``0x52475801``. There an access to ``0x01C`` returns ``apb_pslverr``.
 
 Lane k is idle when none of its pages is open at the page input, its drop FIFO is empty, and the lane reports ``sts_idle``. A lane reports ``sts_idle`` when no page is open inside it and its pipeline holds no byte. Records may still wait in the lane and the merger. ``STATUS`` reads 0 (busy) from reset until the lanes report.
 

@@ -581,17 +581,17 @@ Every flop is a scan flop. Chains are stitched by location after a first placeme
    * - 0 to 15
      - ``clk``
      - lane k owns chains 2k and 2k+1
-     - 1,800
+     - 1,815 (1,800 and the lane's 30 spare flops)
    * - 16 to 18, 20 to 22
      - ``clk``
      - the top's ``clk`` registers, feedthrough stations included
-     - about 1,540
+     - about 1,544 (with the top's 30 spare flops)
    * - 19
      - ``apb_clk``
      - the ``apb_clk`` registers, in the APB half of the bridge
      - far shorter
 
-The longest chain sets the shift time, so no chain of the top may be longer than a lane chain. A lane has 3,600 flops on its two chains, so its chains hold 1,800 each (run r06). The top has about 9,230 ``clk`` registers, which need six chains of at most 1,800, and each then holds about 1,540 (run r09). The ``clk`` chains are kept within 10% of each other. Chain 19 holds only the few ``apb_clk`` registers, and its short length costs nothing. One load of an 1,800-flop chain at 100 MHz takes 18 us.
+The longest chain sets the shift time, so no chain of the top may be longer than a lane chain. A lane has 3,600 flops on its two chains, so its chains hold 1,800 each (run r06). The top has about 9,230 ``clk`` registers, which need six chains of at most 1,800, and each then holds about 1,540 (run r09). The ``clk`` chains are kept within 10% of each other. Chain 19 holds only the few ``apb_clk`` registers, and its short length costs nothing. One load of an 1,800-flop chain at 100 MHz takes 18 us. The spare flops of release 1.2 lengthen each lane chain to 1,815 and each top ``clk`` chain to about 1,544.
 
 .. list-table::
    :header-rows: 1
@@ -652,34 +652,60 @@ The Python reference model holds the page format, a compressor, the DFA builder 
 
 The run marked 1.1 belongs to the release 1.1 bench, which is the 1.0 bench with the patch in ``eco/``, and its other runs are the 1.0 runs with ``ID`` revision 2 and a final check of ``ERR_LANES``. The lane bench ``rgx_lane_tb`` has the runs ``smoke``, ``offsets``, ``malformed``, ``stalls`` and ``latency``. The project's own scripts cover a scan shift through every chain, a four-state reset check, flat timing across both levels, the clock report, the hold-buffer share, the SLVT share, utilisation and the floorplan rules.
 
-Release 1.1 ECO
----------------
+Release 1.1
+-----------
 
-Release 1.1 adds the register ``ERR_LANES`` and revision 2 of ``ID`` (Oranmore-RGX Interface, Registers). It is built as a functional ECO on the routed 1.0 top, so the lanes, the macros, the ports, the outline and the power grid stay exactly those of 1.0. The 1.0 RTL and scripts are left as they are, and the RTL and testbench changes are patches in ``eco/`` that the build applies to a copy.
+Release 1.1 added the register ``ERR_LANES`` and revision 2 of ``ID`` as a functional ECO on the routed 1.0 top, with the lanes, macros, ports, outline and power grid unchanged. Its patches, ECO stage and sign-off configuration live in the release's own commit, from which it still builds (README, Releases). Release 1.2 carries its function into the RTL.
 
-We synthesise the patched RTL with the 1.0 synthesis script and compare it with the 1.0 netlist endpoint by endpoint (every register, clock gate and lane input, and every output port). Random patterns find the endpoints that differ, and an SMT solver proves the rest equal where their cells differ. Exactly 17 registers change:
+Release 1.2
+-----------
+
+Release 1.2 is a full build of both levels with the function of release 1.1, ``ID`` at revision 3, spare cells for later metal-only changes, and the top's clock corrected to the table of the Clock section. The lane outline, the die, the lane placements, the ports, the pins and the power grid stay those of 1.0.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+``ID[7:0]`` comes from eight pairs of tie cells in ``u_regs.u_revision``, one pair a bit. Each pair has a high and a low tie cell, both kept by synthesis and the flow (``dont_touch``), and only the wire to the read multiplexer chooses between them. After global placement the flow puts both cells of each pair side by side on one free row, nearest the used cell's place, as a firm block that later placement leaves alone. A revision change is then a change of the wiring at those eight places: the reader's input moves from one cell's output to its twin's. Each tie drives one input of an AND-OR gate that synthesis built with the ``ID`` select, so the read multiplexer itself is not changed by such an edit.
+
+Spare cells
+~~~~~~~~~~~
+
+A full spare group holds one cell of each kind that logic fixes use, 13 cells and 5.8 um of one row:
 
 .. list-table::
    :header-rows: 1
 
-   * - registers
-     - change
-   * - ``u_regs.err_lanes[7:0]``
-     - new, set by ``lane_page_error``, cleared by a write of 1
-   * - ``u_apb_bridge.response_rdata[7:0]``
-     - the read multiplexer gains ``ERR_LANES``, and ``ID`` bits 0 and 1 change
-   * - ``u_apb_bridge.response_error``
-     - ``0x01C`` joins the address map
+   * - kind
+     - cell
+   * - tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+   * - inverter, buffer
+     - ``INVx2``, ``BUFx2``
+   * - gates
+     - ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``XOR2x1``, ``XNOR2x1``
+   * - multiplexer
+     - ``AO22x1`` (with the group's inverter on the select)
+   * - flop
+     - ``SDFHx1``
 
-The fan-in cones of these registers in the patched netlist hold 179 cells down to registers and constants, but most of that logic already stands in the 1.0 layout (the address decode, the reset and ``test_mode`` gating, the read multiplexer's other terms). A net of the new cones that carries the same function as a net of the 1.0 layout is therefore taken from the layout: candidates agree on every random pattern, and the solver proves each one. This leaves 90 cells to copy, the decode of ``0x01C``, the new multiplexer terms and the next-state logic of ``ERR_LANES``. They are copied into the 1.0 database under new names, the changed registers' D pins move to them, and the old cells that then drive nothing are removed (32 on the layout of run r15). Cells of the old cones that still feed other logic stay.
+Every input, the flop's data input included, is tied to the group's low tie cell, and every functional output is left open. The gates, the tie cells and the tie nets are ``dont_touch``, so no repair resizes, buffers or removes them. Each group stands on one row as a firm block, so detailed placement moves the other cells round it and never splits it.
 
-* Placement. The register block sits in the west region between x = 24 and 42 um at y = 146 to 165 um. The eight new flops start at the centre of the block's own cells (32.7, 155.2 um), each other new cell at the mean of the cells that it connects to, and the whole set is legalised with every existing cell locked. Only new cells and buffers then move. A new input whose source reaches it through a 1.0 buffer tree, or that several 1.0 nets carry, is taken from the net whose driver is nearest, so no new wire runs back to a tree's root.
-* Clock. The eight new flops hang from one existing ``clk`` leaf, chosen among the leaves that reach within 15 um of them as the one whose slowest sink has the most room under the clock slew limit. No tree cell is added or moved, and the leaf's buffer drives eight more flops. On the 1.0 layout the candidates' slowest sinks lie at 36.6 to 44.0 ps at SS, and the west set's leaf 5 (54 sinks) is taken.
-* Scan. The new flops join the ``clk`` chain just ahead of the nearest flop on that leaf, nearest first, so the hops between them stay on one leaf and need no hold cell. That chain grows from 1,538 to 1,546 flops, under the 1,800 of a load. The eight added inversions are an even number, so the chain's polarity downstream does not change.
-* Hold and setup. The set inputs come from the return path's page-error registers, which lie on spine leaves up to 175 um east of the block. Their paths to the 1.0 error counter have over 700 ps of setup slack at SS, so the long wires cost nothing. The router's repair runs on the new cells and nets alone, at SS for setup with 5 ps of margin and at FF for hold with the 1.0 ECO's 2 ps, and we expect no repair.
-* Routing. Global routing is incremental, the wires of every net whose pins changed are removed and routed again, and fill goes back in.
+Groups are inserted after global placement and before the scan chains are stitched, in the stage that stitches them. Each group takes the nearest stretch of a free row, clear of macros and lanes with their halos, of placement blockages (the hold-buffer strips at the lane's bank pins among them) and of fixed cells. The places to cover are the logic cells and the pins of the ports, macros and lanes, where the later repairs put buffers. The flow counts them in square bins (2 um in the lane, 4 um at the top) and places groups one at a time in the bin that reaches the most places still without a group, until every place has one within the reach. The lane takes a reach of 16 um for its 20 um target, and this gives 30 groups, 390 cells, 1.98% of the lane's logic cells on the routed layout, the farthest logic cell 16.2 um from a group. One lane layout serves all eight placements.
 
-The ECO's sign-off configuration compares the final layout with the routed 1.0 database. It keeps the ports, pin shapes and order, the outline, the placement of every 1.0 cell, the clock tree, and the M8 and M9 mesh with its vias. It lists as exceptions the cells removed with the old cones (their places are freed) and the eight new flops (new sinks of the tree). The logic is not kept, since it changes on purpose, and the equivalence check against the patched netlist stands for it. The goals, from the figures above with room for hold cells, are at most 130 cells added, 60 removed, none moved or resized, and 400 nets rerouted.
+At the top the repairs after placement also put buffers far from any logic of the placement stage, along the die's edges and in the empty parts of the channels, so the top covers its logic and pins with a reach of 30 um, then every free row outside the lanes with a reach of 37 um, then measures every logic cell and row place against the groups as placed and adds a group beside any still over 38 um away. The feedthrough channel between lane columns 2 and 3 is crowded already, and a group among a station's flops made that station's clock set route 50 to 80 ps late on a trial layout. The channel therefore gets its own groups, evenly spaced in each half between the spine and the end station, the end stations are reached by the groups beside the channel's ends, and every other group keeps 15 um from the channel. Only the 30 groups placed for the logic hold a flop. A flop in a group on an empty row would pull its clock set's tree out to the die's edge, so the other groups hold the 12 gates and ties alone. On the routed top this gives 68 groups and 846 cells, 3.05% of the logic cells, with the farthest logic cell 38.3 um from a group. That is more than the 2% aimed at, because 38 of the groups cover rows that held no logic at placement.
+
+The spare flop is a functional ``clk`` sink from the start. Its clock pin is on ``clk`` before the tree is built, so the tree builder (lane) or the top's sink sets take it like any other flop, and a metal-only change that uses it needs no clock edit. The flop is left free of ``dont_touch``, since the tree builder stops at a held sink. Its scan enable is ``scan_en``, and the stitching takes it into a ``clk`` chain by location like any other flop, so it shifts during scan and needs no scan edit either. An ECO that uses it connects its data input and output and leaves the chain as it is. The spare flops hold no reset, are never read in functional mode and take no part in the crossings.
+
+A project script reads the DEF and reports the groups, the spare count and area against the logic cells, each group's contents and ties, the revision pairs and the farthest logic cell from a group. Spare cells stay out of the hold-cell and SLVT shares and are listed beside them.
+
+Clock corrections
+~~~~~~~~~~~~~~~~~
+
+* The top's aim takes the lane's flop latency from a clock report written on the routed lane without the driving cell on its clock port (170.0 ps, against 207 ps with the cell).
+* After routing, a stage of its own measures each sink set on the extracted wires against the aim. A set more than 6 ps off gets its chain rebuilt with another length (two buffers at least) and last buffer size, chosen on estimated wires as the shift that the routed set needs. The chain keeps its first cell, so the trunk net that feeds it is not rerouted, and only the new cells move. The stage routes and extracts its result, and the ECO stage then repairs hold and setup on those extracted wires and fails if a path still misses.
+* The macro clock feeds of the lane are sized at the tree stage for 20 to 30 ps of lead at SS and at least 12 ps at FF, as in 1.0. Sizing them again on the routed wires was tried and moved the flat leads further from the window, so it is not part of the flow.
+
+The targets are those of the Clock section, read in flat timing: every top sink within 25 ps of the lanes' mean sink arrival, the top's mean 10 ps ahead, flat skew within 80 ps, and each macro clock pin 20 to 30 ps ahead of its lane's flops at SS and at least 12 ps at FF.
 
 Sizes
 -----
