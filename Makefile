@@ -137,6 +137,20 @@ signoff-lane: route-lane
 signoff-top: route-top signoff-lane
 	$(SIGNOFF) run signoff/rgx_top.toml -j $(SIGNOFF_JOBS)
 
+# SPARE PICTURES
+# Each level's outline, blocks, logic cells (blue), spare groups (red) and revision cells (green),
+# drawn from the routed DEF. doc/images/ holds copies.
+.PHONY: spare-pictures
+spare-pictures: build/rgx_lane/eco/spares.png build/rgx_top/eco/spares.png
+
+build/rgx_lane/eco/spares.png: build/rgx_lane/eco/eco.odb scripts/spare_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py --def build/rgx_lane/eco/eco.def \
+	  --block fakeram_256x128=16.72,84.0 --block fakeregfile_128x64=8.36,33.6 --width 500 --out $@
+
+build/rgx_top/eco/spares.png: build/rgx_top/eco/eco.odb scripts/spare_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py --def build/rgx_top/eco/eco.def \
+	  --block rgx_lane=103.68,142.56 --width 1000 --out $@
+
 # PICTURES OF THE ROUTED LEVELS
 # doc/images/rgx_top_routed.png and rgx_lane_routed.png are copied from here.
 .PHONY: pictures
