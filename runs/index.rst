@@ -204,3 +204,25 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0
      - 2,984 (lane), 5,163 (1.0), 5,172 (1.1)
      - release 1.1, signed off
+   * - r18
+     - both
+     - db69469
+     - first sign-off of release 1.2 from a clean checkout: SIGNOFF PASS on the lane; the top failed the port skew (a station's data clock set 58 to 73 ps late behind spare groups among its flops) and the record; layout trials after it
+     - +12.7 (lane), +83.3 (top)
+     - 0
+     - +7.5 (lane), +6.9 (top, FF)
+     - 0
+     - 0
+     - 3,036 (lane), 5,299 (top)
+     - release 1.2, spare cells and clock aim
+   * - r19
+     - both
+     - e771c8f
+     - sign-off of release 1.2 in one ``make signoff`` from a clean checkout: SIGNOFF PASS on the lane and the top, own checks, spare report
+     - +13.4 (lane), +66.7 (top)
+     - 0
+     - +5.5 (lane), +7.3 (top, FF)
+     - 0
+     - 0
+     - 3,034 (lane), 5,258 (top)
+     - release 1.2
