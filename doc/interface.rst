@@ -236,7 +236,7 @@ APB accesses are 32 bits wide at word addresses. ``apb_pready`` is low until the
      - ``STATUS``
      - RO
      - 0
-     - ``[7:0]`` lane k idle, ``[8]`` every lane idle
+     - ``[7:0]`` lane k idle, ``[8]`` every lane idle, ``[9]`` a transition row is open
    * - ``0x008``
      - ``TBL_ADDR``
      - RW
@@ -260,19 +260,23 @@ APB accesses are 32 bits wide at word addresses. ``apb_pready`` is low until the
    * - ``0x018``
      - ``ID``
      - RO
-     - ``0x52475803``
-     - ``[31:8]`` design identifier ``0x524758``, ``[7:0]`` revision, 3 in release 1.2
+     - ``0x52475804``
+     - ``[31:8]`` design identifier ``0x524758``, ``[7:0]`` revision, 4 in release 1.3
    * - ``0x01C``
      - ``ERR_LANES``
      - RW1C
      - 0
-     - ``[7:0]`` lane k ended a page with an error record, ``[31:8]`` read 0
+     - ``[7:0]`` lane k ended a page with an error record, ``[8]`` a ``TBL_DATA`` write was refused, ``[31:9]`` read 0
 
 ``ERR_LANES`` bit k is set by the same page end that ``ERRORS`` counts for lane k, one cycle before the count changes, so a read of ``ERRORS`` that shows the page is never followed by a read of ``ERR_LANES`` without the bit, unless software cleared it or a main reset came between. A write clears each bit that it writes as 1 and leaves the others. When a lane's error and a write that clears its bit fall in the same cycle, the bit stays set. Of the two resets, only the main reset clears it.
 
+``ERR_LANES`` bit 8 is set by every ``TBL_DATA`` write that the register file refuses, under any of the three rules of the table memory (enable and idle, row order, address bound), in the cycle that the write is decided. Such a write also returns ``apb_pslverr``, but the bit stays set when an interconnect that posts writes drops that response. A write of 1 to bit 8 clears it, and like the lane bits only the main reset clears it otherwise. A ``TBL_DATA`` write made while the main reset holds the engine is answered with ``apb_pslverr`` by the bridge without reaching the register file, so it does not set the bit.
+
+``STATUS`` bit 9 reads 1 while the last ``TBL_DATA`` write that was taken went to word 0, 1 or 2 of a transition row. It reads 0 after the main reset, after the fourth word of a row is taken and after a taken write to the class map or the accept flags. Refused writes, ``TBL_ADDR`` writes and reads leave it as it is, as they leave the row rule's tracking. A driver that resumes an interrupted table load can read it to learn whether the row it was writing was stored.
+
 Each bit of the revision field comes from a tie cell chosen by wiring alone, with a tie cell of the other value placed beside it. A metal-only change can therefore set ``ID[7:0]`` to any value, and it should count up with every such change. ``ID[31:8]`` is fixed in the logic and never changes in metal.
 
-Release 1.1 reads ``0x52475802`` and has the same registers as release 1.2. Release 1.0 has no ``ERR_LANES``, and its ``ID`` reads ``0x52475801``. There an access to ``0x01C`` returns ``apb_pslverr``.
+Release 1.2 reads ``0x52475803``, and its ``STATUS[9]`` and ``ERR_LANES[8]`` read 0. Release 1.1 reads ``0x52475802`` and has the same registers as release 1.2. Release 1.0 has no ``ERR_LANES``, and its ``ID`` reads ``0x52475801``. There an access to ``0x01C`` returns ``apb_pslverr``.
 
 Lane k is idle when none of its pages is open at the page input, its drop FIFO is empty, and the lane reports ``sts_idle``. A lane reports ``sts_idle`` when no page is open inside it and its pipeline holds no byte. Records may still wait in the lane and the merger. ``STATUS`` reads 0 (busy) from reset until the lanes report.
 

@@ -707,6 +707,113 @@ Clock corrections
 
 The targets are those of the Clock section, read in flat timing: every top sink within 25 ps of the lanes' mean sink arrival, the top's mean 10 ps ahead, flat skew within 80 ps, and each macro clock pin 20 to 30 ps ahead of its lane's flops at SS and at least 12 ps at FF.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of the routed 1.2 top (layouts of e771c8f, signed off in run r19). It adds ``STATUS[9]`` (a transition row is open) and ``ERR_LANES[8]`` (a ``TBL_DATA`` write was refused), and steps ``ID`` to revision 4 (Interface, Registers). No cell is added, removed, moved or resized, so the base layers of 1.2 are used as they are. The lanes, the ports, the clocks, the modes and the feedthrough do not change.
+
+The 1.2 RTL and bench stay in ``rtl/`` and ``tb/``. The 1.3 RTL and bench are patches in ``eco/``, applied to a copy of both. The copy's RTL is synthesised only to serve as the reference of the equivalence check, and it is never placed.
+
+Logic
+~~~~~
+
+``row_open`` needs no register. The row rule already keeps ``previous_valid`` and ``previous_address``, which only a taken ``TBL_DATA`` write changes and which the main reset clears through ``previous_valid``. The bit is therefore ``previous_valid`` and ``previous_address`` below ``0x800`` and ``previous_address[1:0]`` not 3. Refused writes, ``TBL_ADDR`` writes and reads leave it alone without any extra logic.
+
+``table_refused`` is one register. It is set by an access that is taken, is a write, selects ``TBL_DATA`` and is not allowed, and cleared by a taken ``ERR_LANES`` write with ``access_wdata[8]`` set. Its next state is ANDed with the register file's own released main reset, as synthesis does for every other register there, so it is cleared in each ``clk`` cycle of the main reset and the APB reset never reaches it.
+
+Both bits enter the read multiplexer just before the bridge's ``response_rdata[8]`` and ``response_rdata[9]`` load gates. The existing bit 8 and bit 9 signals are cut off those gates and ORed with the new terms, so the load enable, the engine-live gating and the bridge's reset of the response field stay as they are.
+
+Spare cells
+~~~~~~~~~~~
+
+Two groups in the west region serve the change. Group 9 stands 10 um from the register file's cells and holds the register. Group 22 at the die's west edge, 30 um away, holds the ``row_open`` decode. Each cell below is a spare of 1.2 with its inputs moved off the group's low tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - inputs
+     - output
+   * - ``spare_9_nand2``
+     - access taken and a write, ``TBL_DATA`` selected
+     - ``table_data_write_n``
+   * - ``spare_9_nor2``
+     - ``table_data_write_n``, table write allowed
+     - ``table_refused_set``
+   * - ``spare_9_xnor2``
+     - ``access_wdata[8]`` inverted, group 9 low tie
+     - ``access_wdata8``
+   * - ``spare_9_aoi21``
+     - ``ERR_LANES`` write taken and ``access_wdata8``, or the flop's QN
+     - ``table_refused_kept``
+   * - ``spare_9_mux`` (AO22)
+     - released main reset with ``table_refused_set``, and with ``table_refused_kept``
+     - ``table_refused_next``
+   * - ``spare_9_flop``
+     - D ``table_refused_next``
+     - QN, the register's complement
+   * - ``spare_9_aoi22``
+     - ``ERR_LANES`` selected and read taken, second pair on the low tie
+     - ``err_lanes_read_n``
+   * - ``spare_9_inv``
+     - read data bit 8 of the other registers
+     - ``read_data8_n``
+   * - ``spare_9_oai21``
+     - ``err_lanes_read_n`` or the flop's QN, and ``read_data8_n``
+     - ``read_data8``, into the ``response_rdata[8]`` load gate
+   * - ``spare_22_aoi22``
+     - ``previous_address[12]``, ``previous_address[11]``, each with the group's high tie
+     - ``row_upper_clear``
+   * - ``spare_22_oai21``
+     - ``previous_address[1]`` and ``[0]`` inverted, ``row_upper_clear``
+     - ``row_closed``
+   * - ``spare_22_nand2``
+     - ``STATUS`` read taken, ``previous_valid``
+     - ``status_row_read_n``
+   * - ``spare_22_nor2``
+     - ``status_row_read_n``, ``row_closed``
+     - ``row_open_read``
+   * - ``spare_22_mux`` (AO22)
+     - ``row_open_read``, and read data bit 9 of the other registers, each with the high tie
+     - ``read_data9``, into the ``response_rdata[9]`` load gate
+   * - ``spare_22_tie_high``
+     -
+     - the high tie of group 22
+
+Every input of a used cell is on a driven net, and the AOI22 of group 9 keeps its second pair on the low tie. The true ``access_wdata[8]`` and the reset branch nearest group 9 both reach M6 in the 1.2 layout, so the XNOR with its low tie inverts the flop's QN net instead, and a reset branch that stays on M4 (the buffer ``rebuffer3568``) is tapped. Group 9 keeps its buffer, XOR2 and ties, and group 22 its inverter, buffer, AOI21, XOR2, XNOR2 and flop.
+
+The flop keeps its clock leaf (west set), scan enable and place in its ``clk`` chain, so shift is unchanged and capture now loads the register's next state. Since the flop has an inverted output only, the register is read through its QN. The equivalence check matches it to the RTL's ``u_regs.table_refused`` by its next-state function, because the names differ.
+
+The ``ID`` reader's inputs move between the revision pairs: bits 0 and 1 from the high tie to the low one, bit 2 from the low tie to the high one. Each move is a wire from one tie cell's pin to the AND-OR gate beside it.
+
+ECO stage
+~~~~~~~~~
+
+The stage starts from the routed 1.2 top that the same build makes, and the build checks that its DEF is run r19's. It checks each tapped net against its driver, moves the pins listed in ``flow/rgx_top_eco2_changes.tcl``, and deletes the wires of every net that gains or loses a pin. The router moves the neighbours of the nets it routes, so the changed nets are routed in a copy of the layout in which every other net is a special net made of its own routed shapes, on M2 to M5 only. Their wires are then put into the 1.2 DEF, and the result is extracted and timed at SS and FF. The stage fails on a routing violation, an open spare input, or a path that misses setup at SS or hold at FF.
+
+The change touches M1 to M5 and the vias V1 to V4. Every layer from V5 up is that of 1.2, which the configuration's frozen check holds. M1 changes only in the via enclosures at the cell pins.
+
+Frozen layout and goals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - kept from the routed 1.2 top
+     - base layers, placement, clock tree, ports, pins, pin order, outline
+   * - unchanged layers
+     - V5, M6, V6, M7, V7, M8, V8, M9
+   * - cells added, removed, resized, moved
+     - 0
+   * - nets rerouted
+     - at most 100
+   * - timing
+     - setup at SS and hold at FF met, at the top and flat, with no loss of more than 5 ps against 1.2 that is not traced to its paths
+
+Metal-only means no new hold cell. A hold miss on a new path would take a spare buffer of group 9 or 22 into the path.
+
 Sizes
 -----
 
