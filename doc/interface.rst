@@ -272,7 +272,7 @@ APB accesses are 32 bits wide at word addresses. ``apb_pready`` is low until the
 
 ``ERR_LANES`` bit 8 is set by every ``TBL_DATA`` write that the register file refuses, under any of the three rules of the table memory (enable and idle, row order, address bound), in the cycle that the write is decided. Such a write also returns ``apb_pslverr``, but the bit stays set when an interconnect that posts writes drops that response. A write of 1 to bit 8 clears it, and like the lane bits only the main reset clears it otherwise. A ``TBL_DATA`` write made while the main reset holds the engine is answered with ``apb_pslverr`` by the bridge without reaching the register file, so it does not set the bit.
 
-``STATUS`` bit 9 reads 1 while the last ``TBL_DATA`` write that was taken went to word 0, 1 or 2 of a transition row. It reads 0 after the main reset, after the fourth word of a row is taken and after a taken write to the class map or the accept flags. Refused writes, ``TBL_ADDR`` writes and reads leave it as it is, as they leave the row rule's tracking. A driver that resumes an interrupted table load can read it to learn whether the row it was writing was stored.
+``STATUS`` bit 9 reads 1 while the last ``TBL_DATA`` write that was taken went to word 0, 1 or 2 of a transition row. It reads 0 after the main reset, after the fourth word of a row is taken and after a taken write to the class map or the accept flags. Refused writes, ``TBL_ADDR`` writes and reads leave it as it is, as they leave the row rule's tracking. A driver that resumes an interrupted table load can read it to learn whether the row it was writing was left unfinished. Only a 1 tells that for certain, because a class-map or accept-flag write or a main reset after the unfinished row also reads 0.
 
 Each bit of the revision field comes from a tie cell chosen by wiring alone, with a tie cell of the other value placed beside it. A metal-only change can therefore set ``ID[7:0]`` to any value, and it should count up with every such change. ``ID[31:8]`` is fixed in the logic and never changes in metal.
 
