@@ -10,6 +10,8 @@ include flow/synth.mk
 include flow/flow.mk
 include flow/route.mk
 include scripts/checks.mk
+include flow/eco2.mk
+include tb/bench_eco2.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -23,7 +25,8 @@ help:
 	@echo "make layout      both levels through detailed placement"
 	@echo "make route       both levels to GDS, with the ECO stage and the lane's routed views"
 	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels"
-	@echo "make signoff     every level from RTL to GDS, the sign-off command at each level, then the own checks"
+	@echo "make signoff     every level from RTL to GDS, the 1.3 top by its ECO stage, the sign-off command at each, then the own checks"
+	@echo "make eco2        the release 1.3 top: patched RTL and bench, and the metal-only ECO stage on the routed 1.2 top"
 
 # Each step runs even when an earlier one fails, and the last line counts them.
 test:
@@ -113,7 +116,8 @@ early-placed: layout
 
 CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top bench-id-old bench-cut-bad \
             layout placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
-            equiv-lane-placed equiv-top-placed early-placed floorplan-check floorplan-check-bad spares-placed spares-bad
+            equiv-lane-placed equiv-top-placed early-placed floorplan-check floorplan-check-bad spares-placed spares-bad \
+            function-top-eco2 eco2-bench eco2-bench-old eco2-bench-new-rtl eco2-bench-bad equiv-top-eco2
 
 ci: test
 
