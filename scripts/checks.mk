@@ -96,7 +96,9 @@ SPARES_DIR     := $(CHECKS_DIR)/spares
 SPARE_GATES    := tie_high tie_low inv buf nand2 nor2 aoi21 oai21 aoi22 mux xor2 xnor2
 SPARE_REPORT   := python3 scripts/spare_report.py report --min-share 1.5
 SPARE_LANE      = $(SPARE_REPORT) --max-share 3.0 --kinds $(SPARE_GATES) flop --max-distance 20
-SPARE_TOP       = $(SPARE_REPORT) --max-share 3.5 --kinds $(SPARE_GATES) --max-distance 40 --lef $(CHECK_LANE_LEF) --revision-bits 8
+SPARE_TOP_MORE ?= --revision-value 0x03
+SPARE_TOP       = $(SPARE_REPORT) --max-share 3.5 --kinds $(SPARE_GATES) --max-distance 40 --lef $(CHECK_LANE_LEF) \
+                  --revision-bits 8 $(SPARE_TOP_MORE)
 
 .PHONY: checks-spares-bad
 

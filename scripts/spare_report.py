@@ -98,6 +98,7 @@ class Layout:
         self.pin_nets = {}        # (instance, pin) -> net, for spare and revision cells
         self.nets = {}            # net -> connections, for nets touching spare or revision cells
         self.net_groups = set()
+        self.master_of = {}       # instance -> master
         self.problems = []
 
 
@@ -132,6 +133,7 @@ def component(layout, tokens, masters, roles):
     master = masters.get(tokens[2])
     if master is None:
         raise Unparsed(f"master {tokens[2]} of {name} is in no LEF")
+    layout.master_of[name] = tokens[2]
     role = roles.get(tokens[2])
     if role is None:
         role = roles[tokens[2]] = role_of(tokens[2], master)
@@ -293,7 +295,52 @@ def group_centres(layout):
     return centres
 
 
-def group_faults(group, cells, layout, masters, kinds):
+def is_used(kind, name, master_name, layout, masters):
+    """A spare that a metal-only change has wired into the logic."""
+    low = f"spare_{SPARE.match(name).group(1)}_low"
+    for pin, data in masters[master_name]["pins"].items():
+        on = layout.pin_nets.get((name, pin))
+        if data["use"] in ("POWER", "GROUND") or kind == "tie_low":
+            continue
+        if kind == "tie_high" and data["direction"] == "OUTPUT":
+            if on is not None and len(layout.nets.get(on, [])) > 1:
+                return True
+        elif kind == "flop" and pin == "D":
+            if on != low:
+                return True
+        elif kind != "flop" and data["direction"] == "INPUT" and on != low:
+            return True
+        elif kind != "flop" and data["direction"] == "OUTPUT" and on is not None:
+            return True
+    return False
+
+
+def driven(net_name, layout, masters):
+    """Whether a net has an output pin or a port on it."""
+    for instance, pin in layout.nets.get(net_name, []):
+        if instance == "PIN":
+            return True
+        master = masters.get(layout.master_of.get(instance, ""))
+        if master and master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+            return True
+    return False
+
+
+def used_faults(name, master_name, layout, masters):
+    """A used spare must have every input on a driven net and its output on a net with a load."""
+    faults = []
+    for pin, data in masters[master_name]["pins"].items():
+        if data["use"] in ("POWER", "GROUND"):
+            continue
+        on = layout.pin_nets.get((name, pin))
+        if data["direction"] == "INPUT" and (on is None or not driven(on, layout, masters)):
+            faults.append(f"{name} {pin} is open")
+        elif data["direction"] == "OUTPUT" and (on is None or len(layout.nets.get(on, [])) < 2):
+            faults.append(f"{name} {pin} drives nothing")
+    return faults
+
+
+def group_faults(group, cells, layout, masters, kinds, allow_used=False):
     faults = []
     present = {kind for kind, *_ in cells}
     missing = [kind for kind in kinds if kind not in present]
@@ -307,6 +354,9 @@ def group_faults(group, cells, layout, masters, kinds):
         function = FUNCTIONS.get(kind)
         if function and not master_name.startswith(function + "x"):
             faults.append(f"{name} is a {master_name}")
+        if allow_used and is_used(kind, name, master_name, layout, masters):
+            faults.extend(used_faults(name, master_name, layout, masters))
+            continue
         for pin, data in masters[master_name]["pins"].items():
             if data["use"] in ("POWER", "GROUND"):
                 continue
@@ -411,13 +461,31 @@ def report(args):
     # COMPLETENESS
     broken = 0
     for group in sorted(layout.spares):
-        faults = group_faults(group, layout.spares[group], layout, masters, args.kinds)
+        faults = group_faults(group, layout.spares[group], layout, masters, args.kinds, args.used)
         if faults:
             broken += 1
             failures.append(f"group {group} incomplete: " + "; ".join(faults[:6])
                             + (f"; {len(faults) - 6} more" if len(faults) > 6 else ""))
     lines.append(f"complete groups: {len(layout.spares) - broken} of {len(layout.spares)} "
                  f"(kinds {', '.join(args.kinds)})")
+
+    # USED SPARES
+    if args.used:
+        used = {}
+        remaining = {}
+        for group in sorted(layout.spares):
+            for kind, name, master_name, _, _ in layout.spares[group]:
+                if is_used(kind, name, master_name, layout, masters):
+                    used.setdefault(group, []).append(kind)
+                else:
+                    remaining[kind] = remaining.get(kind, 0) + 1
+        count = sum(len(kinds) for kinds in used.values())
+        lines.append(f"used spares: {count} cells in {len(used)} groups")
+        for group, kinds in used.items():
+            left = [kind for kind, *_ in layout.spares[group] if kind not in kinds]
+            lines.append(f"  group {group}: {', '.join(kinds)}; remaining {', '.join(left) or 'none'}")
+        order = [kind for kind in KINDS + ["mux"] if kind in remaining]
+        lines.append("remaining spares: " + ", ".join(f"{kind} {remaining[kind]}" for kind in order))
 
     # REVISION CELLS
     if args.revision_bits and not layout.revision:
@@ -460,6 +528,8 @@ def report(args):
         if args.revision_bits and len(layout.revision) > args.revision_bits:
             failures.append(f"revision cells: {len(layout.revision)} bits, {args.revision_bits} expected")
         lines.append(f"revision reads 0x{value:02x}" if readable else "revision unreadable")
+        if args.revision_value is not None and readable and value != int(args.revision_value, 0):
+            failures.append(f"revision reads 0x{value:02x}, {args.revision_value} expected")
 
     print("\n".join(lines))
     for failure in failures:
@@ -546,6 +616,9 @@ def main():
     check.add_argument("--max-share", type=float, help="most spare cells, percent of logic cells")
     check.add_argument("--kinds", nargs="+", default=KINDS, help="kinds every group must hold")
     check.add_argument("--revision-bits", type=int, default=0, help="revision tie pairs the level must hold")
+    check.add_argument("--revision-value", help="the revision the pairs must read, such as 0x04")
+    check.add_argument("--used", action="store_true",
+                       help="spares wired into the logic are listed by group instead of failing")
     copy = actions.add_parser("drop", help="copy of the DEF without one group near the middle, "
                               "one whose loss breaks the distance limit")
     copy.add_argument("def_file", metavar="DEF")
