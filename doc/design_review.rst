@@ -1,7 +1,7 @@
 Oranmore-RGX Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. Every row names the testbench run or the layout run that covers it.
+The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. That review also read as sound: the spare flop cannot read 1 before the first main reset ends, because it is cleared in every cycle of the main reset and reads need the engine out of reset; the flop keeps its chain, scan enable and clock leaf; the response fields still load only while the access is decided or the bridge is in reset; and the router's markers in the changed region are the 18 of 1.2, none on a changed net. Every row names the testbench run or the layout run that covers it.
 
 The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_lane_tb``, selected by ``+test=``, and the timing runs on the routed design.
 
@@ -239,5 +239,47 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - The tie nets are ``dont_touch``.
      - sign-off ``electrical`` and antenna count
      - no tie net buffered; antenna count 0 at both levels (run r19)
+   * - R38
+     - The project's own equivalence job on the routed 1.3 netlist ends with no answer (exit 2, "no relation between the registers was found"), while the 1.2 netlist proves in seconds. The job's search pairs registers by name, and ``spare_9_flop`` shares none with ``u_regs.table_refused``. With the flop renamed in a copy, the same job proves.
+     - high
+     - The job's copy of the netlist gives the flop its RTL register's name. The layout keeps the spare's name, and the sign-off command's ``equiv`` and ``rtl`` pair the two without help.
+     - ``equiv-top-eco2-layout``, run by ``checks-eco2``; sign-off ``equiv``, ``rtl``
+     - see run r20
+   * - R39
+     - The 1.3 configuration's bench was the 1.2 bench. On the 1.3 RTL it fails at every run's ``ID`` read, and with that mended still fails ``random`` (``STATUS`` bit 9 set after its unfinished rows) and ``reload`` (``ERR_LANES`` bit 8 after a refused write). No run set or cleared either new bit on purpose.
+     - high
+     - The 1.3 bench in ``eco/``: ``reload`` follows ``row_open`` through a load, an interrupted row, the fourth word, class-map and accept-flag writes and a main reset in mid-row; ``errlanes`` sets ``table_refused`` under each refusal rule and clears it alone and with lane bits, and runs each reset alone.
+     - ``eco2-bench``, ``eco2-bench-4state``, ``eco2-bench-old`` (the 1.3 bench on the 1.2 RTL), ``eco2-bench-new-rtl`` (the 1.2 bench on the 1.3 RTL), ``eco2-bench-bad``; sign-off ``bench``, ``gatesim``
+     - passes on the 1.3 RTL; fails on the 1.2 RTL and on both broken 1.3 RTLs (run r20)
+   * - R40
+     - The Interface said that a driver can read ``STATUS[9]`` to learn whether its row was stored. After words 0 to 2 of a row and a taken class-map write the bit reads 0, and so it does after a main reset in mid-row, yet the row was never stored.
+     - medium
+     - The Interface says the bit tells that the row was left unfinished, and that only a 1 is certain.
+     - ``rgx_top_tb`` ``reload`` (a class-map and an accept-flag write after an unfinished row, a main reset in mid-row)
+     - passes (run r20)
+   * - R41
+     - While the other nets are held as special nets they lose the clock nets' non-default rule. On the first 1.3 layout one new M5 wire of ``_09181_`` ran 24 nm from ``clknet_leaf_7_clock_set_west``, against the rule's 48 nm.
+     - low
+     - The held shapes of each clock net are widened by the rule's extra spacing. The route step counts only the violations that involve a changed net, and the ECO stage fails on any new wire nearer a clock wire than its rule.
+     - the ECO stage's clock-spacing count
+     - 1 place on the first layout, 0 after the fix (run r20)
+   * - R42
+     - The patch step took an input as tied when its net had two pins, and created any net it did not find. A misspelt net given to two inputs would have passed with no driver. The spare flop's output and group 22's high tie were not checked against their drivers.
+     - low
+     - A net must exist or be declared new, every input of a used spare needs a driver, and both nets are checked against their drivers. The spare report checks the same on the DEF.
+     - the ECO stage; ``checks-eco2-spares-bad`` (a copy with ``spare_22_aoi22`` B2 open)
+     - a misspelt high-tie net stops the patch step; the report fails on the open input (run r20)
+   * - R43
+     - The plan called ``_10997_`` and ``_11008_`` "read taken", and said the load gate gives the engine-live gating. Both nets are reads with the bridge and the engine out of reset, with no ``deciding`` term, and the load gate (``deciding`` or the bridge in reset) carries neither. The XNOR was said to invert the spare flop's output, which it does not.
+     - low
+     - The Specification and the change list name the nets for what they carry. The function was right, and its cones were proved against their stated functions.
+     - sign-off ``equiv``, ``rtl``
+     - pass (run r20)
+   * - R44
+     - Setup through the tapped nets falls by up to 119 ps at SS (``_11089_`` into ``response_rdata[9]``, 464.3 to 345.5 ps), most of it the load of the 30 um branches out to group 22, and no step compared the paths with 1.2. ``make eco2`` alone never checked that its start was run r19's layout.
+     - low
+     - The ECO stage writes the worst path through each changed net in 1.2 and 1.3 side by side, and its first step is the start check.
+     - the ECO stage's path table; ``eco2-start-check``
+     - every path through a changed net keeps at least 234.9 ps of setup at SS and 19.5 ps of hold at FF (run r20)
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.

@@ -721,7 +721,7 @@ Logic
 
 ``table_refused`` is one register. It is set by an access that is taken, is a write, selects ``TBL_DATA`` and is not allowed, and cleared by a taken ``ERR_LANES`` write with ``access_wdata[8]`` set. Its next state is ANDed with the register file's own released main reset, as synthesis does for every other register there, so it is cleared in each ``clk`` cycle of the main reset and the APB reset never reaches it.
 
-Both bits enter the read multiplexer just before the bridge's ``response_rdata[8]`` and ``response_rdata[9]`` load gates. The existing bit 8 and bit 9 signals are cut off those gates and ORed with the new terms, so the load enable, the engine-live gating and the bridge's reset of the response field stay as they are.
+Both bits enter the read multiplexer just before the bridge's ``response_rdata[8]`` and ``response_rdata[9]`` load gates. The existing bit 8 and bit 9 signals are cut off those gates and ORed with the new terms. Each new term is built on the read-select nets that the other registers' terms use, which already carry the qualification that the bridge and the engine are out of reset, and the load gates and the bridge's reset of the response field stay as they are.
 
 Spare cells
 ~~~~~~~~~~~
@@ -735,7 +735,7 @@ Two groups in the west region serve the change. Group 9 stands 10 um from the re
      - inputs
      - output
    * - ``spare_9_nand2``
-     - access taken and a write, ``TBL_DATA`` selected
+     - a write decided with the engine out of reset, ``TBL_DATA`` selected
      - ``table_data_write_n``
    * - ``spare_9_nor2``
      - ``table_data_write_n``, table write allowed
@@ -744,7 +744,7 @@ Two groups in the west region serve the change. Group 9 stands 10 um from the re
      - ``access_wdata[8]`` inverted, group 9 low tie
      - ``access_wdata8``
    * - ``spare_9_aoi21``
-     - ``ERR_LANES`` write taken and ``access_wdata8``, or the flop's QN
+     - an ``ERR_LANES`` write decided with the engine out of reset and ``access_wdata8``, or the flop's QN
      - ``table_refused_kept``
    * - ``spare_9_mux`` (AO22)
      - released main reset with ``table_refused_set``, and with ``table_refused_kept``
@@ -753,7 +753,7 @@ Two groups in the west region serve the change. Group 9 stands 10 um from the re
      - D ``table_refused_next``
      - QN, the register's complement
    * - ``spare_9_aoi22``
-     - ``ERR_LANES`` selected and read taken, second pair on the low tie
+     - ``ERR_LANES`` selected, and a read with the bridge and the engine out of reset, second pair on the low tie
      - ``err_lanes_read_n``
    * - ``spare_9_inv``
      - read data bit 8 of the other registers
@@ -768,7 +768,7 @@ Two groups in the west region serve the change. Group 9 stands 10 um from the re
      - ``previous_address[1]`` and ``[0]`` inverted, ``row_upper_clear``
      - ``row_closed``
    * - ``spare_22_nand2``
-     - ``STATUS`` read taken, ``previous_valid``
+     - a ``STATUS`` read with the bridge and the engine out of reset, ``previous_valid``
      - ``status_row_read_n``
    * - ``spare_22_nor2``
      - ``status_row_read_n``, ``row_closed``
@@ -780,16 +780,16 @@ Two groups in the west region serve the change. Group 9 stands 10 um from the re
      -
      - the high tie of group 22
 
-Every input of a used cell is on a driven net, and the AOI22 of group 9 keeps its second pair on the low tie. The true ``access_wdata[8]`` and the reset branch nearest group 9 both reach M6 in the 1.2 layout, so the XNOR with its low tie inverts the flop's QN net instead, and a reset branch that stays on M4 (the buffer ``rebuffer3568``) is tapped. Group 9 keeps its buffer, XOR2 and ties, and group 22 its inverter, buffer, AOI21, XOR2, XNOR2 and flop.
+Every input of a used cell is on a driven net, and the AOI22 of group 9 keeps its second pair on the low tie. The true ``access_wdata[8]`` and the reset branch nearest group 9 both reach M6 in the 1.2 layout, so the XNOR with its low tie inverts the QN net of the ``access_wdata[8]`` flop instead, and a reset branch that stays on M4 (the buffer ``rebuffer3568``) is tapped. Group 9 keeps its buffer, XOR2 and ties, and group 22 its inverter, buffer, AOI21, XOR2, XNOR2 and flop.
 
-The flop keeps its clock leaf (west set), scan enable and place in its ``clk`` chain, so shift is unchanged and capture now loads the register's next state. Since the flop has an inverted output only, the register is read through its QN. The equivalence check matches it to the RTL's ``u_regs.table_refused`` by its next-state function, because the names differ.
+The flop keeps its clock leaf (west set), scan enable and place in its ``clk`` chain, so shift is unchanged and capture now loads the register's next state. Since the flop has an inverted output only, the register is read through its QN. The names of the flop and the RTL's ``u_regs.table_refused`` differ. The sign-off command's equivalence and RTL checks pair the two without help. The project's own equivalence job pairs registers by name and ends with no answer on the routed netlist as it stands, so its copy of the netlist gives the flop the RTL register's name. The layout keeps the spare's name.
 
 The ``ID`` reader's inputs move between the revision pairs: bits 0 and 1 from the high tie to the low one, bit 2 from the low tie to the high one. Each move is a wire from one tie cell's pin to the AND-OR gate beside it.
 
 ECO stage
 ~~~~~~~~~
 
-The stage starts from the routed 1.2 top that the same build makes, and the build checks that its DEF is run r19's. It checks each tapped net against its driver, moves the pins listed in ``flow/rgx_top_eco2_changes.tcl``, and deletes the wires of every net that gains or loses a pin. The router moves the neighbours of the nets it routes, so the changed nets are routed in a copy of the layout in which every other net is a special net made of its own routed shapes, on M2 to M5 only. Their wires are then put into the 1.2 DEF, and the result is extracted and timed at SS and FF. The stage fails on a routing violation, an open spare input, or a path that misses setup at SS or hold at FF.
+The stage starts from the routed 1.2 top that the same build makes, and first checks that its DEF is run r19's. It checks each tapped net against its driver, moves the pins listed in ``flow/rgx_top_eco2_changes.tcl``, and deletes the wires of every net that gains or loses a pin. The router moves the neighbours of the nets it routes, so the changed nets are routed in a copy of the layout in which every other net is a special net made of its own routed shapes, on M2 to M5 only. A special net has no non-default rule, so the shapes of each clock net are widened in that copy by the extra spacing of its rule. Their wires are then put into the 1.2 DEF, and the result is extracted and timed at SS and FF. The stage fails on a routing violation on a changed net, a net name that is neither in the 1.2 layout nor declared new, an input of a used spare without a driver, a new wire nearer a clock wire than the clock's rule, or a path that misses setup at SS or hold at FF. It also reports the worst path through every changed net in 1.2 and in 1.3 side by side.
 
 The change touches M1 to M5 and the vias V1 to V4. Every layer from V5 up is that of 1.2, which the configuration's frozen check holds. M1 changes only in the via enclosures at the cell pins.
 

@@ -48,6 +48,7 @@ ECO2_LAYOUT  := $(ECO2_DIR)/eco
 ECO2_CHANGES := flow/rgx_top_eco2_changes.tcl
 ECO2_INPUTS  := $(ROUTE_COMMON) flow/rgx_top_settings.tcl flow/rgx_top_route_settings.tcl $(ECO2_CHANGES) \
   flow/metal_eco_patch.tcl flow/metal_eco_route.tcl flow/metal_eco_finish.tcl flow/splice_wires.py \
+  flow/metal_eco_before.tcl flow/compare_paths.py \
   constraints/rgx_top.*.sdc
 ECO2_ENV      = DESIGN=rgx_top ECO_DIR=$(ECO2_LAYOUT) ECO_CHANGES=$(ECO2_CHANGES) SDC_FILE=$(ROUTE_SDC_rgx_top)
 
@@ -59,6 +60,7 @@ $(ECO2_LAYOUT)/inputs.sha: $(TOP_LAYOUT)/eco/eco.odb $(LANE_ROUTED_VIEWS) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "rgx_top eco2: inputs changed"; fi
 
 $(ECO2_LAYOUT)/eco.odb: $(ECO2_LAYOUT)/inputs.sha
+	$(MAKE) --no-print-directory eco2-start-check
 	$(ECO2_ENV) BUILD_DIR=$(TOP_LAYOUT) THREADS=$(THREADS) $(PNR_RUN) flow/metal_eco_patch.tcl \
 	  > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
 	@grep "^metal eco:" $(@D)/patch.log
@@ -71,6 +73,10 @@ $(ECO2_LAYOUT)/eco.odb: $(ECO2_LAYOUT)/inputs.sha
 	  > $(@D)/finish.log 2>&1 || (tail -20 $(@D)/finish.log; exit 1)
 	@grep "^metal eco:" $(@D)/finish.log
 	@head -1 $(@D)/timing.rpt
+	$(ECO2_ENV) BUILD_DIR=$(TOP_LAYOUT) THREADS=$(THREADS) $(PNR_RUN) flow/metal_eco_before.tcl \
+	  > $(@D)/before.log 2>&1 || (tail -20 $(@D)/before.log; exit 1)
+	python3 flow/compare_paths.py --before $(@D)/before_paths.rpt --after $(@D)/new_paths.rpt \
+	  --out $(@D)/paths.tsv
 
 $(ECO2_LAYOUT)/eco.gds: $(ECO2_LAYOUT)/eco.odb $(LANE_LAYOUT)/eco/eco.gds flow/merge_gds.py
 	$(PYTHON_RUN) flow/merge_gds.py --def $(ECO2_LAYOUT)/eco.def --top rgx_top \
@@ -81,7 +87,10 @@ $(ECO2_LAYOUT)/eco.gds: $(ECO2_LAYOUT)/eco.odb $(LANE_LAYOUT)/eco/eco.gds flow/m
 
 # EQUIVALENCE
 # The 1.3 netlist against the 1.3 RTL, and the 1.3 layout's netlist against the same RTL with scan
-# held off. The spare flop that holds table_refused has no name in common with the RTL's register.
+# held off. The spare flop that holds table_refused has no name in common with the RTL's register,
+# and without its RTL name in the job's copy of the netlist the search ends with no answer.
+ECO2_REGISTERS := spare_9_flop=u_regs.table_refused$$_DFF_P_
+
 .PHONY: equiv-top-eco2 equiv-top-eco2-layout
 equiv-top-eco2: $(ECO2_SYNTH)/synth.v
 	$(EQUIV_SCRIPT) --top rgx_top --files $(ECO2_SYNTH)/files.f --netlist $< \
@@ -91,7 +100,8 @@ equiv-top-eco2: $(ECO2_SYNTH)/synth.v
 equiv-top-eco2-layout: $(ECO2_LAYOUT)/eco.odb
 	$(EQUIV_SCRIPT) --top rgx_top --files $(ECO2_SYNTH)/files.f --netlist $(ECO2_LAYOUT)/eco.v \
 	  --hints $(ECO2_SYNTH)/stages --job $(ECO2_DIR)/equiv_layout/job --clock clk --clock apb_clk \
-	  --threads $(THREADS) $(EQUIV_TWO_CLOCKS) $(EQUIV_SCAN_HELD) --drop-output scan_out -- --blackbox rgx_lane
+	  --threads $(THREADS) $(EQUIV_TWO_CLOCKS) $(EQUIV_SCAN_HELD) --drop-output scan_out \
+	  $(addprefix --rename ,$(ECO2_REGISTERS)) -- --blackbox rgx_lane
 
 # OWN CHECKS
 # The checks of scripts/checks.mk on the lane and the 1.3 top. The spare report lists the spares

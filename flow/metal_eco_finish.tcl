@@ -37,6 +37,59 @@ foreach corner $route_corners {
   }
 }
 
+# CLOCK SPACING
+# New wires keep the spacing of a clock net's non-default rule from its wires.
+proc wire_rects {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      lappend rects [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $rects
+}
+set changed {}
+foreach name $touched {
+  foreach rect [wire_rects [$block findNet $name]] {
+    lappend changed [concat [list $name] $rect]
+  }
+}
+set near 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule == "NULL"} {
+    continue
+  }
+  foreach rect [wire_rects $net] {
+    lassign $rect layer x1 y1 x2 y2
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule == "NULL"} {
+      continue
+    }
+    set spacing [$layer_rule getSpacing]
+    foreach item $changed {
+      lassign $item name other ox1 oy1 ox2 oy2
+      if {$other != $layer} {
+        continue
+      }
+      set dx [expr {max(0, max($x1 - $ox2, $ox1 - $x2))}]
+      set dy [expr {max(0, max($y1 - $oy2, $oy1 - $y2))}]
+      if {$dx < $spacing && $dy < $spacing && hypot($dx, $dy) < $spacing} {
+        puts "metal eco: $name is [expr {hypot($dx, $dy)}] nm from [$net getName] on [$layer getName]"
+        incr near
+      }
+    }
+  }
+}
+puts "metal eco: $near places where a new wire is nearer a clock wire than its rule"
+
 set misses {}
 foreach corner $route_corners {
   lappend misses [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]
@@ -44,6 +97,9 @@ foreach corner $route_corners {
 puts [format "metal eco: worst slack on the extracted wires %.1f ps" [tcl::mathfunc::min {*}$misses]]
 if {[tcl::mathfunc::min {*}$misses] < 0} {
   error "metal eco: a path misses on the extracted wires"
+}
+if {$near > 0} {
+  error "metal eco: new wires break a clock net's spacing"
 }
 foreach clock $report_clocks {
   report_clock_arrivals eco $clock

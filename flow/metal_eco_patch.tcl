@@ -60,6 +60,9 @@ foreach {inst_name pin net_name} $eco_connections {
   set old [$iterm getNet]
   set net [$block findNet $net_name]
   if {$net == "NULL"} {
+    if {[lsearch -exact $eco_new_nets $net_name] < 0} {
+      error "metal eco: no net $net_name, and it is not a new net of the change"
+    }
     set net [odb::dbNet_create $block $net_name]
     puts $report "new net $net_name"
   }
@@ -95,13 +98,25 @@ foreach {inst_name pin net_name} $eco_connections {
 }
 
 # USED SPARES
-# Every input of a used spare must be on a net with a driver, and a group's
-# low tie may hold only inputs that the change leaves tied.
+# Every input of a used spare must be on a net with a driver.
+proc has_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "OUTPUT"} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] == "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst_name [dict keys $used] {
   foreach iterm [[find_inst $inst_name] getITerms] {
     if {[$iterm getIoType] == "INPUT" && [$iterm getSigType] == "SIGNAL"} {
       set net [$iterm getNet]
-      if {$net == "NULL" || [llength [$net getITerms]] < 2} {
+      if {$net == "NULL" || ![has_driver $net]} {
         error "metal eco: $inst_name/[[$iterm getMTerm] getName] is open"
       }
     }

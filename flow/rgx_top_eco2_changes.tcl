@@ -7,30 +7,40 @@
 # EXISTING NETS
 # Net, driver instance and pin, and what the net carries.
 set eco_taps {
-  _11185_ _22694_ Y  "access taken and a write"
+  _11185_ _22694_ Y  "a write decided with the engine out of reset"
   _11416_ _22919_ Y  "TBL_DATA selected"
   _11477_ _22980_ Y  "table write allowed"
-  _11186_ _22695_ Y  "ERR_LANES write taken"
+  _11186_ _22695_ Y  "an ERR_LANES write decided with the engine out of reset"
   _00174_ {u_apb_bridge.access_wdata[8]$_DFFE_PP_} QN "access_wdata[8], inverted"
   net3568 rebuffer3568 Y "main reset released"
   _10980_ _22497_ Y  "ERR_LANES selected"
-  _10997_ _22513_ Y  "read taken"
+  _10997_ _22513_ Y  "a read, with the bridge and the engine out of reset"
   _11084_ _22593_ Y  "read data bit 8 of the other registers"
-  _11008_ _22523_ Y  "STATUS read taken"
+  _11008_ _22523_ Y  "a STATUS read, with the bridge and the engine out of reset"
   _11474_ _22977_ Y  "previous_valid"
   _11424_ _22927_ Y  "previous_address[12]"
   _11420_ _22923_ Y  "previous_address[11]"
   _09181_ {u_regs.previous_address[1]$_DFFE_PP_} QN "previous_address[1], inverted"
   _09180_ {u_regs.previous_address[0]$_DFFE_PP_} QN "previous_address[0], inverted"
   _11089_ _22598_ Y  "read data bit 9 of the other registers"
+  spare_9_flop_qn spare_9_flop QN "the spare flop's output"
+  spare_22_high spare_22_tie_high H "group 22's high tie"
+}
+
+# NEW NETS
+# Any other net named below must exist already.
+set eco_new_nets {
+  table_data_write_n table_refused_set access_wdata8 table_refused_kept table_refused_next
+  err_lanes_read_n read_data8_n read_data8
+  row_upper_clear row_closed status_row_read_n row_open_read read_data9
 }
 
 # TABLE_REFUSED
 # Spare group 9 holds the register. The flop keeps its clock leaf, scan chain
 # and scan enable, and its inverted output is the register's complement. The
 # true access_wdata[8] and the reset net nearest the group reach M6, so the
-# XNOR with its low tie inverts the flop's output instead, and a branch of the
-# reset that stays on M4 is tapped.
+# XNOR with its low tie inverts the QN of the access_wdata[8] flop instead,
+# and a branch of the reset that stays on M4 is tapped.
 set eco_connections {
   spare_9_nand2  A   _11185_
   spare_9_nand2  B   _11416_
