@@ -3,6 +3,7 @@ set -euo pipefail
 
 clocks=()
 dropped=()
+renamed=()
 threads=4
 extra_keys=()
 ref_options=()
@@ -17,6 +18,7 @@ while (($#)); do
     --threads) threads=$2; shift 2 ;;
     --key) extra_keys+=("$2"); shift 2 ;;
     --drop-output) dropped+=("$2"); shift 2 ;;
+    --rename) renamed+=("$2"); shift 2 ;;
     --) shift; ref_options=("$@"); break ;;
     *) echo "equiv.sh: unknown option $1" >&2; exit 5 ;;
   esac
@@ -52,13 +54,20 @@ gatesyn ref --top "$top" "${lib_options[@]}" -o "$job_dir/ref.v" --findings "$jo
 
 # INPUTS
 # The stitched scan outputs are no part of the RTL function, so they come off the reference and become
-# plain wires of the netlist copy.
-python3 - "$netlist" "$job_dir/netlist.v" "$top" "${dropped[@]}" <<'END'
+# plain wires of the netlist copy. A spare flop that a metal-only change made into a register takes
+# that register's RTL name in the copy (--rename), because the search pairs registers by name.
+RENAMED=$(printf '%s\n' "${renamed[@]}") python3 - "$netlist" "$job_dir/netlist.v" "$top" "${dropped[@]}" <<'END'
+import os
 import re
 import sys
 
 source, target, top, *ports = sys.argv[1:]
 text = open(source).read()
+for pair in filter(None, os.environ["RENAMED"].split("\n")):
+    old, new = pair.split("=", 1)
+    text, count = re.subn(r"(?<=\s)" + re.escape(old) + r"(?=\s*\()", lambda match: "\\" + new + " ", text)
+    if count != 1:
+        sys.exit(f"equiv.sh: no single instance {old} to rename")
 for port in ports:
     header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
     names = [name.strip() for name in header.group(1).split(",")]
