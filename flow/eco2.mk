@@ -101,11 +101,12 @@ equiv-top-eco2-layout: $(ECO2_LAYOUT)/eco.odb
 	$(EQUIV_SCRIPT) --top rgx_top --files $(ECO2_SYNTH)/files.f --netlist $(ECO2_LAYOUT)/eco.v \
 	  --hints $(ECO2_SYNTH)/stages --job $(ECO2_DIR)/equiv_layout/job --clock clk --clock apb_clk \
 	  --threads $(THREADS) $(EQUIV_TWO_CLOCKS) $(EQUIV_SCAN_HELD) --drop-output scan_out \
-	  $(addprefix --rename ,$(ECO2_REGISTERS)) -- --blackbox rgx_lane
+	  $(foreach pair,$(ECO2_REGISTERS),--rename '$(pair)') -- --blackbox rgx_lane
 
 # OWN CHECKS
-# The checks of scripts/checks.mk on the lane and the 1.3 top. The spare report lists the spares
-# that the change uses and what remains, and must fail on a copy with one used input left open.
+# The checks of scripts/checks.mk on the lane and the 1.3 top, and the equivalence of its routed
+# netlist. The spare report lists the spares that the change uses and what remains, and must fail
+# on a copy with one used input left open.
 ECO2_CHECKS_DIR := build/checks/eco2
 ECO2_CHECK_VARIABLES = CHECK_TOP_NETLIST=$(ECO2_LAYOUT)/eco.v CHECK_TOP_SPEF=$(ECO2_LAYOUT)/eco.spef \
   CHECK_TOP_DEF=$(ECO2_LAYOUT)/eco.def CHECKS_DIR=$(ECO2_CHECKS_DIR) SPARE_TOP_MORE="--revision-value 0x04 --used"
@@ -115,6 +116,7 @@ checks-eco2:
 	@failed=0; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks $(ECO2_CHECK_VARIABLES) || failed=1; \
 	$(MAKE) --no-print-directory checks-eco2-spares-bad || failed=1; \
+	$(MAKE) --no-print-directory equiv-top-eco2-layout || failed=1; \
 	exit $$failed
 
 checks-eco2-spares-bad:

@@ -42,3 +42,18 @@ rgx_top_eco1,setup_slack_ns,0.046114
 rgx_top_eco1,synth_cells,20808
 rgx_top_eco1,timed_endpoints,39976
 rgx_top_eco1,wire_length_um,394452
+rgx_top_eco2,bench_cycles,5686
+rgx_top_eco2,bench_text_gbps,9.801
+rgx_top_eco2,cell_area_um2,5258.03
+rgx_top_eco2,core_area_um2,163409
+rgx_top_eco2,die_area_um2,163409
+rgx_top_eco2,excepted_endpoints,336
+rgx_top_eco2,exceptions,8
+rgx_top_eco2,hold_slack_ns,0.00725
+rgx_top_eco2,max_delays_ns,6.43036
+rgx_top_eco2,period_ns,1.1765
+rgx_top_eco2,power_mw,576.718
+rgx_top_eco2,setup_slack_ns,0.065708
+rgx_top_eco2,synth_cells,20861
+rgx_top_eco2,timed_endpoints,40038
+rgx_top_eco2,wire_length_um,398982
