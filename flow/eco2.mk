@@ -37,8 +37,8 @@ ECO2_START_DEF    := $(TOP_LAYOUT)/eco/eco.def
 ECO2_START_SHA256 := a359f216f6b37ef99e2a7bc89fee4b5a7179a1d7421bd2fa810a70f088d7c016
 
 .PHONY: eco2-start-check
-eco2-start-check: $(ECO2_START_DEF)
-	@sum=$$(sha256sum $< | cut -d' ' -f1); echo "1.2 top DEF $$sum"; \
+eco2-start-check:
+	@sum=$$(sha256sum $(ECO2_START_DEF) | cut -d' ' -f1); echo "1.2 top DEF $$sum"; \
 	if [ "$$sum" != "$(ECO2_START_SHA256)" ]; then echo "eco2-start-check: the rebuilt 1.2 top is not the DEF of run r19"; exit 1; fi
 
 # ECO STAGE
