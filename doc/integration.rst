@@ -8,7 +8,7 @@ Hand-off views
 
 ``make handoff`` writes every view of both levels from the database after the ECO stage. Each timing view is written in a session of its own with one corner loaded, from the functional constraints read without any port driving cell, so that the chip's own driver on ``clk`` and on the data ports is counted once and not again inside every arc. Each mode's constraints are written from the same database with the tree built, so that every port budget is tied to a register clock pin and the file stands without the Tcl procedures that the committed constraints source. No view is committed. ``make handoff-lane`` and ``make handoff-top`` build one level alone. ``<level>`` stands for ``rgx_lane`` or ``rgx_top``.
 
-Release 1.1 changes only the top. ``make handoff`` also writes the 1.1 top's views, with the same names, from the database after the 1.1 ECO, under ``build/rgx_top_eco1/`` in place of ``build/rgx_top/`` (``eco/eco.gds``, ``eco/eco.v``, ``eco/eco.spef``, ``eco/eco.def``, and ``views/`` for the LEF, Liberty and SDC), and ``make handoff-eco1`` writes them alone. The 1.1 top takes the same lane views as 1.0. Its pins, outline and ports are those of 1.0, and its LEF came out identical to 1.0's in run r15.
+Release 1.3 changes only the top's wiring. ``make handoff`` also writes the 1.3 top's views, with the same names, from the database after the 1.3 ECO stage, under ``build/rgx_top_eco2/`` in place of ``build/rgx_top/`` (``eco/eco.gds``, ``eco/eco.v``, ``eco/eco.spef``, ``eco/eco.def``, and ``views/`` for the LEF, Liberty and SDC), and ``make handoff-eco2`` writes them alone. The 1.3 top takes the lane views of 1.2. Its pins, outline and ports are those of 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +51,42 @@ Release 1.1 changes only the top. ``make handoff`` also writes the 1.1 top's vie
      - ``flow/handoff.tcl``, views ``func``, ``shift``
 
 The kit's extraction rules hold one set of values, which sign-off also uses for its slow, typical and fast corners, so one SPEF serves all three corners. The DEF (``build/<level>/eco/eco.def``) comes with the GDS for floorplanning. The SDC views keep the ``BUFx4_ASAP7_75t_L`` driving cell on every input and the 5 fF load on every output, because they describe the block's own context. The timing views do not.
+
+Release 1.3 masks
+-----------------
+
+Release 1.3 is a metal-only change of the 1.2 top. Every cell, fill and tap stands where it stood in 1.2, so the base layers of 1.2 are used as they are. These layers differ from 1.2 and are the masks to cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - release 1.3
+   * - base layers
+     - those of 1.2
+   * - M1
+     - new via enclosures at the pins of the moved connections only
+   * - V1, M2, V2, M3, V3, M4, V4, M5
+     - new
+   * - V5, M6, V6, M7, V7, M8, V8, M9
+     - those of 1.2
+
+The lanes are unchanged. The change wires these spare cells of 1.2 into the logic, all in the west region (Oranmore-RGX Specification, Release 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells used
+     - cells left
+   * - 9
+     - ``spare_9_flop`` (``ERR_LANES[8]``), ``nand2``, ``nor2``, ``aoi21``, ``aoi22``, ``oai21``, ``inv``, ``xnor2``, ``mux``
+     - ``buf``, ``xor2``, ties
+   * - 22
+     - ``nand2``, ``nor2``, ``aoi22``, ``oai21``, ``mux``, ``tie_high``
+     - ``inv``, ``buf``, ``aoi21``, ``xor2``, ``xnor2``, ``flop``, ``tie_low``
+
+The ``ID`` reader's inputs of bits 0, 1 and 2 move to the other cell of their revision pair, so ``ID`` reads ``0x52475804``. 66 groups are untouched, and 831 of the 846 spare cells of 1.2 are left for later changes (run r20).
 
 Clocks and resets
 -----------------
@@ -264,7 +300,7 @@ The static drop is held to 3% of the supply on each rail from the bumps inward. 
 Scan and modes
 --------------
 
-The block has 23 scan chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. Chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1), chains 16 to 18 and 20 to 22 hold the top's ``clk`` registers, and chain 19 holds the ``apb_clk`` registers. Every chain is clocked by one domain, and none is longer than a lane chain (1,800 flops), so one load takes 1,800 shift cycles (run r09).
+The block has 23 scan chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. Chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1), chains 16 to 18 and 20 to 22 hold the top's ``clk`` registers, and chain 19 holds the ``apb_clk`` registers. Every chain is clocked by one domain, and none is longer than a lane chain (1,815 flops with the lane's spare flops), so one load takes 1,815 shift cycles (run r19). Release 1.3 keeps every chain.
 
 .. list-table::
    :header-rows: 1

@@ -642,15 +642,15 @@ The Python reference model holds the page format, a compressor, the DFA builder 
    * - ``credit``
      - a beat in every cycle that a stalled lane's ready is high
    * - ``reload``
-     - table loads, ``CTRL.enable`` with pages in flight, row words out of order
+     - table loads, ``CTRL.enable`` with pages in flight, row words out of order; in 1.3 also ``STATUS[9]`` after every word of a load, across an interrupted row, after the fourth word, class-map and accept-flag writes and a main reset in mid-row
    * - ``resets``
      - each reset alone, mid-traffic, in each cycle of an APB access, at the minimum length, with an access in the first cycle after
    * - ``feedthrough``
      - every feedthrough beat across resets of either domain
    * - ``errlanes`` (1.1)
-     - replay windows across group boundaries with two records written in one cycle, at every record FIFO entry of every lane; then ``ERR_LANES`` for each lane, write-one-to-clear, a set and a clear in one cycle, a clear cut by the APB reset at each cycle of its access, each reset alone in mid-traffic and the first access after it
+     - replay windows across group boundaries with two records written in one cycle, at every record FIFO entry of every lane; then ``ERR_LANES`` for each lane, write-one-to-clear, a set and a clear in one cycle, a clear cut by the APB reset at each cycle of its access, each reset alone in mid-traffic and the first access after it; in 1.3 also ``ERR_LANES[8]`` under each refusal rule, cleared alone and with lane bits, kept by a write of 0 and by the APB reset, cleared by the main reset
 
-The run marked 1.1 belongs to the release 1.1 bench, which is the 1.0 bench with the patch in ``eco/``, and its other runs are the 1.0 runs with ``ID`` revision 2 and a final check of ``ERR_LANES``. The lane bench ``rgx_lane_tb`` has the runs ``smoke``, ``offsets``, ``malformed``, ``stalls`` and ``latency``. The project's own scripts cover a scan shift through every chain, a four-state reset check, flat timing across both levels, the clock report, the hold-buffer share, the SLVT share, utilisation and the floorplan rules.
+The run marked 1.1 came with the release 1.1 bench, which is the bench of ``tb/`` since release 1.2. The release 1.3 bench is that bench with the patch in ``eco/``. It keeps the twelve runs, reads ``ID`` revision 4, checks bit 9 in every ``STATUS`` read and bit 8 in every ``ERR_LANES`` read, and adds the 1.3 parts of ``reload`` and ``errlanes``. The lane bench ``rgx_lane_tb`` has the runs ``smoke``, ``offsets``, ``malformed``, ``stalls`` and ``latency``. The project's own scripts cover a scan shift through every chain, a four-state reset check, flat timing across both levels, the clock report, the hold-buffer share, the SLVT share, utilisation and the floorplan rules.
 
 Release 1.1
 -----------

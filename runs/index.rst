@@ -226,3 +226,14 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0
      - 3,034 (lane), 5,258 (top)
      - release 1.2
+   * - r20
+     - top
+     - 8d5ba32, 3770125
+     - the release 1.3 ECO stage on the routed 1.2 top: 15 spare cells used, 39 nets rerouted on M1 to M5, SIGNOFF PASS of the first 1.3 layout, review fixes and the second layout
+     - +65.7 (top, first layout)
+     - 0
+     - +7.3 (top, FF)
+     - ``-``
+     - 0
+     - 5,258 (top)
+     - release 1.3, metal-only ECO
