@@ -1,7 +1,14 @@
 Oranmore-RGX Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. That review also read as sound: the spare flop cannot read 1 before the first main reset ends, because it is cleared in every cycle of the main reset and reads need the engine out of reset; the flop keeps its chain, scan enable and clock leaf; the response fields still load only while the access is decided or the bridge is in reset; and the router's markers in the changed region are the 18 of 1.2, none on a changed net. Every row names the testbench run or the layout run that covers it.
+The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Every row names the testbench run or the layout run that covers it.
+
+The 1.3 review also looked for these cases and found none:
+
+- The spare flop cannot read 1 before the first main reset ends. It is cleared in every ``clk`` cycle of the main reset, and a read needs the engine out of reset.
+- The flop keeps its chain, scan enable and clock leaf, so shift is unchanged.
+- The bridge's response fields still load only while an access is decided or the bridge is in reset.
+- No revision rewiring crosses a base-layer shape. The router's markers in the changed region are the 18 of 1.2, none of them on a changed net.
 
 The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_lane_tb``, selected by ``+test=``, and the timing runs on the routed design.
 
