@@ -112,7 +112,7 @@ ECO2_CHECK_VARIABLES = CHECK_TOP_NETLIST=$(ECO2_LAYOUT)/eco.v CHECK_TOP_SPEF=$(E
   CHECK_TOP_DEF=$(ECO2_LAYOUT)/eco.def CHECKS_DIR=$(ECO2_CHECKS_DIR) SPARE_TOP_MORE="--revision-value 0x04 --used"
 
 .PHONY: checks-eco2 checks-eco2-spares-bad
-checks-eco2:
+checks-eco2: eco2-synth
 	@failed=0; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks $(ECO2_CHECK_VARIABLES) || failed=1; \
 	$(MAKE) --no-print-directory checks-eco2-spares-bad || failed=1; \
@@ -153,7 +153,7 @@ handoff: handoff-eco2
 # SIGN-OFF
 # The 1.3 top after the 1.2 top, from the same build folder.
 .PHONY: signoff-top-eco2 function-top-eco2
-signoff-top-eco2: signoff-top eco2
+signoff-top-eco2: signoff-top eco2 eco2-synth
 	$(MAKE) --no-print-directory eco2-start-check
 	$(SIGNOFF) run signoff/rgx_top_eco2.toml -j $(SIGNOFF_JOBS)
 
