@@ -237,3 +237,14 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0
      - 5,258 (top)
      - release 1.3, metal-only ECO
+   * - r21
+     - all
+     - f8cf01f
+     - sign-off of release 1.3 in one ``make signoff`` from a clean checkout: SIGNOFF PASS on the lane, the 1.2 top and the 1.3 top, own checks on both tops, the 1.2 DEFs equal to run r19's
+     - +13.4 (lane), +66.7 (1.2 top), +65.7 (1.3 top)
+     - 0
+     - +5.5 (lane), +7.3 (both tops, FF)
+     - 0
+     - 0
+     - 3,034 (lane), 5,258 (top)
+     - release 1.3
