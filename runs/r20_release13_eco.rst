@@ -156,7 +156,7 @@ Sign-off of the first layout
 Benches
 -------
 
-The 1.3 bench passes its 12 runs on the 1.3 RTL in both simulator modes (``eco2-bench``, ``eco2-bench-4state``), about 30 s together in the two-state build. On the 1.2 RTL every run fails at its start-up ``ID`` read, such as ``BENCH FAIL cycle 168 (197000): ID reads 52475803, expected 52475804`` (``eco2-bench-old``). A copy of the 1.3 bench that expects the 1.2 ``ID`` fails on the 1.2 RTL only where the new bits are checked: ``random`` (``STATUS reads 000001ff, expected row_open 1``), ``reload`` (124 lines, the row words of the watched load, the row checks and ``ERR_LANES`` bit 8) and ``errlanes`` (8 lines, all ``ERR_LANES`` bit 8). That copy was run by hand and is not a make target.
+The 1.3 bench passes its 12 runs on the 1.3 RTL in both simulator modes (``eco2-bench``, ``eco2-bench-4state``), about 30 s together in the two-state build. On the 1.2 RTL every run fails at its start-up ``ID`` read, such as ``BENCH FAIL cycle 168 (197000): ID reads 52475803, expected 52475804`` (``eco2-bench-old``). A copy of the 1.3 bench that expects the 1.2 ``ID`` fails on the 1.2 RTL only where the new bits are checked: ``random`` (``STATUS reads 000001ff, expected row_open 1``), ``reload`` (124 lines, the row words of the watched load, the row checks and ``ERR_LANES`` bit 8) and ``errlanes`` (8 lines, all ``ERR_LANES`` bit 8). That copy is not a make target.
 
 The 1.2 bench on the 1.3 RTL (``eco2-bench-new-rtl``) fails only where the change shows:
 
@@ -164,7 +164,7 @@ The 1.2 bench on the 1.3 RTL (``eco2-bench-new-rtl``) fails only where the chang
 - ``random``, whose unfinished rows leave ``STATUS[9]`` set, at its 200 ``STATUS`` polls (``STATUS reads 000003ff``);
 - ``reload``, at ``ERR_LANES reads 00000100, expected 00000000`` after its refused writes.
 
-The 1.3 bench fails on a 1.3 RTL whose ``ERR_LANES[8]`` is also cleared by the APB reset (``errlanes``) and on one whose ``STATUS[9]`` is not cleared by a class-map write (``reload``), in ``eco2-bench-bad``. By hand, it also failed four more broken RTLs: ``row_open`` kept by the fourth word, ``table_refused`` not set at the address bound, set by a write to an unmapped address, and cleared by any write.
+The 1.3 bench fails on a 1.3 RTL whose ``ERR_LANES[8]`` is also cleared by the APB reset (``errlanes``) and on one whose ``STATUS[9]`` is not cleared by a class-map write (``reload``), in ``eco2-bench-bad``. Four more broken RTLs, made outside the make targets, also fail it: ``row_open`` kept by the fourth word, ``table_refused`` not set at the address bound, set by a write to an unmapped address, and cleared by any write.
 
 IR drop
 -------
