@@ -10,13 +10,11 @@ include flow/synth.mk
 include flow/flow.mk
 include flow/route.mk
 include scripts/checks.mk
-include flow/eco2.mk
-include tb/bench_eco2.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test ci cases-check function-lane function-top early
+.PHONY: help test ci cases-check function-lane function-top function-lane-ghz function-top-ghz early
 
 help:
 	@echo "make test        the checks that CI runs (model, benches, mutants, lane through global placement, equivalence, early sign-off, floorplan rules)"
@@ -25,8 +23,7 @@ help:
 	@echo "make layout      both levels through detailed placement"
 	@echo "make route       both levels to GDS, with the ECO stage and the lane's routed views"
 	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels"
-	@echo "make signoff     every level from RTL to GDS, the 1.3 top by its ECO stage, the sign-off command at each, then the own checks"
-	@echo "make eco2        the release 1.3 top: patched RTL and bench, and the metal-only ECO stage on the routed 1.2 top"
+	@echo "make signoff     both levels from RTL to GDS at 1 GHz, the sign-off command at 1 GHz and at 850 MHz, then the own checks"
 
 # Each step runs even when an earlier one fails, and the last line counts them.
 test:
@@ -53,13 +50,20 @@ function-lane:
 function-top:
 	$(SIGNOFF) run signoff/rgx_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/rgx_top.function
 
+# The 1 GHz grade runs the same RTL, so coverage and mutants are those above.
+function-lane-ghz:
+	$(SIGNOFF) run signoff/rgx_lane_ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/rgx_lane_ghz.function
+
+function-top-ghz:
+	$(SIGNOFF) run signoff/rgx_top_ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/rgx_top_ghz.function
+
 # PLACEMENT GATE
 # The placed level fails on a constraint that matches nothing, an unconstrained
 # endpoint, an illegal macro or a supply pin off its net.
 define placement_gate
 placement-gate-$(1): build/rgx_$(1)/global_place/global_place.odb
 	mkdir -p build/rgx_$(1)/placement_gate
-	DESIGN=rgx_$(1) BUILD_DIR=build/rgx_$(1) SDC_FILE=constraints/rgx_$(1).func.sdc THREADS=$(THREADS) \
+	DESIGN=rgx_$(1) BUILD_DIR=build/rgx_$(1) SDC_FILE=constraints/rgx_$(1).ghz.func.sdc THREADS=$(THREADS) \
 	  $(PNR_RUN) flow/placement_gate.tcl > build/rgx_$(1)/placement_gate/placement_gate.log 2>&1 \
 	  || (grep "placement gate" build/rgx_$(1)/placement_gate/placement_gate.log; exit 1)
 	@grep "placement gate" build/rgx_$(1)/placement_gate/placement_gate.log
@@ -74,7 +78,7 @@ placement-gate-bad: build/rgx_lane/global_place/global_place.odb
 	mkdir -p build/placement-gate-bad/global_place
 	cp build/rgx_lane/global_place/global_place.odb build/placement-gate-bad/global_place/
 	cp constraints/rgx_lane.common.sdc build/placement-gate-bad/
-	{ cat constraints/rgx_lane.func.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } \
+	{ cat constraints/rgx_lane.ghz.func.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } \
 	  > build/placement-gate-bad/bad.sdc
 	! DESIGN=rgx_lane BUILD_DIR=build/placement-gate-bad SDC_FILE=build/placement-gate-bad/bad.sdc \
 	  THREADS=$(THREADS) $(PNR_RUN) flow/placement_gate.tcl > build/placement-gate-bad/gate.log 2>&1
@@ -88,9 +92,11 @@ BUMP_DEF ?= build/rgx_top/detail_place/detail_place.def
 
 bump-sources:
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top.toml --write
+	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_ghz.toml --write
 
 bump-sources-check:
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top.toml --check --def $(BUMP_DEF)
+	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_ghz.toml --check --def $(BUMP_DEF)
 
 # A block written for a mesh moved by 1 um must fail both parts of the check.
 bump-sources-check-bad:
@@ -109,15 +115,17 @@ bump-sources-check-bad:
 # EARLY SIGN-OFF
 # Constraints and taps of each placed level, in every mode and corner.
 early-placed: layout
+	$(SIGNOFF) run signoff/rgx_lane_ghz.toml --early build/rgx_lane/detail_place/detail_place.def --out build/signoff/rgx_lane_ghz.early
+	$(SIGNOFF) run signoff/rgx_top_ghz.toml --early build/rgx_top/detail_place/detail_place.def --out build/signoff/rgx_top_ghz.early
 	$(SIGNOFF) run signoff/rgx_lane.toml --early build/rgx_lane/detail_place/detail_place.def --out build/signoff/rgx_lane.early
 	$(SIGNOFF) run signoff/rgx_top.toml --early build/rgx_top/detail_place/detail_place.def --out build/signoff/rgx_top.early
 
 .PHONY: placement-gate-lane placement-gate-top placement-gate-bad early-placed
 
-CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top bench-id-old bench-cut-bad \
+CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top function-lane-ghz function-top-ghz \
+            bench-id-old bench-bad-rtl bench-cut-bad \
             layout placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
-            equiv-lane-placed equiv-top-placed early-placed floorplan-check floorplan-check-bad spares-placed spares-bad \
-            function-top-eco2 eco2-bench eco2-bench-old eco2-bench-new-rtl eco2-bench-bad equiv-top-eco2
+            equiv-lane-placed equiv-top-placed early-placed floorplan-check floorplan-check-bad spares-placed spares-bad
 
 ci: test
 
@@ -132,8 +140,15 @@ spares-bad: layout
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, then the own checks.
-.PHONY: signoff signoff-lane signoff-top
-signoff: signoff-lane signoff-top checks
+.PHONY: signoff signoff-lane signoff-top signoff-lane-ghz signoff-top-ghz
+# The layouts are built at 1 GHz and signed off at both grades.
+signoff: signoff-lane-ghz signoff-top-ghz signoff-lane signoff-top checks checks-850
+
+signoff-lane-ghz: route-lane
+	$(SIGNOFF) run signoff/rgx_lane_ghz.toml -j $(SIGNOFF_JOBS)
+
+signoff-top-ghz: route-top signoff-lane-ghz
+	$(SIGNOFF) run signoff/rgx_top_ghz.toml -j $(SIGNOFF_JOBS)
 
 signoff-lane: route-lane
 	$(SIGNOFF) run signoff/rgx_lane.toml -j $(SIGNOFF_JOBS)

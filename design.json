@@ -90,7 +90,7 @@
   "flow": {
     "config": "flow/rgx_top_settings.tcl",
     "sdc": [
-      "constraints/rgx_top.func.sdc"
+      "constraints/rgx_top.ghz.func.sdc"
     ]
   },
   "goal": {

@@ -25,6 +25,7 @@ set outside [at_mean_arrival clk]
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $port_input_max $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -max $ready_input_max [get_ports out_ready]
 set_output_delay {*}$outside -max $port_output_max [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

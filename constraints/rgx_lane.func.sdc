@@ -1,10 +1,13 @@
-# FUNCTIONAL MODE
+# FUNCTIONAL MODE, 850 MHZ GRADE
 set clock_period    1176.5
 set scan_enable     0
 set test_enable     0
 
 # 400 ps of each port path lies inside the lane, the rest outside it.
-set port_input_max  776
-set port_output_max 776
+set port_input_max  [expr {$clock_period - 400}]
+set port_output_max [expr {$clock_period - 400}]
+
+# out_ready comes from a match-link relay register beside the lane's pins, so 500 ps of it lies inside.
+set ready_input_max [expr {$clock_period - 500}]
 
 source [file join [file dirname [info script]] rgx_lane.common.sdc]

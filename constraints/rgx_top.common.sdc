@@ -69,9 +69,9 @@ set_output_delay {*}$at_apb_clk -min 0 [get_ports {scan_out[19]}]
 # APB accesses cross both ways by a four-phase request and acknowledge through two-flop synchronisers,
 # with the request and response fields held stable until the handshake ends. The paths between the
 # clocks therefore need a bound, not a cycle relation, and no hold check. One clk period keeps every
-# held field ahead of the synchronised request.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk] 1176.5
-set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk] 1176.5
+# held field ahead of the synchronised request. In shift mode clk runs at 10 ns, and so does the bound.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk] $clock_period
+set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk] $clock_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
 

@@ -1,4 +1,4 @@
-# FUNCTIONAL MODE
+# FUNCTIONAL MODE, 850 MHZ GRADE
 set clock_period             1176.5
 set apb_clock_period         10000
 set scan_enable              0

@@ -54,7 +54,7 @@
   "flow": {
     "config": "flow/rgx_lane_settings.tcl",
     "sdc": [
-      "constraints/rgx_lane.func.sdc"
+      "constraints/rgx_lane.ghz.func.sdc"
     ]
   },
   "goal": {

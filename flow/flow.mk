@@ -40,7 +40,7 @@ build/$(1)/$(2)/inputs.sha: $(3) $(4) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 
 build/$(1)/$(2)/$(2).odb: build/$(1)/$(2)/inputs.sha
-	DESIGN=$(1) BUILD_DIR=build/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=constraints/$(1).func.sdc \
+	DESIGN=$(1) BUILD_DIR=build/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=constraints/$(1).ghz.func.sdc \
 	  THREADS=$(THREADS) $(PNR_RUN) flow/$(2).tcl > build/$(1)/$(2)/$(2).log 2>&1 \
 	  || (tail -20 build/$(1)/$(2)/$(2).log; exit 1)
 	@grep -h "^$(2):" build/$(1)/$(2)/timing.rpt 2>/dev/null || true

@@ -11,8 +11,8 @@ KIT_DIR         := $(FLOW_HOME)/platforms/asap7
 PYTHON_RUN      ?= $(PYTHON_EXE)
 VIEW_CORNERS    := SS TT FF
 LANE_ROUTED_VIEWS := $(LANE_VIEWS)/routed.sha
-ROUTE_SDC_rgx_lane ?= constraints/rgx_lane.func.sdc
-ROUTE_SDC_rgx_top  ?= constraints/rgx_top.func.sdc
+ROUTE_SDC_rgx_lane ?= constraints/rgx_lane.ghz.func.sdc
+ROUTE_SDC_rgx_top  ?= constraints/rgx_top.ghz.func.sdc
 
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x128.lef \
@@ -105,9 +105,9 @@ $(TOP_LAYOUT)/eco/eco.gds: $(TOP_LAYOUT)/eco/eco.odb $(LANE_LAYOUT)/eco/eco.gds 
 define routed_views
 $(2): $(1)/eco/eco.odb flow/handoff.tcl flow/$(3)_route_settings.tcl
 	@mkdir -p $(1)/views
-	DESIGN=$(3) BUILD_DIR=$(1) SDC_FILE=constraints/$(3).func.sdc VIEW=lef THREADS=$$(THREADS) \
+	DESIGN=$(3) BUILD_DIR=$(1) SDC_FILE=constraints/$(3).ghz.func.sdc VIEW=lef THREADS=$$(THREADS) \
 	  $(PNR_RUN) flow/handoff.tcl > $(1)/views/handoff_lef.log 2>&1 || (tail -20 $(1)/views/handoff_lef.log; exit 1)
-	$(foreach corner,$(VIEW_CORNERS),DESIGN=$(3) BUILD_DIR=$(1) SDC_FILE=constraints/$(3).func.sdc VIEW=$(corner) THREADS=$$(THREADS) \
+	$(foreach corner,$(VIEW_CORNERS),DESIGN=$(3) BUILD_DIR=$(1) SDC_FILE=constraints/$(3).ghz.func.sdc VIEW=$(corner) THREADS=$$(THREADS) \
 	  $(PNR_RUN) flow/handoff.tcl > $(1)/views/handoff_$(corner).log 2>&1 \
 	  || (tail -20 $(1)/views/handoff_$(corner).log; exit 1);)
 	sha256sum $(1)/views/$(3).lef $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(3)_$(corner).lib) > $$@
@@ -119,7 +119,7 @@ $(eval $(call routed_views,$(TOP_LAYOUT),$(TOP_LAYOUT)/views/routed.sha,rgx_top)
 # The top's clock aims at the lanes' mean flop arrival in the routed lane.
 $(LANE_VIEWS)/clock.rpt: $(LANE_LAYOUT)/eco/eco.odb flow/block_clock.tcl
 	@mkdir -p $(@D)
-	DESIGN=rgx_lane BUILD_DIR=$(LANE_LAYOUT) SDC_FILE=constraints/rgx_lane.func.sdc THREADS=$(THREADS) \
+	DESIGN=rgx_lane BUILD_DIR=$(LANE_LAYOUT) SDC_FILE=constraints/rgx_lane.ghz.func.sdc THREADS=$(THREADS) \
 	  $(PNR_RUN) flow/block_clock.tcl > $(@D)/block_clock.log 2>&1 || (tail -20 $(@D)/block_clock.log; exit 1)
 	@cat $@ | grep flops
 

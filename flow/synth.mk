@@ -18,8 +18,8 @@ TOP_SOURCES    := $(filter %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
 LANE_SYNTH := build/rgx_lane/synth
 TOP_SYNTH  := build/rgx_top/synth
 
-LANE_SDC := constraints/rgx_lane.func.sdc constraints/rgx_lane.shift.sdc constraints/rgx_lane.common.sdc
-TOP_SDC  := constraints/rgx_top.func.sdc constraints/rgx_top.shift.sdc constraints/rgx_top.common.sdc
+LANE_SDC := constraints/rgx_lane.func.sdc constraints/rgx_lane.ghz.func.sdc constraints/rgx_lane.shift.sdc constraints/rgx_lane.common.sdc
+TOP_SDC  := constraints/rgx_top.func.sdc constraints/rgx_top.ghz.func.sdc constraints/rgx_top.shift.sdc constraints/rgx_top.common.sdc
 
 .PHONY: synth synth-lane synth-top equiv-lane equiv-top equiv-lane-placed equiv-top-placed early-lane early-top
 
@@ -35,7 +35,7 @@ $(LANE_SYNTH)/files.f: $(LANE_SOURCES)
 	printf '%s\n' $(addprefix $(@D)/source/,$(LANE_SOURCES)) > $@
 
 $(LANE_SYNTH)/synth.v: $(LANE_SYNTH)/files.f $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl
-	$(SYNTH_SCRIPT) -top rgx_lane -resets rst_n -files $< -sdc constraints/rgx_lane.func.sdc -out $(@D) \
+	$(SYNTH_SCRIPT) -top rgx_lane -resets rst_n -files $< -sdc constraints/rgx_lane.ghz.func.sdc -out $(@D) \
 	  -threads $(THREADS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	cat $(@D)/counts.txt
 
@@ -47,7 +47,7 @@ $(TOP_SYNTH)/files.f: $(TOP_SOURCES)
 	printf '%s\n' $(addprefix $(@D)/source/,$(TOP_SOURCES)) > $@
 
 $(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/files.f $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl
-	$(SYNTH_SCRIPT) -top rgx_top -blackbox rgx_lane -files $< -sdc constraints/rgx_top.func.sdc \
+	$(SYNTH_SCRIPT) -top rgx_top -blackbox rgx_lane -files $< -sdc constraints/rgx_top.ghz.func.sdc \
 	  -out $(@D) -threads $(THREADS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	cat $(@D)/counts.txt
 

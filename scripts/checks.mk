@@ -12,12 +12,13 @@ CHECK_LANE_SPEF    ?= build/rgx_lane/$(CHECK_STAGE)/$(CHECK_STAGE).spef
 CHECK_TOP_SPEF     ?= build/rgx_top/$(CHECK_STAGE)/$(CHECK_STAGE).spef
 CHECK_LANE_LEF     ?= build/rgx_lane/views/rgx_lane.lef
 CHECK_CLOCKS       ?= propagated
-CHECKS_DIR         ?= build/checks/$(CHECK_STAGE)
+CHECK_GRADE        ?= ghz
+CHECKS_DIR         ?= build/checks/$(CHECK_STAGE)$(if $(filter 850,$(CHECK_GRADE)),-850)
 CHECK_MACRO_MODELS ?= tb/macros/fakeram_256x128.v tb/macros/fakeregfile_128x64.v
 CHECK_TARGETS      := checks-flat-timing checks-clock checks-hold-share checks-slvt-share checks-spares \
                       checks-scan-shift
 
-.PHONY: checks checks-trial checks-placed-spef $(CHECK_TARGETS)
+.PHONY: checks checks-850 checks-trial checks-placed-spef $(CHECK_TARGETS)
 
 # Every check runs, and the target fails at the end if any of them failed.
 checks:
@@ -27,6 +28,10 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed"
+
+# The same layouts timed flat at 850 MHz, beside the 1 GHz run above.
+checks-850:
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks-flat-timing CHECK_GRADE=850
 
 # FLAT TIMING
 # One session for each mode and corner, each with both levels' netlists and parasitics.
@@ -44,7 +49,7 @@ checks-flat-%:
 	rm -rf $(CHECKS_DIR)/flat_timing/$*
 	mkdir -p $(CHECKS_DIR)/flat_timing/$*
 	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
-	  CHECK_OUT=$(CHECKS_DIR)/flat_timing/$* CHECK_CLOCKS=$(CHECK_CLOCKS) \
+	  CHECK_OUT=$(CHECKS_DIR)/flat_timing/$* CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_GRADE=$(CHECK_GRADE) \
 	  TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	  TOP_SPEF=$(CHECK_TOP_SPEF) LANE_SPEF=$(CHECK_LANE_SPEF) \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$*.log 2>&1 \
@@ -96,7 +101,7 @@ SPARES_DIR     := $(CHECKS_DIR)/spares
 SPARE_GATES    := tie_high tie_low inv buf nand2 nor2 aoi21 oai21 aoi22 mux xor2 xnor2
 SPARE_REPORT   := python3 scripts/spare_report.py report --min-share 1.5
 SPARE_LANE      = $(SPARE_REPORT) --max-share 3.0 --kinds $(SPARE_GATES) flop --max-distance 20
-SPARE_TOP_MORE ?= --revision-value 0x03
+SPARE_TOP_MORE ?= --revision-value 0x04
 SPARE_TOP       = $(SPARE_REPORT) --max-share 3.5 --kinds $(SPARE_GATES) --max-distance 40 --lef $(CHECK_LANE_LEF) \
                   --revision-bits 8 $(SPARE_TOP_MORE)
 

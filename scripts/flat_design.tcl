@@ -8,7 +8,14 @@ set top_spef $::env(TOP_SPEF)
 set lane_spef $::env(LANE_SPEF)
 set clocks $::env(CHECK_CLOCKS)          ;# propagated, or ideal for a placed trial
 set lane_count 8
+set grade [expr {[info exists ::env(CHECK_GRADE)] ? $::env(CHECK_GRADE) : "ghz"}]
+if {$grade ni {ghz 850}} {
+  error "CHECK_GRADE must be ghz or 850, not $grade"
+}
 set sdc_file constraints/rgx_top.$mode.sdc
+if {$mode eq "func" && $grade eq "ghz"} {
+  set sdc_file constraints/rgx_top.ghz.func.sdc
+}
 
 foreach file [list $top_netlist $lane_netlist $top_spef $lane_spef $sdc_file] {
   if {![file readable $file]} {

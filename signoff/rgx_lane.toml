@@ -17,6 +17,14 @@ name = "shift"
 sdc = ["constraints/rgx_lane.shift.sdc"]
 
 # LANE PORT BUDGETS
+# out_ready comes from a relay register beside the lane's pins, and 500 ps of it lies inside.
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.6765]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 # At most 400 ps of each lane port path lies inside the lane, so 776 ps lies outside it.
 [[timing.port]]
 name = "*"

@@ -3,6 +3,7 @@
 
 BENCH_BUILD   := build/bench
 BENCH_PERIOD  := 1.1765
+BENCH_PERIOD_GHZ := 1.0
 
 # SOURCES
 # Models first, then the RTL by level, then the bench.
@@ -22,7 +23,7 @@ TOP_RUNS  := workload:1 random:2 offsets:3 malformed:4 flood:5 stalls:6 credit:7
              resets:9 feedthrough:10 smoke:11 errlanes:12
 LANE_RUNS := smoke:1 offsets:2 malformed:3 stalls:4 latency:5
 
-# $(call bench_judge,COMMAND,RUNS,LOG_FOLDER)
+# $(call bench_judge,COMMAND,RUNS,LOG_FOLDER,PERIOD_NS)
 # A run passes when it exits 0, prints no BENCH FAIL, error or failed assertion, and its
 # last line apart from the simulator's own closing lines is BENCH PASS.
 define bench_judge
@@ -30,7 +31,7 @@ define bench_judge
 	for run in $(2); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(3)/$$test.log; \
 	  start=$$(date +%s.%N); \
-	  $(1) +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+	  $(1) +test=$$test +seed=$$seed +period_ns=$(4) > $$log 2>&1; code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
@@ -64,27 +65,38 @@ $(BENCH_BUILD)/lane/rgx_lane_tb: $(BENCH_BUILD)/lane.f
 	$(call SIM_BUILD,rgx_lane_tb,$<,$(BENCH_BUILD)/lane)
 
 # TARGETS
-.PHONY: bench bench-top bench-lane bench-top-4state bench-lane-4state bench-reset bench-reset-bad
+.PHONY: bench bench-top bench-lane bench-top-4state bench-lane-4state bench-reset bench-reset-bad \
+        bench-ghz bench-top-ghz bench-lane-ghz
 
 bench: bench-top bench-lane bench-reset
 
 bench-top: $(BENCH_BUILD)/top/rgx_top_tb $(BENCH_CASES)
-	$(call bench_judge,$<,$(TOP_RUNS),$(BENCH_BUILD)/top/logs)
+	$(call bench_judge,$<,$(TOP_RUNS),$(BENCH_BUILD)/top/logs,$(BENCH_PERIOD))
 
 bench-lane: $(BENCH_BUILD)/lane/rgx_lane_tb $(BENCH_CASES)
-	$(call bench_judge,$<,$(LANE_RUNS),$(BENCH_BUILD)/lane/logs)
+	$(call bench_judge,$<,$(LANE_RUNS),$(BENCH_BUILD)/lane/logs,$(BENCH_PERIOD))
 
 bench-top-4state: $(BENCH_BUILD)/top.f $(BENCH_CASES)
-	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_top_tb,$<),$(TOP_RUNS),$(BENCH_BUILD)/top/logs4)
+	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_top_tb,$<),$(TOP_RUNS),$(BENCH_BUILD)/top/logs4,$(BENCH_PERIOD))
 
 bench-lane-4state: $(BENCH_BUILD)/lane.f $(BENCH_CASES)
-	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_lane_tb,$<),$(LANE_RUNS),$(BENCH_BUILD)/lane/logs4)
+	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_lane_tb,$<),$(LANE_RUNS),$(BENCH_BUILD)/lane/logs4,$(BENCH_PERIOD))
+
+# 1 GHZ GRADE
+# The same executables at the 1 GHz clock of release 2.0, logged apart from the 850 MHz runs.
+bench-ghz: bench-top-ghz bench-lane-ghz
+
+bench-top-ghz: $(BENCH_BUILD)/top/rgx_top_tb $(BENCH_CASES)
+	$(call bench_judge,$<,$(TOP_RUNS),$(BENCH_BUILD)/top/logs-ghz,$(BENCH_PERIOD_GHZ))
+
+bench-lane-ghz: $(BENCH_BUILD)/lane/rgx_lane_tb $(BENCH_CASES)
+	$(call bench_judge,$<,$(LANE_RUNS),$(BENCH_BUILD)/lane/logs-ghz,$(BENCH_PERIOD_GHZ))
 
 # FOUR-STATE RESET CHECK
 # No control output may be unknown once both resets have been held for their minimum
 # lengths. bench-reset-bad runs it with no reset at all and passes only if the check fails.
 bench-reset: $(BENCH_BUILD)/reset.f
-	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_reset_check_tb,$<),reset:1,$(BENCH_BUILD)/reset)
+	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_reset_check_tb,$<),reset:1,$(BENCH_BUILD)/reset,$(BENCH_PERIOD))
 
 bench-reset-bad: $(BENCH_BUILD)/reset.f
 	@mkdir -p $(BENCH_BUILD)/reset
@@ -92,21 +104,31 @@ bench-reset-bad: $(BENCH_BUILD)/reset.f
 	  > $(BENCH_BUILD)/reset/bad.log 2>&1
 	@grep -m 1 'BENCH FAIL' $(BENCH_BUILD)/reset/bad.log || { echo "the reset check passed with no reset"; exit 1; }
 
-# RELEASE 1.1 BENCH ON THIS RTL
-# The 1.1 bench is this bench expecting ID 0x52475802, and on this RTL it must fail at its ID
-# reads and nowhere else. Every run reads ID at start-up, but the bench ends a run shortly after
-# its first failure, so the copy also stops counting failures: it prints each one and goes on
-# to the run's other checks. A run passes here when it reaches its end, printed at least one ID
-# failure, and printed no other failure.
-BENCH_ID_OLD     := $(BENCH_BUILD)/id-old
-ID_OLD_FAILURE   := ^BENCH FAIL cycle [0-9]+ \([^)]*\): (ID reads 52475803, expected 52475802|ID read with rst_n in its cycle [0-9]+ returned 52475803|the ID read right after the clear cut after [0-9]+ apb_clk cycles ended with outcome 0 and 52475803)$$
+# RELEASE 1.2 BENCH ON THIS RTL
+# The 1.2 bench is kept as a patch to this one. On this RTL it must fail where 1.3 changed the
+# register file and nowhere else: ID, and the exact compares of STATUS (bit 9 set) and
+# ERR_LANES (bit 8 set, lane bits as expected). The bench ends a run shortly after its first
+# failure, so the copy also stops counting failures: it prints each one and goes on to the
+# run's other checks. A run passes here when it reaches its end, printed at least one of these
+# failures, and printed no other.
+BENCH_ID_OLD       := $(BENCH_BUILD)/id-old
+ID_OLD_PATCH       := tb/rgx_top_tb_1.2.patch
+ID_OLD_ID          := ^BENCH FAIL cycle [0-9]+ \([^)]*\): (ID reads 52475804, expected 52475803|ID read with rst_n in its cycle [0-9]+ returned 52475804|the ID read right after the clear cut after [0-9]+ apb_clk cycles ended with outcome 0 and 52475804)$$
+ID_OLD_STATUS      := ^BENCH FAIL cycle [0-9]+ \([^)]*\): STATUS (reads|still reads) 00000(3ff|2[0-9a-e][0-9a-f]|2f[0-9a-e])(: bit 8 must be the AND of bits 7 to 0, bits 31 to 9 zero| after [0-9]+ reads)$$
+ID_OLD_ERR_LANES   := ^BENCH FAIL cycle [0-9]+ \([^)]*\): ERR_LANES[^:]* reads 000001([0-9a-f]{2}), expected 000000\1$$
 
-# Exactly two lines change: the ID and the failure count.
-$(BENCH_ID_OLD)/rgx_top_tb.sv: tb/rgx_top_tb.sv | $(BENCH_BUILD)
+# A hunk that no longer applies exactly stops the build. Patch refuses to write through a
+# symbolic link, and build/ is one, so it runs inside the folder.
+$(BENCH_ID_OLD)/rgx_top_tb_1.2.sv: tb/rgx_top_tb.sv $(ID_OLD_PATCH) | $(BENCH_BUILD)
 	mkdir -p $(@D)
-	sed -e "s/^\( *localparam bit \[31:0\] DESIGN_ID *= \)32'h5247_5803;/\132'h5247_5802;/" \
-	  -e '/^ *fail_count++;$$/d' $< > $@
-	test "$$(diff $< $@ | grep -c '^<')" -eq 2
+	cd $(@D) && patch --quiet --fuzz=0 -o $(@F).new $(abspath tb/rgx_top_tb.sv $(ID_OLD_PATCH))
+	mv $@.new $@
+
+# Exactly one line changes: the failure count.
+$(BENCH_ID_OLD)/rgx_top_tb.sv: $(BENCH_ID_OLD)/rgx_top_tb_1.2.sv
+	sed -e '/^ *fail_count++;$$/d' $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^<')" -eq 1
+	mv $@.new $@
 
 $(BENCH_ID_OLD)/top.f: $(BENCH_MODELS) $(BENCH_TOP_RTL) tb/rgx_tb_pkg.sv $(BENCH_ID_OLD)/rgx_top_tb.sv
 	printf '%s\n' $(BENCH_MODELS) $(BENCH_TOP_RTL) tb/rgx_tb_pkg.sv $(BENCH_ID_OLD)/rgx_top_tb.sv > $@
@@ -117,18 +139,22 @@ $(BENCH_ID_OLD)/rgx_top_tb: $(BENCH_ID_OLD)/top.f
 .PHONY: bench-id-old
 bench-id-old: $(BENCH_ID_OLD)/rgx_top_tb $(BENCH_CASES)
 	@mkdir -p $(BENCH_ID_OLD)/logs; status=0; \
+	printf '%-12s %-5s %6s %6s %9s\n' run verdict ID STATUS ERR_LANES; \
 	for run in $(TOP_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; log=$(BENCH_ID_OLD)/logs/$$test.log; \
 	  $< +test=$$test +seed=$$seed +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^ *$$' | tail -n 1); \
-	  id_reads=$$(grep -c -E '$(ID_OLD_FAILURE)' $$log); \
+	  id=$$(grep -c -E '$(ID_OLD_ID)' $$log); \
+	  status_reads=$$(grep -c -E '$(ID_OLD_STATUS)' $$log); \
+	  err_lanes=$$(grep -c -E '$(ID_OLD_ERR_LANES)' $$log); \
 	  other=$$(grep -e 'BENCH FAIL' -e '%Error' -e 'ERROR:' -e 'Assertion failed' $$log \
-	    | grep -v -E '$(ID_OLD_FAILURE)' | head -n 1); \
-	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ $$id_reads -gt 0 ] && [ -z "$$other" ]; then \
-	    verdict=pass; else verdict=FAIL; status=1; fi; \
-	  printf '%-12s %-5s %3d ID failures  %s\n' "$$test" "$$verdict" "$$id_reads" "$$other"; \
+	    | grep -v -E '$(ID_OLD_ID)' | grep -v -E '$(ID_OLD_STATUS)' | grep -v -E '$(ID_OLD_ERR_LANES)' \
+	    | head -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ $$((id + status_reads + err_lanes)) -gt 0 ] \
+	     && [ -z "$$other" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf '%-12s %-5s %6d %6d %9d  %s\n' "$$test" "$$verdict" $$id $$status_reads $$err_lanes "$$other"; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "bench-id-old: the 1.1 bench fails on this RTL at ID alone"; \
+	if [ $$status -eq 0 ]; then echo "bench-id-old: the 1.2 bench fails on this RTL at ID, STATUS bit 9 and ERR_LANES bit 8 alone"; \
 	else echo "bench-id-old: FAIL"; fi; exit $$status
 
 # CUT CLEAR ON A BAD BRIDGE
@@ -156,3 +182,49 @@ bench-cut-bad: $(BENCH_CUT_BAD)/rgx_top_tb $(BENCH_CASES)
 	  grep -q '^BENCH FAIL errlanes' $(BENCH_CUT_BAD)/errlanes.log
 	grep -m 1 'BENCH FAIL.*the ID read right after the clear cut' $(BENCH_CUT_BAD)/errlanes.log
 	@echo "the cut-clear sweep fails on a bridge that keeps its request through the APB reset"
+
+# BROKEN RTL
+# Each copy of rtl/ breaks one of the 1.3 bits by sed and must fail the run that checks it, at
+# the check named. In the first, the APB reset, synchronised to clk, also clears ERR_LANES
+# bit 8, so errlanes finds the bit gone after its APB reset alone. In the second, a class-map
+# or accept-flag write leaves STATUS bit 9 set, so reload finds it set during its table load.
+BENCH_BAD_RTL := $(BENCH_BUILD)/bad-rtl
+
+$(BENCH_BAD_RTL)/apb-reset/top.f: $(BENCH_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	sed -i -e 's/^  input  logic        rst_n,$$/&\n  input  logic        bridge_rst_n,/' \
+	  -e '/REFUSED TABLE WRITES/,/^  end$$/s/if (!rst_n) begin/if (!rst_n || !bridge_rst_n) begin/' \
+	  $(@D)/rtl/top/rgx_regs.sv
+	sed -i '/rgx_regs u_regs (/,/);/s/^    \.rst_n  *(rst_column_n\[0\]),$$/&\n    .bridge_rst_n    (bridge_rst_n),/' \
+	  $(@D)/rtl/top/rgx_top.sv
+	test "$$(diff rtl/top/rgx_regs.sv $(@D)/rtl/top/rgx_regs.sv | grep -c '^>')" -eq 2
+	test "$$(diff rtl/top/rgx_top.sv $(@D)/rtl/top/rgx_top.sv | grep -c '^>')" -eq 1
+	printf '%s\n' $(BENCH_MODELS) $(addprefix $(@D)/,$(BENCH_TOP_RTL)) $(TOP_BENCH) > $@
+
+$(BENCH_BAD_RTL)/class-map/top.f: $(BENCH_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	sed -i 's/assign row_open = previous_valid & (previous_address < CLASS_BASE) &/assign row_open = previous_valid \&/' \
+	  $(@D)/rtl/top/rgx_regs.sv
+	! cmp -s rtl/top/rgx_regs.sv $(@D)/rtl/top/rgx_regs.sv
+	printf '%s\n' $(BENCH_MODELS) $(addprefix $(@D)/,$(BENCH_TOP_RTL)) $(TOP_BENCH) > $@
+
+$(BENCH_BAD_RTL)/%/rgx_top_tb: $(BENCH_BAD_RTL)/%/top.f
+	$(call SIM_BUILD,rgx_top_tb,$<,$(@D))
+
+.PHONY: bench-bad-rtl
+bench-bad-rtl: $(BENCH_BAD_RTL)/apb-reset/rgx_top_tb $(BENCH_BAD_RTL)/class-map/rgx_top_tb $(BENCH_CASES)
+	-$(BENCH_BAD_RTL)/apb-reset/rgx_top_tb +test=errlanes +seed=12 +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_BAD_RTL)/apb-reset/errlanes.log 2>&1
+	grep -q '^BENCH FAIL errlanes' $(BENCH_BAD_RTL)/apb-reset/errlanes.log
+	grep -m 1 'BENCH FAIL.*ERR_LANES after apb_rst_n alone in mid-traffic reads 000000\(..\), expected 000001\1$$' \
+	  $(BENCH_BAD_RTL)/apb-reset/errlanes.log
+	-$(BENCH_BAD_RTL)/class-map/rgx_top_tb +test=reload +seed=8 +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_BAD_RTL)/class-map/reload.log 2>&1
+	grep -q '^BENCH FAIL reload' $(BENCH_BAD_RTL)/class-map/reload.log
+	grep -m 1 'BENCH FAIL.*STATUS reads 000003ff after the table word at 08[0-4][0-9a-f], expected row_open 0$$' \
+	  $(BENCH_BAD_RTL)/class-map/reload.log
+	@echo "bench-bad-rtl: the bench fails on an ERR_LANES bit 8 cleared by the APB reset and on a STATUS bit 9 kept by a class-map write"

@@ -1,0 +1,59 @@
+include = "signoff/rgx_lane_ghz.limits.toml"
+design = "designs/rgx_lane_ghz.json"
+patience = 3
+
+[files]
+synth = "build/rgx_lane/synth/synth.v"
+def = "build/rgx_lane/eco/eco.def"
+gds = "build/rgx_lane/eco/eco.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rgx_lane.ghz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rgx_lane.shift.sdc"]
+
+# LANE PORT BUDGETS
+# out_ready comes from a relay register beside the lane's pins, and 500 ps of it lies inside.
+[[timing.port]]
+name = "out_ready"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# At most 400 ps of each lane port path lies inside the lane, so 600 ps lies outside it.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
