@@ -112,6 +112,42 @@ proc micron {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# CHAIN ENDS
+# In functional mode the scan pins have the port budgets, so a chain starts at
+# the flop nearest its scan input and ends at the one nearest its scan output.
+# A synchroniser's first stage never ends a chain.
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [micron [$box xCenter]] [micron [$box yCenter]]]
+}
+
+proc nearest_member {members x y {avoid ""}} {
+  set best -1
+  set best_distance 1e30
+  set index 0
+  foreach inst $members {
+    set box [$inst getBBox]
+    set distance [expr {abs([micron [$box xCenter]] - $x) + abs([micron [$box yCenter]] - $y)}]
+    if {$distance < $best_distance && ($avoid == "" || ![regexp $avoid [$inst getName]])} {
+      set best_distance $distance
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
+
+proc chain_with_ends {members scan_in scan_out avoid} {
+  set first [nearest_member $members {*}[pin_centre $scan_in]]
+  set members [linsert [lreplace $members $first $first] 0 [lindex $members $first]]
+  set last [nearest_member [lrange $members 1 end] {*}[pin_centre $scan_out] $avoid]
+  if {$last < 0} {
+    error "no flop can end the chain at [$scan_out getName]"
+  }
+  set last [expr {$last + 1}]
+  return [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+}
+
 # Holds every instance whose name matches an expression inside one box.
 proc group_in_region {name expression x1 y1 x2 y2} {
   set block [ord::get_db_block]

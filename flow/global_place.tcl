@@ -107,9 +107,25 @@ if {[llength $skipped]} {
   puts "ports with too many registers to hold: $skipped"
 }
 
+source flow/${design}_floorplan.tcl
+set keepouts {}
+if {[llength [info procs placement_keepouts]]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach box [placement_keepouts] {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    set keepout [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $keepout setSoft
+    lappend keepouts $keepout
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
-source flow/${design}_floorplan.tcl
+# Detailed placement and the spare groups may use the keep-outs.
+foreach keepout $keepouts {
+  odb::dbBlockage_destroy $keepout
+}
+
 place_ports
 
 # A port whose nearest register is still too far off gets that register

@@ -99,7 +99,7 @@ if {$view == "lef"} {
 # Each mode's constraints as the timer holds them once the tree is built, with
 # every port budget tied to a register clock pin, so that they stand without
 # the helper that the committed files source.
-if {$view in {func shift}} {
+if {$view in {func ghz.func shift}} {
   read_kit $corner_slow
   read_db $build_dir/eco/eco.odb
   read_spef $build_dir/eco/eco.spef

@@ -86,6 +86,20 @@ proc place_blocks {} {
   group_in_region ft_station2 [format $station_pattern 2] $left [expr {$height - $reach}] $right $height
 }
 
+# Global placement filled the feedthrough channel next to the spine with the
+# drops' FIFOs and repair buffers, and detailed routing then left shorts at the
+# south mouth. Both mouths are kept clear while cells spread.
+proc placement_keepouts {} {
+  global channel channel_mouth
+  set grid [lane_grid]
+  dict with grid {}
+  set left [expr {$feedthrough_middle - $channel / 2.0}]
+  set right [expr {$feedthrough_middle + $channel / 2.0}]
+  set spine_south [expr {$south_row + $lane_height}]
+  return [list [list $left [expr {$spine_south - $channel_mouth}] $right $spine_south] \
+    [list $left $north_row $right [expr {$north_row + $channel_mouth}]]]
+}
+
 # Feedthrough pins spread over the channel between columns 2 and 3, the
 # clock in the middle of the west edge, every other pin on the west edge.
 proc place_ports {} {

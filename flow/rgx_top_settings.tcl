@@ -13,6 +13,7 @@ set feedthrough_channel 2             ;# between lane columns 2 and 3
 set feedthrough_spread 40.0
 set station_reach 60.0                ;# of the feedthrough pins
 set station_pattern {^u_ft_station%d\.}
+set channel_mouth 25.0                ;# um of the feedthrough channel beside the spine, clear at global placement
 
 # PINS
 set port_edge left
@@ -60,13 +61,16 @@ set scan_band 10.0
 set scan_last_avoid {sync.*meta}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_stage_regexp {^scan_(in|out)_stage\\?\[}  ;# a register at each end of every lane chain
+set scan_stage_count 32
 
 # PORT REGISTERS
 set port_logic_depth 4                ;# the page valid reaches its registers through the credit logic
 set port_register_limit 300
 # The stations hold the feedthrough registers, and the ready input drives the
-# merger's output register enable directly.
-set port_register_exclude {clk apb_clk rst_n apb_rst_n scan_en test_mode scan_in* scan_out* ft_* match_ready}
+# merger's output register enable directly. The scan ports' registers are the
+# lane chains' stage registers.
+set port_register_exclude {clk apb_clk rst_n apb_rst_n scan_en test_mode ft_* match_ready}
 set port_band 20.0                    ;# um from the west edge, inside the west region
 set port_register_reach 30.0
 set port_register_aim 25.0            ;# the flow moves registers past this, to leave margin

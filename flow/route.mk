@@ -123,9 +123,9 @@ $(LANE_VIEWS)/clock.rpt: $(LANE_LAYOUT)/eco/eco.odb flow/block_clock.tcl
 	  $(PNR_RUN) flow/block_clock.tcl > $(@D)/block_clock.log 2>&1 || (tail -20 $(@D)/block_clock.log; exit 1)
 	@cat $@ | grep flops
 
-# The constraints of each mode, from the same database and parasitics. They
+# The constraints of each mode, the functional one of each grade, from the same database and parasitics. They
 # stay out of routed.sha, which the top's stages take as an input.
-VIEW_MODES := func shift
+VIEW_MODES := ghz.func func shift
 
 define mode_view
 $(1)/views/$(2)_$(3).sdc: $(1)/eco/eco.odb flow/handoff.tcl constraints/$(2).common.sdc constraints/$(2).$(3).sdc

@@ -108,9 +108,15 @@ proc leaf_walk {flops x y} {
 }
 
 # FLOPS BY DOMAIN AND LEAF
+# Stage registers stay at the ends of the lane chains.
+proc stage_register {inst} {
+  global scan_stage_regexp
+  return [expr {[info exists scan_stage_regexp] && [regexp $scan_stage_regexp [$inst getName]]}]
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] != "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] != "NULL" && ![stage_register $inst]} {
     incr scan_flops
   }
 }
@@ -120,7 +126,7 @@ dict for {domain ports} $scan_chains {
   set flops {}
   foreach pin $pins {
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
-    if {[[$inst getMaster] findMTerm SI] != "NULL"} {
+    if {[[$inst getMaster] findMTerm SI] != "NULL" && ![stage_register $inst]} {
       lappend flops $inst
     }
   }
@@ -202,10 +208,8 @@ dict for {domain ports} $scan_chains {
       lappend members {*}$walk
     }
 
-    # A synchroniser's first stage must not drive the scan output.
-    if {[regexp $scan_last_avoid [[lindex $members end] getName]]} {
-      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-    }
+    set members [chain_with_ends $members [scan_port "scan_in\[$port\]"] [scan_port "scan_out\[$port\]"] \
+      $scan_last_avoid]
 
     # STITCH
     set feed [chain_head [scan_port "scan_in\[$port\]"]]

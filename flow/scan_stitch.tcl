@@ -61,10 +61,33 @@ proc port_term {name} {
   return $bterm
 }
 
+# STAGE REGISTERS
+# A lane chain's stage register shifts the same bit in both modes, so its scan
+# input joins its data input and it stays off the top's own chains.
+set stages {}
+if {[info exists scan_stage_regexp]} {
+  foreach inst [$block getInsts] {
+    if {![regexp $scan_stage_regexp [$inst getName]]} {
+      continue
+    }
+    set si [$inst findITerm SI]
+    set data [[$inst findITerm D] getNet]
+    if {$si == "NULL" || $data == "NULL"} {
+      error "stage register [$inst getName] has no scan input or no data"
+    }
+    $si disconnect
+    $si connect $data
+    lappend stages $inst
+  }
+  if {[llength $stages] != $scan_stage_count} {
+    error "[llength $stages] stage registers match '$scan_stage_regexp', not $scan_stage_count"
+  }
+}
+
 # FLOPS BY DOMAIN
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] == "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] == "NULL" || $inst in $stages} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]
@@ -126,15 +149,10 @@ dict for {domain ports} $scan_chains {
     }
     set members [lmap item [lsort -integer -index 0 [lsort -real -index 1 $walk]] {lindex $item 2}]
 
-    # A synchroniser's first stage must not drive the scan output.
-    set last [lindex $members end]
-    if {[regexp $scan_last_avoid [$last getName]]} {
-      set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-    }
-
     # STITCH
     set port [lindex $ports $chain]
     set scan_in [port_term "scan_in\[$port\]"]
+    set members [chain_with_ends $members $scan_in [port_term "scan_out\[$port\]"] $scan_last_avoid]
     set feed [$scan_in getNet]
     if {$feed == "NULL"} {
       set feed [odb::dbNet_create $block "scan_in_$port"]

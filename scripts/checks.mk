@@ -135,6 +135,7 @@ checks-scan-shift: checks-scan-rgx_lane checks-scan-rgx_top
 
 checks-scan-rgx_lane: SCAN_NETLISTS = --netlist $(CHECK_LANE_NETLIST)
 checks-scan-rgx_top: SCAN_NETLISTS = --netlist $(CHECK_TOP_NETLIST) --block rgx_lane --block-netlist $(CHECK_LANE_NETLIST)
+checks-scan-rgx_top: SCAN_STAGES = --stage-flops 2
 
 checks-scan-%:
 	rm -rf $(CHECKS_DIR)/scan_shift/$*
@@ -142,7 +143,7 @@ checks-scan-%:
 	  --out $(CHECKS_DIR)/scan_shift/$*
 	$(call SIM_FOUR_STATE,rgx_scan_tb,$(CHECKS_DIR)/scan_shift/$*/files.f) > $(CHECKS_DIR)/scan_shift/$*/shift.log 2>&1 \
 	  || (grep -v '^SHIFT' $(CHECKS_DIR)/scan_shift/$*/shift.log | tail -5; exit 1)
-	python3 scripts/scan_shift.py judge --top $* --out $(CHECKS_DIR)/scan_shift/$* \
+	python3 scripts/scan_shift.py judge --top $* --out $(CHECKS_DIR)/scan_shift/$* $(SCAN_STAGES) \
 	  --log $(CHECKS_DIR)/scan_shift/$*/shift.log > $(CHECKS_DIR)/scan_shift/$*/summary.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/scan_shift/$*/summary.txt; exit $$status
 

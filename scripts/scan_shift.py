@@ -453,8 +453,8 @@ def judge(args):
             else:
                 block_lengths.append(int(length))
     # A level with blocks inside must not set the shift time: none of its chains may be longer than
-    # the longest chain of a block.
-    limit = max(block_lengths) if block_lengths else None
+    # the longest chain of a block and the stage registers at its ends.
+    limit = max(block_lengths) + args.stage_flops if block_lengths else None
     pattern = [line.strip() for line in open(out / "pattern.mem") if line.strip()]
     width = len(pattern[0])
     log = Path(args.log)
@@ -494,7 +494,7 @@ def judge(args):
             status = "FAIL"
             failures.append(start)
         shown = "never" if first is None else str(first)
-        note = f", longer than the blocks' longest chain of {limit}" if too_long else ""
+        note = f", longer than the blocks' longest chain and its stage registers, {limit}" if too_long else ""
         print(f"chain scan_in[{start}] -> scan_out[{end}]: {length} flops, {inversions} inversions, "
               f"first known output in cycle {shown}, {len(pattern) - length - len(wrong)} of {len(pattern) - length} "
               f"bits right{note}: {status}")
@@ -515,6 +515,8 @@ def main():
     parser.add_argument("--model", nargs="*", default=[], help="simulation models of the macros")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--extra", type=int, default=256, help="shift cycles beyond the longest chain")
+    parser.add_argument("--stage-flops", type=int, default=0,
+                        help="stage registers that a chain through a block may add to the block's chain")
     parser.add_argument("--log", help="the simulator's output, for judge")
     args = parser.parse_args()
     try:

@@ -337,6 +337,20 @@ module rgx_top (
   assign unused_scan_in  = scan_in[22:16];
   assign scan_out[22:16] = '0;
 
+  // Each lane chain enters and leaves through a register beside its port pair,
+  // so in functional mode the wire to a far lane takes a whole cycle. The
+  // registers add one shift cycle at each end of the chain.
+  logic [15:0] scan_in_stage;
+  logic [15:0] scan_out_stage;
+  logic [15:0] lane_scan_out;
+
+  always_ff @(posedge clk) begin
+    scan_in_stage  <= scan_in[15:0];
+    scan_out_stage <= lane_scan_out;
+  end
+
+  assign scan_out[15:0] = scan_out_stage;
+
   // LANES
   rgx_lane u_lane0 (
     .clk            (clk),
@@ -356,8 +370,8 @@ module rgx_top (
     .sts_page_error (lane_page_error[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[1:0]),
-    .scan_out       (scan_out[1:0])
+    .scan_in        (scan_in_stage[1:0]),
+    .scan_out       (lane_scan_out[1:0])
   );
 
   rgx_lane u_lane1 (
@@ -378,8 +392,8 @@ module rgx_top (
     .sts_page_error (lane_page_error[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[3:2]),
-    .scan_out       (scan_out[3:2])
+    .scan_in        (scan_in_stage[3:2]),
+    .scan_out       (lane_scan_out[3:2])
   );
 
   rgx_lane u_lane2 (
@@ -400,8 +414,8 @@ module rgx_top (
     .sts_page_error (lane_page_error[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[5:4]),
-    .scan_out       (scan_out[5:4])
+    .scan_in        (scan_in_stage[5:4]),
+    .scan_out       (lane_scan_out[5:4])
   );
 
   rgx_lane u_lane3 (
@@ -422,8 +436,8 @@ module rgx_top (
     .sts_page_error (lane_page_error[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[7:6]),
-    .scan_out       (scan_out[7:6])
+    .scan_in        (scan_in_stage[7:6]),
+    .scan_out       (lane_scan_out[7:6])
   );
 
   rgx_lane u_lane4 (
@@ -444,8 +458,8 @@ module rgx_top (
     .sts_page_error (lane_page_error[4]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[9:8]),
-    .scan_out       (scan_out[9:8])
+    .scan_in        (scan_in_stage[9:8]),
+    .scan_out       (lane_scan_out[9:8])
   );
 
   rgx_lane u_lane5 (
@@ -466,8 +480,8 @@ module rgx_top (
     .sts_page_error (lane_page_error[5]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[11:10]),
-    .scan_out       (scan_out[11:10])
+    .scan_in        (scan_in_stage[11:10]),
+    .scan_out       (lane_scan_out[11:10])
   );
 
   rgx_lane u_lane6 (
@@ -488,8 +502,8 @@ module rgx_top (
     .sts_page_error (lane_page_error[6]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[13:12]),
-    .scan_out       (scan_out[13:12])
+    .scan_in        (scan_in_stage[13:12]),
+    .scan_out       (lane_scan_out[13:12])
   );
 
   rgx_lane u_lane7 (
@@ -510,8 +524,8 @@ module rgx_top (
     .sts_page_error (lane_page_error[7]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[15:14]),
-    .scan_out       (scan_out[15:14])
+    .scan_in        (scan_in_stage[15:14]),
+    .scan_out       (lane_scan_out[15:14])
   );
 
 endmodule
