@@ -141,8 +141,11 @@ spares-bad: layout
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, then the own checks.
 .PHONY: signoff signoff-lane signoff-top signoff-lane-ghz signoff-top-ghz
-# The layouts are built at 1 GHz and signed off at both grades.
-signoff: signoff-lane-ghz signoff-top-ghz signoff-lane signoff-top checks checks-850
+# The layouts are built at 1 GHz and signed off at both grades, the two grades side by side.
+signoff: route-lane route-top
+	$(MAKE) --no-print-directory -j 2 signoff-lane-ghz signoff-top-ghz signoff-lane signoff-top
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks-850
 
 signoff-lane-ghz: route-lane
 	$(SIGNOFF) run signoff/rgx_lane_ghz.toml -j $(SIGNOFF_JOBS)

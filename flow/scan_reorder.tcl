@@ -238,6 +238,16 @@ dict for {domain ports} $scan_chains {
       $tail_inst setDoNotTouch 1
     }
 
+    # A chain whose last flop drives its scan output directly gets a port
+    # buffer beside the pin, as every other switching output has.
+    if {$tail_inst == "NULL" && [info exists port_buffer_cell]} {
+      set port_name "scan_out\[$port\]"
+      set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports $port_name] \
+        -location [pin_centre [scan_port $port_name]] -buffer_name scan_port_buffer_$port \
+        -net_name scan_port_net_$port]
+      set_dont_touch $buffer
+    }
+
     set changes 0
     set previous ""
     foreach flop $members {
