@@ -28,6 +28,7 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_input_delay {*}$outside -max $ready_input_max [get_ports out_ready]
 set_output_delay {*}$outside -max $port_output_max [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max $handshake_output_max [get_ports {in_ready out_valid}]
 
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95

@@ -9,6 +9,9 @@ set port_input_max  [expr {$clock_period - 400}]
 set port_output_max [expr {$clock_period - 400}]
 
 # out_ready comes from a match-link relay register beside the lane's pins, so 500 ps of it lies inside.
+# in_ready drives its drop's whole output stage and out_valid reaches a relay that may stand 200 um
+# away, so only 240 ps of those lie inside.
 set ready_input_max [expr {$clock_period - 500}]
+set handshake_output_max [expr {$clock_period - 240}]
 
 source [file join [file dirname [info script]] rgx_lane.common.sdc]

@@ -74,6 +74,26 @@ if {$worst >= 0 && [llength $resized] == 0} {
   exit
 }
 
+# HOLD CELLS ON SETUP MISSES
+# The aim stage moves the top's sink sets after the repairs, so a hold cell put
+# in for an earlier clock can cost setup. The hold cells on every path that
+# misses setup come out, and hold repair puts back what the routed clocks need.
+set surplus {}
+foreach path [find_timing_paths -path_delay max -corner [lindex $route_corners 0] -slack_max 0 \
+  -group_path_count 100000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set inst [get_property [get_property $point pin] instance]
+    if {$inst ne "" && [string match ${hold_buffer_prefix}* [get_full_name $inst]]} {
+      lappend surplus [get_full_name $inst]
+    }
+  }
+}
+set surplus [lsort -unique $surplus]
+if {[llength $surplus]} {
+  remove_buffers {*}$surplus
+}
+puts "eco: [llength $surplus] hold cells taken off paths that miss setup"
+
 # REPAIR
 # Cells that stand are locked, so only new and resized cells move.
 remove_fillers

@@ -84,6 +84,13 @@ foreach bterm [$block getBTerms] {
   }
   dict set held $bterm $registers
 }
+if {[info exists scan_stage_regexp]} {
+  foreach inst [$block getInsts] {
+    if {[regexp $scan_stage_regexp [$inst getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+}
 
 set die [$block getDieArea]
 set band [expr {round($port_band * [$block getDbUnitsPerMicron])}]

@@ -64,7 +64,7 @@ set port_register_limit 100
 set port_register_exclude {clk rst_n scan_en test_mode scan_in* scan_out* out_ready}
 set port_band 10.0                    ;# um from the port edge
 set port_register_reach 20.0
-set port_register_aim 15.0            ;# the flow moves registers past this, to leave margin
+set port_register_aim 12.0            ;# the flow moves registers past this, to leave margin
 
 # SPARE CELLS
 # One group of each kind that logic fixes use, within reach of every logic cell.

@@ -68,9 +68,9 @@ set scan_stage_count 32
 set port_logic_depth 4                ;# the page valid reaches its registers through the credit logic
 set port_register_limit 300
 # The stations hold the feedthrough registers, and the ready input drives the
-# merger's output register enable directly. The scan ports' registers are the
-# lane chains' stage registers.
-set port_register_exclude {clk apb_clk rst_n apb_rst_n scan_en test_mode ft_* match_ready}
+# merger's output register enable directly. The stage registers of the lane
+# chains are held in the band with the port registers.
+set port_register_exclude {clk apb_clk rst_n apb_rst_n scan_en test_mode scan_in* scan_out* ft_* match_ready}
 set port_band 20.0                    ;# um from the west edge, inside the west region
 set port_register_reach 30.0
 set port_register_aim 25.0            ;# the flow moves registers past this, to leave margin

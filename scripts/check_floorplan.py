@@ -787,6 +787,36 @@ def check_chains(layout, masters, settings, chains, report):
     for domain, values in lengths.items():
         spread = (max(values) - min(values)) / max(values) if max(values) else 1.0
         report.check(spread <= CHAIN_SPREAD, f"{domain} chains {values} within {100 * CHAIN_SPREAD:.0f}%")
+    # A lane chain's stage register shifts the same bit in both modes: its scan input shares the net of
+    # its data input, which comes from a scan input port, or its output reaches a scan output port.
+    pattern = settings.get("scan_stage_regexp")
+    if pattern:
+        stages = [flop for flop in flops if re.search(pattern, flop)]
+        report.check(len(stages) == int(settings["scan_stage_count"]),
+                     f"{len(stages)} stage registers, target {settings['scan_stage_count']}")
+        def source(net):
+            """The net ahead of any buffers that repairs put in front of a pin, and the port it comes from."""
+            for _ in range(16):
+                if net in connections["port"]:
+                    return net, connections["port"][net]
+                driver = connections["output"].get(net)
+                if driver is None or not re.search(settings["buffer_regexp"],
+                                                   layout["components"][driver[0]]["master"]):
+                    return net, None
+                net = connections["input"].get((driver[0], "A"))
+            return net, None
+
+        wrong = []
+        for flop in stages:
+            data, port = source(connections["input"].get((flop, "D")))
+            scan, _ = source(connections["input"].get((flop, "SI")))
+            reached, _, _ = scan_fanout(outputs.get((flop, "QN")), layout, masters, settings, loads, outputs)
+            ends = {port} | {pin for pin in reached if pin.startswith("scan_out[")}
+            if data is None or scan != data or not any(end and end.startswith("scan_") for end in ends):
+                wrong.append(flop)
+        report.check(not wrong, "every stage register has its scan input on its data net, next to a scan port"
+                     + (f" ({len(wrong)} have not, first {wrong[0]})" if wrong else ""))
+        seen.update(stages)
     left = [flop for flop in flops if flop not in seen]
     report.check(not left, "every scan flop is on a chain"
                  + (f" ({len(left)} are not, first {left[0]})" if left else ""))

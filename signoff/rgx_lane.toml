@@ -25,6 +25,22 @@ input_ns = [0.0, 0.6765]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# in_ready drives its drop's whole output stage and out_valid reaches a relay up to 200 um away, so
+# 240 ps of those lie inside.
+[[timing.port]]
+name = "in_ready"
+modes = ["func"]
+output_ns = [0.0, 0.9365]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "out_valid"
+modes = ["func"]
+output_ns = [0.0, 0.9365]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 # At most 400 ps of each lane port path lies inside the lane, so 776 ps lies outside it.
 [[timing.port]]
 name = "*"
