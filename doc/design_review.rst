@@ -1,7 +1,7 @@
 Oranmore-RGX Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Every row names the testbench run or the layout run that covers it.
+The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Their tests and the 1.3 ECO stage's checks are make targets of release 1.3's own commit, ff0c3bd. R45 to R48 came from the trial layouts of release 2.0 at 1 GHz (run r22), and R49 to R58 from a review of the release 2.0 plan (Specification, Release 2.0) against the requirements, made on the trial layouts. Every row names the testbench run or the layout run that covers it.
 
 The 1.3 review also looked for these cases and found none:
 
@@ -9,6 +9,17 @@ The 1.3 review also looked for these cases and found none:
 - The flop keeps its chain, scan enable and clock leaf, so shift is unchanged.
 - The bridge's response fields still load only while an access is decided or the bridge is in reset.
 - No revision rewiring crosses a base-layer shape. The router's markers in the changed region are the 18 of 1.2, none of them on a changed net.
+
+The 2.0 review also looked at these and found them sound on the trial layouts:
+
+- The budget figures of the plan's 1 GHz column.
+- ``out_ready`` at both grades: +32.8 ps inside the lane, and a top's part of 46 to 229 ps in all eight lanes.
+- Every leg of the DFA loop at 1 GHz (135.7 ps or more), with 28.3 ps of hold into the tables at FF.
+- The spine links to column 3 (122 ps or more at global route), and station 2 to ``ft_out`` (133 ps).
+- The stage registers: scan input on the data net, a scan shift through 23 chains, the placed top's equivalence, and positive hold on the stage paths in both modes.
+- The locked benches at 1 ns (literal latency 6 cycles, 11.526 GB/s), and the mutants on this RTL (28 of 30).
+- The SLVT and hold-cell shares, and the lane's drop at 1 GHz (0.823%).
+- The uncertainty, derates, shift constraints, APB crossing bound and reset bound of both grades.
 
 The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_lane_tb``, selected by ``+test=``, and the timing runs on the routed design.
 
@@ -288,5 +299,89 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - The ECO stage writes the worst path through each changed net in 1.2 and 1.3 side by side, and its first step is the start check.
      - the ECO stage's path table; ``eco2-start-check``
      - every path through a changed net keeps at least 234.9 ps of setup at SS and 19.5 ps of hold at FF (run r20)
+   * - R45
+     - At 1 GHz, with 400 ps inside the lane on every port, ``out_ready`` missed by 49.8 ps at global route on its way through the record FIFO's pop into ``u_replay.credit`` (about 20 cells), while every lane path from a register met.
+     - high
+     - ``out_ready`` comes from a relay register beside the lane's pins, so 500 ps of it lie inside the lane in both grades and the top's part is 324 ps at 1 GHz.
+     - lane sign-off ``slack``; flat timing
+     - lane +29.6 ps at both grades, top's part of ``out_ready`` 46 to 229 ps (run r22)
+   * - R46
+     - In functional mode the scan ports of the far lanes have the 640 ps and 590 ps port budgets. At 1 GHz a wire of 430 um from the west edge missed them by up to 185.4 ps (``u_lane6/scan_out[0]`` to ``scan_out[12]``), and the top's own chains, whose ends lay anywhere on the die, by up to 151.8 ps.
+     - high
+     - A stage register at each end of every lane chain, held beside its scan pins, and the top's chains start and end at the flops nearest their pins. Each lane chain grows by two shift cycles.
+     - sign-off ``slack``, ``equiv``, ``rtl``; ``checks-scan-shift``; ``floorplan-check``
+     - scan ports +19.1 ps at SS in the command; 23 chains shift, 1,817 cycles a load (run r22)
+   * - R47
+     - With the channel's mouths free, global placement put 113 drop FIFO flops and 191 repair buffers at the south mouth of the feedthrough channel on the spine. Global routing overflowed by 281 tracks (1.3: 42), and detailed routing stopped at 20 shorts there.
+     - high
+     - Both mouths are soft blockages, 25 um deep, during global placement only.
+     - the top's detailed routing
+     - 0 violations (run r22)
+   * - R48
+     - A top chain whose last flop stood beside its pin drove ``scan_out[18]`` with no port buffer. Flat timing, whose output budgets count from the mean arrival of both levels' flops, read -3.69 ps of hold at FF, where the top alone read +26.6 ps.
+     - medium
+     - Such a chain end gets a port buffer beside its pin, as every other switching output has. Hold cells before every output were tried first and could not be legalised beside the pins.
+     - flat timing
+     - +6.37 ps at FF (run r22)
+   * - R49
+     - The 1 GHz top's power and drop checks named the workload run ``test=workload,seed=1``, while the 1 GHz design file runs it with ``period_ns=1.0``. Both checks stopped with an error, so the top's drop at 1 GHz was never measured.
+     - high
+     - The configuration names ``test=workload,seed=1,period_ns=1.0``.
+     - sign-off ``power``, ``ir`` of ``rgx_top_ghz``
+     - see run r23
+   * - R50
+     - The floorplan check still wanted every scan flop on one of the top's own chains, and with the scan ports taken into the port-register rule it wanted a register within 30 um of every scan pin, the stitched chains' pins included. It failed on the 32 stage registers and on those pins, and so would CI. The trial lane's ``in_ready`` register also stood 20.2 um from its pin, against 20 um.
+     - high
+     - Stage registers are checked apart: 32 of them, each with its scan input on its data net next to a scan port. The scan ports stay outside the port-register rule, as in 1.3, and the stage registers are held in the port band with the port registers. The lane's flow moves a port register past 12 um (15 before) next to its pin.
+     - ``floorplan-check``; a copy of the top with one stage register's scan input cut fails
+     - see runs r22 and r23
+   * - R51
+     - The lane's ``in_ready`` and ``out_valid`` kept 400 ps inside, which leaves the top 424 ps at 1 GHz. The top's part measured 452 to 579 ps on ``in_ready``, which drives its drop's whole output stage, and up to 478 ps on ``out_valid``, whose relays for lanes 6 and 7 stand 191 to 210 um from the lanes. Flat timing passed only because the lane used 165 ps of its 400.
+     - medium
+     - Both keep 240 ps inside the lane in both grades, so the top's part is 584 ps at 1 GHz. The plan no longer says that every relay stands within 60 um of its lane.
+     - lane sign-off ``slack``; flat timing
+     - see run r23
+   * - R52
+     - The top's worst setup at 1 GHz was about 20 ps, all on input ports (``scan_in[12]`` through four hold cells, 192 ps of its 325). The flow repairs both corners in one session, and the port budgets' mean arrival is then taken from SS, which at FF lies 16 to 23 ps before the FF mean, so the flow pads hold at FF beyond what sign-off needs.
+     - medium
+     - None in 2.0. The inputs keep positive setup at both grades, and the flow's mean arrival is listed as a weakness.
+     - sign-off ``slack`` at SS and FF
+     - see run r23
+   * - R53
+     - The ``resets`` run of the locked bench probes a main reset in each cycle of a table write, up to 62 cycles. At 1 GHz the write takes 60 ``clk`` cycles, 63 probes are needed, and the last cycle goes untested. At 850 MHz the write takes 51.
+     - medium
+     - None: the bench is locked. The miss is listed.
+     - ``rgx_top_tb`` ``resets`` at ``+period_ns=1.0`` prints the note
+     - listed (README)
+   * - R54
+     - The Resets section covers an access that meets the start of ``rst_n`` with its 32 ``clk`` cycles, which at 850 MHz last 37.6 ns against 3 ``apb_clk`` cycles and 3 ``clk`` cycles of crossing (33.5 ns). At 1 GHz 32 cycles last 32 ns, against 33 ns.
+     - low
+     - At 1 GHz ``rst_n`` must be held for at least 34 ``clk`` cycles (Specification, Release 2.0; Interface, Resets).
+     - no run: the locked ``resets`` run holds ``rst_n`` at its own minimum and passed at 1 GHz, but sets no worst phase
+     - not run
+   * - R55
+     - The plan's DFA loop figure (270.6 ps) was the table-to-table leg alone. The worst leg runs from ``u_dfa.c_class[4]`` to a table's address (135.7 ps), and there the table clock's lead comes off the path, since the class flop is clocked after the table.
+     - low
+     - The plan gives the worst leg and says that the lead costs the legs into the tables and helps the legs out of them.
+     - lane sign-off ``slack``
+     - 135.7 ps or more on every leg of the loop on the trial lane
+   * - R56
+     - The plan's table gave ``out_ready`` 400 ps inside at 850 MHz, while the constraints give it 500 ps in both grades.
+     - low
+     - The table gives 500 ps and a top's part of 500 ps at 850 MHz.
+     - the constraints and the lane configuration
+     - corrected
+   * - R57
+     - The plan said the skew limits do not change with the period, but the command's port-skew limit is 5% of it, 50.0 ps at 1 GHz against 58.8 ps. Releases 1.0 and 1.2 had failed it at 66.8 and 65.9 ps on the first layouts.
+     - low
+     - The plan gives the 1 GHz limit.
+     - sign-off ``clocks`` of ``rgx_top_ghz``
+     - 16 of 16 items on the trial top (run r22)
+   * - R58
+     - The record held only the 1.3 figures, so the record check failed on both grades. The plan gave every lane chain 1,817 flops, while the lane's 29 spare flops split 15 and 14 between its two chains, so the lane chains at the top have 1,817 and 1,816.
+     - low
+     - The record is renewed by a run with ``--record`` on the 2.0 layouts, and the plan gives both lengths.
+     - sign-off ``record``; ``checks-scan-shift``
+     - see run r23
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.

@@ -1,14 +1,14 @@
 Oranmore-RGX Integration Notes
 ==============================
 
-Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane`` and runs at 850 MHz. Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
+Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.0 runs at 1 GHz, and the same GDS is signed off at 850 MHz as well. Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view of both levels from the database after the ECO stage. Each timing view is written in a session of its own with one corner loaded, from the functional constraints read without any port driving cell, so that the chip's own driver on ``clk`` and on the data ports is counted once and not again inside every arc. Each mode's constraints are written from the same database with the tree built, so that every port budget is tied to a register clock pin and the file stands without the Tcl procedures that the committed constraints source. No view is committed. ``make handoff-lane`` and ``make handoff-top`` build one level alone. ``<level>`` stands for ``rgx_lane`` or ``rgx_top``.
 
-Release 1.3 changes only the top's wiring. ``make handoff`` also writes the 1.3 top's views, with the same names, from the database after the 1.3 ECO stage, under ``build/rgx_top_eco2/`` in place of ``build/rgx_top/`` (``eco/eco.gds``, ``eco/eco.v``, ``eco/eco.spef``, ``eco/eco.def``, and ``views/`` for the LEF, Liberty and SDC), and ``make handoff-eco2`` writes them alone. The 1.3 top takes the lane views of 1.2. Its pins, outline and ports are those of 1.2.
+Release 2.0 is one layout of each level, built at 1 GHz. Every view but the functional constraints serves both grades, and each grade has its own functional SDC.
 
 .. list-table::
    :header-rows: 1
@@ -45,48 +45,41 @@ Release 1.3 changes only the top's wiring. ``make handoff`` also writes the 1.3 
      - via resistance, which the kit's technology LEF does not give and the flow's extraction therefore leaves out (sign-off's extraction adds it)
      - the ECO stage
    * - SDC
-     - ``build/<level>/views/<level>_func.sdc``, ``_shift.sdc``
-     - read back in place of the committed constraints, each mode gives the same worst setup and hold slack at SS at both levels (run r07)
-     - the read-back is not repeated by any target
-     - ``flow/handoff.tcl``, views ``func``, ``shift``
+     - ``build/<level>/views/<level>_ghz.func.sdc`` (1 GHz), ``_func.sdc`` (850 MHz), ``_shift.sdc``
+     - read back in place of the committed constraints, each mode gives the same worst setup and hold slack at SS at both levels (run r07, at 850 MHz)
+     - the read-back is not repeated by any target, and was not run on the 1 GHz file
+     - ``flow/handoff.tcl``, views ``ghz.func``, ``func``, ``shift``
 
 The kit's extraction rules hold one set of values, which sign-off also uses for its slow, typical and fast corners, so one SPEF serves all three corners. The DEF (``build/<level>/eco/eco.def``) comes with the GDS for floorplanning. The SDC views keep the ``BUFx4_ASAP7_75t_L`` driving cell on every input and the 5 fF load on every output, because they describe the block's own context. The timing views do not.
 
-Release 1.3 masks
------------------
+Speed grades
+------------
 
-Release 1.3 is a metal-only change of the 1.2 top. Every cell, fill and tap stands where it stood in 1.2, so the base layers of 1.2 are used as they are. These layers differ from 1.2 and are the masks to cut:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layers
-     - release 1.3
-   * - base layers
-     - those of 1.2
-   * - M1
-     - new via enclosures at the pins of the moved connections only
-   * - V1, M2, V2, M3, V3, M4, V4, M5
-     - new
-   * - V5, M6, V6, M7, V7, M8, V8, M9
-     - those of 1.2
-
-The lanes are unchanged. The change wires these spare cells of 1.2 into the logic, all in the west region (Oranmore-RGX Specification, Release 1.3):
+Release 2.0 has the function, registers, ports, outline and power grid of release 1.3, and ``ID`` reads ``0x52475804`` as in 1.3. Its layouts are new, so every mask is new, and the pins stand where the release 2.0 LEF puts them. The grades differ in these points only:
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - cells used
-     - cells left
-   * - 9
-     - ``spare_9_flop`` (``ERR_LANES[8]``), ``nand2``, ``nor2``, ``aoi21``, ``aoi22``, ``oai21``, ``inv``, ``xnor2``, ``mux``
-     - ``buf``, ``xor2``, ties
-   * - 22
-     - ``nand2``, ``nor2``, ``aoi22``, ``oai21``, ``mux``, ``tie_high``
-     - ``inv``, ``buf``, ``aoi21``, ``xor2``, ``xnor2``, ``flop``, ``tie_low``
+   * - item
+     - 1 GHz
+     - 850 MHz
+   * - ``clk`` period
+     - 1.000 ns
+     - 1.1765 ns
+   * - functional constraints
+     - ``<level>_ghz.func.sdc``
+     - ``<level>_func.sdc``
+   * - time left inside after each top port's outside delay
+     - the 850 MHz figure less 176.5 ps
+     - the table under Budgets
+   * - text throughput of the eight lanes, workload run
+     - at least 8.0 GB/s
+     - at least 6.8 GB/s
+   * - sign-off configurations
+     - ``rgx_lane_ghz``, ``rgx_top_ghz``
+     - ``rgx_lane``, ``rgx_top``
 
-The ``ID`` reader's inputs of bits 0, 1 and 2 move to the other cell of their revision pair, so ``ID`` reads ``0x52475804``. 66 groups are untouched, and 831 of the 846 spare cells of 1.2 are left for later changes (run r20).
+The outside delays, the uncertainty, the scan shift at 100 MHz and the drop shares are the same in both grades, and so are the resets' minimum lengths, except that ``rst_n`` needs 34 ``clk`` cycles at 1 GHz. Against release 1.3 the chip sees one change: each lane scan chain passes a stage register at both ends, so one load takes 1,817 shift cycles in place of 1,815 (Oranmore-RGX Specification, Release 2.0).
 
 Clocks and resets
 -----------------
@@ -98,11 +91,11 @@ Clocks and resets
    * - port
      - what the chip must drive
    * - ``clk``
-     - 850 MHz, into the middle of the west edge
+     - 1 GHz (release 2.0) or 850 MHz, into the middle of the west edge
    * - ``apb_clk``
      - 100 MHz, asynchronous to ``clk``
    * - ``rst_n``
-     - active low, asynchronous, held for at least 32 ``clk`` cycles and 3 ``apb_clk`` cycles
+     - active low, asynchronous, held for at least 32 ``clk`` cycles (34 at 1 GHz) and 3 ``apb_clk`` cycles
    * - ``apb_rst_n``
      - active low, asynchronous, held for at least 4 ``apb_clk`` cycles and 32 ``clk`` cycles
 
@@ -116,7 +109,7 @@ Budgets
 Top ports
 ~~~~~~~~~
 
-The block's constraints take the outside delays below, counted from the mean clock arrival at the port registers, with a minimum of 0. They assume a ``BUFx4_ASAP7_75t_L`` driving every input and a 5 fF load on every output. No output depends combinationally on an input. Each outside delay is the one the Oranmore-RGX Specification gives in section Timing budgets, and the time left inside follows from it after the 35 ps setup uncertainty.
+The block's constraints take the outside delays below, counted from the mean clock arrival at the port registers, with a minimum of 0. They assume a ``BUFx4_ASAP7_75t_L`` driving every input and a 5 fF load on every output. No output depends combinationally on an input. Each outside delay is the one the Oranmore-RGX Specification gives in section Timing budgets, and the time left inside follows from it after the 35 ps setup uncertainty. The table gives it at 850 MHz. At 1 GHz every ``clk`` port keeps 176.5 ps less (Oranmore-RGX Specification, Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +170,9 @@ Lane ports
 
 Every lane port path runs between a register in the lane and a register in the top, so the period is shared between the two levels. The Oranmore-RGX Specification, section Timing budgets, splits the 1176 ps into 400 ps inside the lane, 600 ps for the top's part, 35 ps of setup uncertainty and 141 ps for the skew between the two registers (80 ps planned), the capture register's setup and the OCV on both clock paths. The lane is timed alone with everything outside its own part taken as outside delay, which is 600 + 35 + 141 = 776 ps, counted from the mean clock arrival at the lane's registers. That leaves 1176 - 776 = 400 ps inside. Timed alone, the lane still takes its own uncertainty and setup out of those 400 ps, so its logic is held a little below the budget. The minimum outside delay is 0, so hold at the lane's pins is judged by flat timing only. The split replaced an earlier 700 and 476 ps, which added up to the whole period with nothing left for uncertainty and skew (Oranmore-RGX Design Review, item R9).
 
-The one set of budgets below holds for every group and for all eight placements, because every drop and relay sits within about 60 um of its lane's pins. The lane has no configuration port. Its tables are loaded through ``tbl``, and ``scan_en`` and ``test_mode`` are held constant in each mode, so they carry no timed path.
+At 1 GHz the lane keeps the same 400 ps, so the top's part falls to 1000 - 400 - 35 - 141 = 424 ps, and the lane is timed alone with 600 ps outside. Three ports differ in both grades. ``out_ready`` comes from a relay register next to the lane, and 500 ps of its path lie inside the lane, so the top's part is 324 ps at 1 GHz and 500 ps at 850 MHz. ``in_ready`` drives its drop's whole output stage and ``out_valid`` reaches a relay up to 210 um away, so 240 ps of each lie inside the lane, and the top's part is 584 ps at 1 GHz and 760 ps at 850 MHz.
+
+The one set of budgets below holds for every group and for all eight placements. The drops sit within about 60 um of their lane's pins, while the match-link relays of lanes 6 and 7 stand up to 210 um away, which the budget of ``out_valid`` allows for. The lane has no configuration port. Its tables are loaded through ``tbl``, and ``scan_en`` and ``test_mode`` are held constant in each mode, so they carry no timed path.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +295,7 @@ The static drop is held to 3% of the supply on each rail from the bumps inward. 
 Scan and modes
 --------------
 
-The block has 23 scan chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. Chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1), chains 16 to 18 and 20 to 22 hold the top's ``clk`` registers, and chain 19 holds the ``apb_clk`` registers. Every chain is clocked by one domain, and none is longer than a lane chain (1,815 flops with the lane's spare flops), so one load takes 1,815 shift cycles (run r19). Release 1.3 keeps every chain.
+The block has 23 scan chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. Chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1), chains 16 to 18 and 20 to 22 hold the top's ``clk`` registers, and chain 19 holds the ``apb_clk`` registers. Every chain is clocked by one domain. Each lane chain enters and leaves the top through a stage register beside its scan pins, so in functional mode no scan port reaches across the die. No chain is longer than a lane chain with its two stage registers (1,817 flops with the lane's spare flops), so one load takes 1,817 shift cycles (release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +306,7 @@ The block has 23 scan chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. Chains
      - ``scan_en``
      - ``test_mode``
    * - ``func``
-     - 850 MHz
+     - 1 GHz or 850 MHz
      - 100 MHz
      - 0
      - 0

@@ -348,7 +348,7 @@ Both resets are asynchronous inputs, synchronised inside the design. Every regis
      - minimum length
      - what it clears
    * - ``rst_n``
-     - 32 ``clk`` cycles and 3 ``apb_clk`` cycles
+     - 32 ``clk`` cycles (34 at 1 GHz) and 3 ``apb_clk`` cycles
      - dispatcher, drops, relays, merger, table broadcast, registers, every lane
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles and 32 ``clk`` cycles

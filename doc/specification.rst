@@ -407,7 +407,7 @@ The top ports have these budgets, counted from the mean clock arrival at the por
      - 3 ns
      - 6,965 ps
 
-The lane is timed alone with 776 ps outside on every data input and output, and 0 ps as the minimum. That leaves at most 400 ps inside the lane. In flat timing the top's part of a lane port path is held to 600 ps.
+The lane is timed alone with 776 ps outside on every data input and output, and 0 ps as the minimum. That leaves at most 400 ps inside the lane. Since release 2.0, ``out_ready`` keeps 500 ps inside (Release 2.0, Period budget). In flat timing the top's part of a lane port path is held to 600 ps.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,7 @@ The lane is timed alone with 776 ps outside on every data input and output, and 
    * - period
      - 1176
 
-The same budgets serve all eight placements, because every drop and relay sits within about 60 um of its lane's pins.
+The same budgets serve all eight placements. The drops sit within about 60 um of their lane's pins. The match-link relays of lanes 6 and 7 stand up to 210 um away (release 2.0 trial, run r22), which the budget of ``out_valid`` allows for since release 2.0.
 
 The design has no multicycle path. Its only timing exceptions are the APB crossing (a maximum delay and no hold check) and the asynchronous reset inputs. The OCV is 5%, and the macros take 10% because they have only a typical view.
 
@@ -580,8 +580,8 @@ Every flop is a scan flop. Chains are stitched by location after a first placeme
      - length
    * - 0 to 15
      - ``clk``
-     - lane k owns chains 2k and 2k+1
-     - 1,815 (1,800 and the lane's 30 spare flops)
+     - lane k owns chains 2k and 2k+1, each with a stage register of the top at either end
+     - 1,817 (1,800, the lane's 30 spare flops, two stage registers)
    * - 16 to 18, 20 to 22
      - ``clk``
      - the top's ``clk`` registers, feedthrough stations included
@@ -591,7 +591,7 @@ Every flop is a scan flop. Chains are stitched by location after a first placeme
      - the ``apb_clk`` registers, in the APB half of the bridge
      - far shorter
 
-The longest chain sets the shift time, so no chain of the top may be longer than a lane chain. A lane has 3,600 flops on its two chains, so its chains hold 1,800 each (run r06). The top has about 9,230 ``clk`` registers, which need six chains of at most 1,800, and each then holds about 1,540 (run r09). The ``clk`` chains are kept within 10% of each other. Chain 19 holds only the few ``apb_clk`` registers, and its short length costs nothing. One load of an 1,800-flop chain at 100 MHz takes 18 us. The spare flops of release 1.2 lengthen each lane chain to 1,815 and each top ``clk`` chain to about 1,544.
+The longest chain sets the shift time, so no chain of the top may be longer than a lane chain with its two stage registers (Release 2.0, Period budget). A lane has 3,600 flops on its two chains, so its chains hold 1,800 each (run r06). The top has about 9,230 ``clk`` registers, which need six chains of at most 1,800, and each then holds about 1,540 (run r09). The ``clk`` chains are kept within 10% of each other. Chain 19 holds only the few ``apb_clk`` registers, and its short length costs nothing. One load of an 1,800-flop chain at 100 MHz takes 18 us. The spare flops of release 1.2 lengthen each lane chain to 1,815 and each top ``clk`` chain to about 1,544.
 
 .. list-table::
    :header-rows: 1
@@ -650,7 +650,7 @@ The Python reference model holds the page format, a compressor, the DFA builder 
    * - ``errlanes`` (1.1)
      - replay windows across group boundaries with two records written in one cycle, at every record FIFO entry of every lane; then ``ERR_LANES`` for each lane, write-one-to-clear, a set and a clear in one cycle, a clear cut by the APB reset at each cycle of its access, each reset alone in mid-traffic and the first access after it; in 1.3 also ``ERR_LANES[8]`` under each refusal rule, cleared alone and with lane bits, kept by a write of 0 and by the APB reset, cleared by the main reset
 
-The run marked 1.1 came with the release 1.1 bench, which is the bench of ``tb/`` since release 1.2. The release 1.3 bench is that bench with the patch in ``eco/``. It keeps the twelve runs, reads ``ID`` revision 4, checks bit 9 in every ``STATUS`` read and bit 8 in every ``ERR_LANES`` read, and adds the 1.3 parts of ``reload`` and ``errlanes``. The lane bench ``rgx_lane_tb`` has the runs ``smoke``, ``offsets``, ``malformed``, ``stalls`` and ``latency``. The project's own scripts cover a scan shift through every chain, a four-state reset check, flat timing across both levels, the clock report, the hold-buffer share, the SLVT share, utilisation and the floorplan rules.
+The run marked 1.1 came with the release 1.1 bench, which became the bench of ``tb/`` in release 1.2. The release 1.3 bench is the bench of ``tb/`` since release 2.0, and runs at both grades' periods. It keeps the twelve runs, reads ``ID`` revision 4, checks bit 9 in every ``STATUS`` read and bit 8 in every ``ERR_LANES`` read, and adds the 1.3 parts of ``reload`` and ``errlanes``. The lane bench ``rgx_lane_tb`` has the runs ``smoke``, ``offsets``, ``malformed``, ``stalls`` and ``latency``. The project's own scripts cover a scan shift through every chain, a four-state reset check, flat timing across both levels, the clock report, the hold-buffer share, the SLVT share, utilisation and the floorplan rules.
 
 Release 1.1
 -----------
@@ -712,7 +712,7 @@ Release 1.3
 
 Release 1.3 is a metal-only change of the routed 1.2 top (layouts of e771c8f, signed off in run r19). It adds ``STATUS[9]`` (a transition row is open) and ``ERR_LANES[8]`` (a ``TBL_DATA`` write was refused), and steps ``ID`` to revision 4 (Interface, Registers). No cell is added, removed, moved or resized, so the base layers of 1.2 are used as they are. The lanes, the ports, the clocks, the modes and the feedthrough do not change.
 
-The 1.2 RTL and bench stay in ``rtl/`` and ``tb/``. The 1.3 RTL and bench are patches in ``eco/``, applied to a copy of both. The copy's RTL is synthesised only to serve as the reference of the equivalence check, and it is never placed.
+In release 1.3 the 1.2 RTL and bench stayed in ``rtl/`` and ``tb/``, and the 1.3 RTL and bench were patches applied to a copy of both. The copy's RTL was synthesised only to serve as the reference of the equivalence check, and it was never placed. Since release 2.0 the 1.3 RTL and bench are those of ``rtl/`` and ``tb/``, and release 1.3 with its ECO stage builds from its own commit (README, Releases).
 
 Logic
 ~~~~~
@@ -813,6 +813,111 @@ Frozen layout and goals
      - setup at SS and hold at FF met, at the top and flat, with no loss of more than 5 ps against 1.2 that is not traced to its paths
 
 Metal-only means no new hold cell. A hold miss on a new path would take a spare buffer of group 9 or 22 into the path.
+
+Release 2.0
+-----------
+
+Release 2.0 is a 1 GHz speed grade of release 1.3. The function, the registers, ``ID`` (revision 4), the outline, the macros, the floorplan, the ports and the limits are those of 1.3, and the main clock runs at 1.000 ns. Both levels are synthesised, placed, clocked and routed once against the 1 GHz constraints, and the same layouts are signed off twice, at 1 GHz and at 850 MHz. The two grades differ only in the main clock's period: each level has one functional SDC a grade, and the port budgets of both follow from the period.
+
+Three changes to the design come with the grade. Each lane chain enters and leaves the top through a stage register beside its scan pins, ``out_ready`` keeps 500 ps inside the lane, and ``in_ready`` and ``out_valid`` keep 240 ps, where every lane port kept 400 ps before. All three are described below.
+
+Period budget
+~~~~~~~~~~~~~
+
+The 850 MHz budgets of the Timing budgets section and the DFA loop section scale as follows. The uncertainty, the OCV and the macros' derates do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 850 MHz
+     - 1 GHz
+   * - DFA loop, left for the selects and wires between T0 and T1
+     - 846 ps
+     - 670 ps
+   * - lane port path, inside the lane
+     - 400 ps
+     - 400 ps
+   * - lane port path, the top's part (period less 400 ps inside, 35 ps uncertainty, 141 ps for skew, setup and OCV on the clock paths)
+     - 600 ps
+     - 424 ps
+   * - ``out_ready``, inside the lane
+     - 500 ps
+     - 500 ps
+   * - ``out_ready``, the top's part
+     - 500 ps
+     - 324 ps
+   * - ``in_ready`` and ``out_valid``, inside the lane
+     - 240 ps
+     - 240 ps
+   * - ``in_ready`` and ``out_valid``, the top's part
+     - 760 ps
+     - 584 ps
+   * - page input, left inside after 530 ps outside
+     - 611 ps
+     - 435 ps
+   * - match output, left inside after 470 ps outside
+     - 671 ps
+     - 495 ps
+   * - feedthrough in, left inside after 640 ps outside
+     - 501 ps
+     - 325 ps
+   * - feedthrough out, left inside after 590 ps outside
+     - 551 ps
+     - 375 ps
+   * - scan and test ports in functional mode, after 640 ps and 590 ps outside
+     - 501 ps and 551 ps
+     - 325 ps and 375 ps
+   * - register to register, station to station and spine links
+     - 1,141 ps
+     - 965 ps
+
+**DFA loop.** The loop loses the whole 176 ps of the shorter period, since the table read and the address setup are fixed. On the trial lane its worst leg runs from the class register ``u_dfa.c_class`` to a table's address, with 135.7 ps of slack at SS, and the table-to-table leg keeps 270.6 ps (run r22). The tables' clock leads the lane's flops by 20 ps or more, so a leg into the tables loses that lead and a leg out of them gains it. A table clock that came later would give the lead back to the legs into the tables, and one that came earlier would take it from the legs out of them, which keep 265.8 ps.
+
+**Replay and record paths.** The longest lane path runs from ``out_ready`` through the record FIFO's pop and the replay unit's credit count to ``u_replay.credit``, about 20 cells. With 400 ps inside, the first trial lane missed it by 49.8 ps at global route while every path from a register met 1 GHz. ``out_ready`` comes from the register of the match link's relay next to the lane, so the top's part of that path is a register's clock-to-output and the wire to the lane (46 to 229 ps on the trial top). The lane therefore keeps 500 ps of ``out_ready`` inside, and the top's part is held to 324 ps. Both grades use this split, since one lane layout serves both.
+
+**Lane ports.** Two lane outputs lean the other way. ``in_ready`` drives its drop's whole output stage, and ``out_valid`` reaches a relay that stands 191 to 210 um away for lanes 6 and 7, so the top's part of them measured 452 to 579 ps on the trial top, while the lane's own part of either was about 165 ps. Both keep 240 ps inside the lane, and the top's part is held to 584 ps at 1 GHz. Every other lane port keeps 400 ps inside, so the lane configuration of the 1 GHz grade counts 600 ps outside, and in flat timing the top's part must fit 424 ps. Flat timing judges the whole of every lane port path in both grades.
+
+**Spine links.** Everything that runs along the spine is registered once in each column: the dispatch bus, the match links' relays, the table bus and the credit and status return. Lanes 6 and 7 lie about 430 um from the west region, four hops away, and each hop spans one column (116 um) and takes a full cycle of 965 ps. The hop out of a column into its lanes is the lane port path above.
+
+**Feedthrough.** The three stations keep their places. The first station takes ``ft_in`` within 325 ps and the last drives ``ft_out`` within 375 ps, so each end station stays within the 60 um of the feedthrough pins that the floorplan gives it. The hops between stations are full cycles.
+
+**Scan ports.** In functional mode every scan port has the port budget of the Timing budgets section, which at 1 GHz leaves 325 ps from ``scan_in`` to its first register and 375 ps from the last register to ``scan_out``. The far lanes' chains run 430 um from the west edge, and the first trial missed those paths by up to 185 ps. Each lane chain therefore enters and leaves the top through a stage register (``scan_in_stage`` and ``scan_out_stage`` in ``rgx_top``), which the flow holds beside the chain's port pair. The register shifts the same bit in both modes, so its scan input joins its data input, and it stays off the top's own chains. Each lane chain grows by two shift cycles, to 1,817 and 1,816 (the lane's 29 spare flops split 15 and 14), and no chain of the top may be longer than a lane chain with its two stage registers. The top's own chains start at the flop nearest their scan input and end at the one nearest their scan output.
+
+Clock at 1 GHz
+~~~~~~~~~~~~~~
+
+The tree budgets of the Clock section stand at 1 GHz, because the insertion and flat skew limits do not change with the period. The sign-off command's port skew limit is 5% of the period, so it falls from 58.8 ps to 50.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget, at SS
+     - target
+   * - ``clk`` port to any lane clock pin
+     - at most 280 ps, within 15 ps across the eight lanes
+   * - flat insertion, every flop and macro pin
+     - plan 520 ps (limit 595 ps)
+   * - flat skew, both levels
+     - plan 80 ps (limit 100 ps)
+   * - macro clock pins
+     - 20 to 30 ps ahead of their lane's flops at SS, at least 12 ps at FF
+   * - top sinks
+     - within 25 ps of the lanes' mean sink arrival, the mean 10 ps ahead
+
+A macro clock lead shortens the paths into the macros and lengthens the paths out of them by its own size, and a missed lead at FF costs hold margin at the macro inputs, not setup.
+
+Power at 1 GHz
+~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock by 1.18 times, and leakage does not change. The macro powers of the limits are fixed figures. The 1.3 drop was 1.16% at the top and 0.74% in the lane, so at 1 GHz we expect about 1.3% and 0.8%, within the 2.0% and 1.0% of each level. The workload run at 1 ns sets the cell activity of the analysis.
+
+Hold cells stay under 10% of standard-cell area and the SLVT share at most 28% of cells at each level. The first trial lane came out of synthesis with 15.6% SLVT cells (12.1% at 850 MHz). Synthesis stops above 28%, and the layout flow adds no SLVT cell, so the share is read on the routed layouts.
+
+Resets
+~~~~~~
+
+At 1 GHz the 32 ``clk`` cycles of ``rst_n`` last 32 ns, which no longer cover 3 ``apb_clk`` cycles and the 3 ``clk`` cycles of a request's crossing (33 ns). At 1 GHz ``rst_n`` must therefore be held for at least 34 ``clk`` cycles and 3 ``apb_clk`` cycles. The other minimum lengths of the Resets section stand.
 
 Sizes
 -----
