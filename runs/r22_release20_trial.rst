@@ -98,3 +98,32 @@ Last trial
      - ``u_match_merger.count[4]`` to ``u_match_merger.record[9]``
 
 The lane closed at +32.6 ps setup at SS and +6.6 ps hold at FF. The top closed at +20.3 ps and +7.6 ps, and at +15.6 ps and +6.4 ps once the port buffers were in. The own checks then passed on both levels at 1 GHz (``make checks``): flat setup +3.32 ps at SS (``ft_in_data[10]`` into station 0) and hold +6.37 ps at FF (``scan_out[10]``), the clock report, hold cells 5.01% (lane) and 4.00% (top), SLVT 3.91% and 0.05%, the spare report reading revision 0x04, and the scan shift through 23 chains in 1,817 cycles a load. Flat timing at 850 MHz on the same layouts gave +179.8 ps and +6.37 ps. Apart from the scan ports, placed timing at SS was within 50 ps of the period from the first trial on (the lane +6.8 ps after detailed placement, the top's links -5.6 ps at global route before repair), so no logic depth was changed in the RTL. The locked benches pass on the RTL with the stage registers, at both periods (``make bench-top bench-top-ghz bench-reset``).
+
+Rebuild after the review
+------------------------
+
+The review of the plan (design review R49 to R58) changed the lane's budgets of ``in_ready`` and ``out_valid`` to 240 ps inside, the lane's port-register aim to 12 um, and the floorplan check. A first rebuild also took the scan ports into the port-register rule with an aim of 18 um at the top. Its top missed setup by 17.0 ps after the ECO stage, on ``ft_in_data[252]`` into station 0 through four hold cells (266 ps). Those cells had been put in at FF against the port budgets' mean arrival, which a session with both corners takes from one register for both, 16 to 23 ps before the FF mean, and the aim stage then moved station 0's clock. The ECO stage now takes the hold cells off every path that misses setup before it repairs hold again, which brought that top to -0.5 ps (407 cells off, most of them put back). The scan ports went back outside the port-register rule, with the stage registers held in the port band, and the last rebuild closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - after the ECO stage, SS setup
+     - FF hold
+     - floorplan check
+   * - ``rgx_lane``
+     - +30.5 ps
+     - +6.2 ps
+     - 36 passed, 0 failed
+   * - ``rgx_top``
+     - +19.2 ps
+     - +7.0 ps
+     - 46 passed, 0 failed
+
+Flat timing on those layouts passed at 1 GHz (+6.58 ps setup at SS on ``ft_in_data[13]`` into station 0, +5.07 ps hold at FF on ``ft_out_data[63]``) and at 850 MHz (+183.1 ps and +5.07 ps). A copy of the placed top with one stage register's scan input cut failed the floorplan check on that register, as it should.
+
+Not run
+-------
+
+The trial sign-off runs of the top before the review, at both grades, were stopped once the layouts changed, before ``drc``, ``levels`` and ``record`` had run. Every other check had passed, except ``power`` and ``ir`` of the 1 GHz top, which could not run (R49). The lane's sign-off passed at both grades on its layout before the review, with ``--record``.
+
