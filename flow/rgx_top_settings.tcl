@@ -83,7 +83,7 @@ set spare_kinds {
   flop SDFHx1_ASAP7_75t_L
 }
 set spare_bin 4.0                     ;# um
-set spare_reach 30.0                    ;# um, over the logic and the pins
+set spare_reach 33.0                    ;# um, over the logic and the pins
 set spare_limit 38.0                  ;# um, every place within this of a group as placed
 set spare_row_reach 37.0               ;# um, over every row outside the lanes, where later repairs also put cells
 set spare_row_sample 16                ;# rows a sample
