@@ -248,3 +248,14 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0
      - 3,034 (lane), 5,258 (top)
      - release 1.3
+   * - r22
+     - both
+     - 661e53d to eeeb19d (working copies)
+     - trial layouts of release 2.0 at 1 GHz: ``out_ready``'s budget, the scan stage registers and chain ends, the feedthrough channel's mouths, port buffers at chain ends, the review's fixes and the top's spare reach
+     - -185.4 (top, first), then +30.5 (lane), +14.5 (top) after the ECO stage
+     - -1,522.8 (top, first), then 0
+     - +6.2 (lane), +7.1 (top)
+     - 281 tracks (top, first), then routed clean
+     - 20 shorts (top, first), then 0
+     - 3,113 (lane), 5,267 (top)
+     - release 2.0 trial

@@ -122,6 +122,8 @@ The review of the plan (design review R49 to R58) changed the lane's budgets of 
 
 Flat timing on those layouts passed at 1 GHz (+6.58 ps setup at SS on ``ft_in_data[13]`` into station 0, +5.07 ps hold at FF on ``ft_out_data[63]``) and at 850 MHz (+183.1 ps and +5.07 ps). A copy of the placed top with one stage register's scan input cut failed the floorplan check on that register, as it should.
 
+The spare report of that top at placement, which CI runs, then failed: 71 groups (43 for the logic, against 30 in 1.3) and 895 cells were 3.61% of the placed logic cells, above the report's 3.5%. The logic of the 1 GHz top spreads further at placement. With the top's reach over the logic at 33 um in place of 30 um, the last trial top has 67 groups and 841 cells, 3.39% of the placed logic cells and 3.03% of the routed ones, and its farthest logic cell stands 37.6 um from a group. It closed at +14.5 ps setup and +7.1 ps hold after the ECO stage, and flat timing passed at +1.66 ps (``u_dispatcher.page_ready[6]``) and +3.90 ps (``ft_out_data[189]``).
+
 Not run
 -------
 
