@@ -48,8 +48,8 @@ Fixes
 * With the chain ends beside their pins, flat timing read -3.69 ps of hold at FF on ``scan_out[18]``, whose last flop drove the pin with no port buffer (the top's own analysis read +26.6 ps there, since its mean clock arrival lies about 30 ps earlier at FF than the flat one). A chain whose last flop drives its scan output directly now gets a port buffer beside the pin, as every other switching output has, and flat hold came to +6.37 ps. Hold cells before every output up to a 36 ps margin were tried first in the ECO stage, and were dropped: the stage inserted 89 cells, could not legalise them beside the pins (DPL-0033) and left 457 routing violations.
 * With both, global routing of the top reported an overflow of 281 tracks on 155 gcell edges (1.3: 42 on 41), almost all at the south mouth of the feedthrough channel on the spine, and detailed routing stopped at 20 shorts there (x 372 um, y 148 um). Global placement had put 113 flops of the column drops' FIFOs and 191 repair buffers in the mouth (1.3: 64 and 179). Both mouths of the channel, 25 um deep, are now soft blockages during global placement only, and the top then routed with no violation.
 
-Last trial
-----------
+Trial with the fixes
+--------------------
 
 .. list-table:: Worst paths at SS after the ECO stage, 1 GHz
    :header-rows: 1
