@@ -789,7 +789,7 @@ The ``ID`` reader's inputs move between the revision pairs: bits 0 and 1 from th
 ECO stage
 ~~~~~~~~~
 
-The stage starts from the routed 1.2 top that the same build makes, and first checks that its DEF is run r19's. It checks each tapped net against its driver, moves the pins listed in ``flow/rgx_top_eco2_changes.tcl``, and deletes the wires of every net that gains or loses a pin. The router moves the neighbours of the nets it routes, so the changed nets are routed in a copy of the layout in which every other net is a special net made of its own routed shapes, on M2 to M5 only. A special net has no non-default rule, so the shapes of each clock net are widened in that copy by the extra spacing of its rule. Their wires are then put into the 1.2 DEF, and the result is extracted and timed at SS and FF. The stage fails on a routing violation on a changed net, a net name that is neither in the 1.2 layout nor declared new, an input of a used spare without a driver, a new wire nearer a clock wire than the clock's rule, or a path that misses setup at SS or hold at FF. It also reports the worst path through every changed net in 1.2 and in 1.3 side by side.
+The stage starts from the routed 1.2 top that the same build makes, and first checks that its DEF is run r19's. It checks each tapped net against its driver, moves the pins listed in ``flow/rgx_top_eco2_changes.tcl`` (in release 1.3's commit, ff0c3bd), and deletes the wires of every net that gains or loses a pin. The router moves the neighbours of the nets it routes, so the changed nets are routed in a copy of the layout in which every other net is a special net made of its own routed shapes, on M2 to M5 only. A special net has no non-default rule, so the shapes of each clock net are widened in that copy by the extra spacing of its rule. Their wires are then put into the 1.2 DEF, and the result is extracted and timed at SS and FF. The stage fails on a routing violation on a changed net, a net name that is neither in the 1.2 layout nor declared new, an input of a used spare without a driver, a new wire nearer a clock wire than the clock's rule, or a path that misses setup at SS or hold at FF. It also reports the worst path through every changed net in 1.2 and in 1.3 side by side.
 
 The change touches M1 to M5 and the vias V1 to V4. Every layer from V5 up is that of 1.2, which the configuration's frozen check holds. M1 changes only in the via enclosures at the cell pins.
 
