@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
+include tests/directed/directed.mk
 include flow/synth.mk
 include flow/flow.mk
 include flow/route.mk
@@ -123,7 +124,7 @@ early-placed: layout
 .PHONY: placement-gate-lane placement-gate-top placement-gate-bad early-placed
 
 CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top function-lane-ghz function-top-ghz \
-            bench-id-old bench-bad-rtl bench-cut-bad \
+            bench-id-old bench-bad-rtl bench-cut-bad bench-resync bench-resync-mutant \
             layout placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
             equiv-lane-placed equiv-top-placed early-placed floorplan-check floorplan-check-bad spares-placed spares-bad
 

@@ -1,7 +1,7 @@
 Oranmore-RGX Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Their tests and the 1.3 ECO stage's checks are make targets of release 1.3's own commit, ff0c3bd. R45 to R48 came from the trial layouts of release 2.0 at 1 GHz (run r22), and R49 to R58 from a review of the release 2.0 plan (Specification, Release 2.0) against the requirements, made on the trial layouts. Every row names the testbench run or the layout run that covers it.
+The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Their tests and the 1.3 ECO stage's checks are make targets of release 1.3's own commit, ff0c3bd. R45 to R48 came from the trial layouts of release 2.0 at 1 GHz (run r22), and R49 to R58 from a review of the release 2.0 plan (Specification, Release 2.0) against the requirements, made on the trial layouts. R59 came from the sign-off runs of the trial layouts. Every row names the testbench run or the layout run that covers it.
 
 The 1.3 review also looked for these cases and found none:
 
@@ -383,5 +383,11 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - The record is renewed by a run with ``--record`` on the 2.0 layouts, and the plan gives both lengths.
      - sign-off ``record``; ``checks-scan-shift``
      - see run r23
+   * - R59
+     - With the top bench at 1 ns, the mutation check of the 1 GHz top leaves control mutant 100 alive (``rgx_dfa_engine.sv``, ``c_copy`` of lane 1 inverted in the resync compare), which the same bench catches at 850 MHz. A copy then never resynchronises and steps every byte, so its records stay right and only its cycle cost grows. The top bench judges throughput in GB/s, which the faster clock still meets.
+     - medium
+     - A directed lane test counts the cycles of five pages with one long copy each against the Throughput section's cost, r + ceil((n - r) / 8) cycles for the copy, and checks every record. The locked benches are unchanged.
+     - ``bench-resync`` (both periods), ``bench-resync-mutant`` (the same inversion by sed)
+     - passes on the RTL, 7 to 9 cycles under each page's bound; fails on the mutant at both periods (4,120 cycles against 550 on the first page)
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.
