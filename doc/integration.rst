@@ -172,7 +172,7 @@ Every lane port path runs between a register in the lane and a register in the t
 
 At 1 GHz the lane keeps the same 400 ps, so the top's part falls to 1000 - 400 - 35 - 141 = 424 ps, and the lane is timed alone with 600 ps outside. Three ports differ in both grades. ``out_ready`` comes from a relay register next to the lane, and 500 ps of its path lie inside the lane, so the top's part is 324 ps at 1 GHz and 500 ps at 850 MHz. ``in_ready`` drives its drop's whole output stage and ``out_valid`` reaches a relay up to 210 um away, so 240 ps of each lie inside the lane, and the top's part is 584 ps at 1 GHz and 760 ps at 850 MHz.
 
-The one set of budgets below holds for every group and for all eight placements. The drops sit within about 60 um of their lane's pins, while the match-link relays of lanes 6 and 7 stand up to 210 um away, which the budget of ``out_valid`` allows for. The lane has no configuration port. Its tables are loaded through ``tbl``, and ``scan_en`` and ``test_mode`` are held constant in each mode, so they carry no timed path.
+The one set of budgets below holds for every group and for all eight placements. The drops sit within about 60 um of their lane's pins, while the match-link relays of lanes 6 and 7 stand up to 210 um away, which the budget of ``out_valid`` allows for. The lane has no configuration port. Its tables are loaded through ``tbl``, and ``scan_en`` and ``test_mode`` are held constant in each mode, so they carry no timed path. The table gives the 850 MHz figures. At 1 GHz every outside figure is 176.5 ps less, and the inside figures are the same.
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +193,16 @@ The one set of budgets below holds for every group and for all eight placements.
      - ``in_ready``
      - parser ``in_ready`` register
      - drop channel link registers and the return path stages
-     - 776 ps
-     - 400 ps
+     - 936.5 ps
+     - 240 ps
    * - out
-     - ``out_valid``, ``out_data[63:0]``
+     - ``out_valid``
+     - match reporter output register
+     - skid registers of the link relays
+     - 936.5 ps
+     - 240 ps
+   * - out
+     - ``out_data[63:0]``
      - match reporter output registers
      - skid registers of the link relays
      - 776 ps
@@ -205,8 +211,8 @@ The one set of budgets below holds for every group and for all eight placements.
      - ``out_ready``
      - relay ``in_ready`` register
      - match reporter output registers and their clock gates, replay credit counter
-     - 776 ps
-     - 400 ps
+     - 676.5 ps
+     - 500 ps
    * - tbl
      - ``tbl_valid``, ``tbl_addr[12:0]``, ``tbl_data[31:0]``
      - table broadcast registers
@@ -221,8 +227,8 @@ The one set of budgets below holds for every group and for all eight placements.
      - 400 ps
    * - scan
      - ``scan_in[1:0]``, ``scan_out[1:0]``
-     - the top's ``scan_in`` ports, the lane's last chain registers
-     - the lane's first chain registers, the top's ``scan_out`` ports
+     - the top's ``scan_in_stage`` registers, the lane's last chain registers
+     - the lane's first chain registers, the top's ``scan_out_stage`` registers
      - 776 ps
      - 400 ps
    * - reset

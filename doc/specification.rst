@@ -882,7 +882,7 @@ The 850 MHz budgets of the Timing budgets section and the DFA loop section scale
 
 **Feedthrough.** The three stations keep their places. The first station takes ``ft_in`` within 325 ps and the last drives ``ft_out`` within 375 ps, so each end station stays within the 60 um of the feedthrough pins that the floorplan gives it. The hops between stations are full cycles.
 
-**Scan ports.** In functional mode every scan port has the port budget of the Timing budgets section, which at 1 GHz leaves 325 ps from ``scan_in`` to its first register and 375 ps from the last register to ``scan_out``. The far lanes' chains run 430 um from the west edge, and the first trial missed those paths by up to 185 ps. Each lane chain therefore enters and leaves the top through a stage register (``scan_in_stage`` and ``scan_out_stage`` in ``rgx_top``), which the flow holds beside the chain's port pair. The register shifts the same bit in both modes, so its scan input joins its data input, and it stays off the top's own chains. Each lane chain grows by two shift cycles, to 1,817 and 1,816 (the lane's 29 spare flops split 15 and 14), and no chain of the top may be longer than a lane chain with its two stage registers. The top's own chains start at the flop nearest their scan input and end at the one nearest their scan output.
+**Scan ports.** In functional mode every scan port has the port budget of the Timing budgets section, which at 1 GHz leaves 325 ps from ``scan_in`` to its first register and 375 ps from the last register to ``scan_out``. The far lanes' chains run 430 um from the west edge, and the first trial missed those paths by up to 185 ps. Each lane chain therefore enters and leaves the top through a stage register (``scan_in_stage`` and ``scan_out_stage`` in ``rgx_top``), which the flow holds in the band of port registers along the west edge. The register shifts the same bit in both modes, so its scan input joins its data input, and it stays off the top's own chains. Each lane chain grows by two shift cycles, to 1,817 and 1,816 (the lane's 29 spare flops split 15 and 14), and no chain of the top may be longer than a lane chain with its two stage registers. The top's own chains start at the flop nearest their scan input and end at the one nearest their scan output, which then drives its pin through a port buffer of its own (design review R48).
 
 **Spare cells.** At 1 GHz the placed logic of the top spreads further, and the reach of 30 um over the logic (Release 1.2, Spare cells) gave 71 groups, 43 of them for the logic, which is 3.61% of the placed logic cells against the report's 3.5%. The top's groups cover the logic with a reach of 33 um instead, which gives 67 groups and 3.39% placed, with the farthest logic cell 37.0 um from a group. The lane's groups are placed as in 1.2.
 
