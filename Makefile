@@ -115,11 +115,15 @@ bump-sources-check-bad:
 
 # EARLY SIGN-OFF
 # Constraints and taps of each placed level, in every mode and corner.
+# The four configurations run side by side.
+EARLY_CONFIGS := rgx_lane_ghz rgx_top_ghz rgx_lane rgx_top
+
 early-placed: layout
-	$(SIGNOFF) run signoff/rgx_lane_ghz.toml --early build/rgx_lane/detail_place/detail_place.def --out build/signoff/rgx_lane_ghz.early
-	$(SIGNOFF) run signoff/rgx_top_ghz.toml --early build/rgx_top/detail_place/detail_place.def --out build/signoff/rgx_top_ghz.early
-	$(SIGNOFF) run signoff/rgx_lane.toml --early build/rgx_lane/detail_place/detail_place.def --out build/signoff/rgx_lane.early
-	$(SIGNOFF) run signoff/rgx_top.toml --early build/rgx_top/detail_place/detail_place.def --out build/signoff/rgx_top.early
+	$(MAKE) --no-print-directory -j 4 $(addprefix early-placed-,$(EARLY_CONFIGS))
+
+early-placed-%:
+	$(SIGNOFF) run signoff/$*.toml --early build/$(patsubst %_ghz,%,$*)/detail_place/detail_place.def \
+	  -j 3 --out build/signoff/$*.early
 
 .PHONY: placement-gate-lane placement-gate-top placement-gate-bad early-placed
 

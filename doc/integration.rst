@@ -238,7 +238,7 @@ The one set of budgets below holds for every group and for all eight placements.
      - 776 ps
      - 400 ps
 
-In ``shift`` every lane port has 3 ns outside of the 10 ns period. The table below is written from the flat run and names the worst path of each group in all eight lanes, with its registers and how it divides between the levels. A path from or to a top port starts or ends at the port, so its top's part leaves out the port's own outside delay.
+In ``shift`` every lane port has 3 ns outside of the 10 ns period. The table below is written from the flat run at 1 GHz and names the worst path of each group in all eight lanes, with its registers and how it divides between the levels. A path from or to a top port starts or ends at the port, so its top's part leaves out the port's own outside delay.
 
 .. include:: tables/port_groups.rst
 

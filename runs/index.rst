@@ -259,3 +259,14 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 20 shorts (top, first), then 0
      - 3,113 (lane), 5,267 (top)
      - release 2.0 trial
+   * - r23
+     - all
+     - 43a193d
+     - sign-off of release 2.0 in one ``make signoff`` from a clean checkout: SIGNOFF PASS on the lane and the top at 1 GHz and at 850 MHz, own checks at 1 GHz and flat timing at 850 MHz, DEFs equal to run r22's last trial
+     - +34.6 (lane), +10.7 (top, 1 GHz), +187.2 (top, 850 MHz)
+     - 0
+     - +6.4 (lane), +7.2 (top, FF)
+     - 0
+     - 0
+     - 3,113 (lane), 5,267 (top)
+     - release 2.0

@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from summary.tsv; regenerate, do not edit.
 
-.. list-table:: clk insertion and skew, flat, late arrivals (run r13)
+.. list-table:: clk insertion and skew, flat, late arrivals (run r23)
    :header-rows: 1
 
    * - clk figure (ps)
@@ -8,42 +8,42 @@
      - FF
      - plan
    * - lane clock pins
-     - 265.5 to 275.5
-     - 181.3 to 192.2
+     - 278.8 to 288.0
+     - 192.3 to 201.4
      - 280 or less at SS
    * - spread of the lane clock pins
-     - 10.1
-     - 10.9
+     - 9.2
+     - 9.1
      - 15 or less at SS
    * - deepest lane flop below its lane's pin
-     - 191.9
-     - 113.9
+     - 184.3
+     - 108.9
      - 220 or less at SS
    * - flop spread in one lane
-     - 15.5
-     - 15.2
+     - 25.3
+     - 18.6
      - 40 or less
    * - macro lead on the lane's mean flop
-     - 24.0 to 30.5
-     - 15.7 to 23.3
+     - 16.7 to 33.2
+     - 13.6 to 18.2
      - 20 to 30 at SS, 12 or more at FF
    * - top's own sinks
-     - 448.2 to 505.9
-     - 275.2 to 315.4
+     - 431.8 to 462.9
+     - 270.8 to 292.1
      - \-
    * - top's mean sink from the lanes' mean
-     - 16.7
-     - 1.2
+     - 10.5
+     - 18.6
      - 25 or less
    * - flat insertion, every flop and macro pin
-     - 418.9 to 505.9
-     - 263.7 to 315.4
+     - 419.6 to 471.9
+     - 270.8 to 310.2
      - plan 520, limit 595
    * - flat skew, with the macro pins
-     - 87.0
-     - 51.7
+     - 52.3
+     - 39.4
      - plan 80, limit 100
    * - flat skew over flops alone
-     - 64.1
-     - 40.2
+     - 40.1
+     - 39.4
      - \-

@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from lanes.tsv; regenerate, do not edit.
 
-.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r13)
+.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r23)
    :header-rows: 1
 
    * - placement
@@ -11,58 +11,58 @@
      - hold FF (ps)
      - at pin
    * - ``u_lane0``
-     - 265.5
-     - 181.3
-     - 206.3
-     - ``scan_in[0]``
-     - 16.4
-     - ``out_data[12]``
+     - 279.6
+     - 192.9
+     - 306.8
+     - ``in_ready``
+     - 19.0
+     - ``sts_page_done``
    * - ``u_lane1``
-     - 265.6
-     - 181.4
-     - 212.0
-     - ``scan_in[0]``
-     - 17.1
-     - ``out_data[10]``
+     - 279.5
+     - 192.8
+     - 294.2
+     - ``rst_n``
+     - 23.2
+     - ``sts_page_done``
    * - ``u_lane2``
-     - 266.6
-     - 182.4
-     - 144.3
-     - ``scan_in[0]``
-     - 25.4
-     - ``out_data[16]``
+     - 279.2
+     - 192.6
+     - 303.2
+     - ``in_ready``
+     - 43.5
+     - ``in_data[44]``
    * - ``u_lane3``
-     - 266.4
-     - 182.2
-     - 149.6
-     - ``scan_in[0]``
-     - 15.7
-     - ``out_data[12]``
+     - 278.8
+     - 192.3
+     - 393.8
+     - ``out_valid``
+     - 31.1
+     - ``out_data[28]``
    * - ``u_lane4``
-     - 275.3
-     - 191.7
-     - 94.2
-     - ``scan_in[0]``
-     - 32.9
-     - ``sts_page_done``
+     - 287.1
+     - 200.4
+     - 302.2
+     - ``rst_n``
+     - 52.2
+     - ``in_data[36]``
    * - ``u_lane5``
-     - 275.0
-     - 191.4
-     - 87.2
-     - ``scan_in[0]``
-     - 26.1
-     - ``sts_page_done``
+     - 286.8
+     - 200.1
+     - 299.5
+     - ``rst_n``
+     - 53.1
+     - ``in_data[21]``
    * - ``u_lane6``
-     - 275.3
-     - 192.0
-     - 68.5
-     - ``scan_in[0]``
-     - 67.8
-     - ``tbl_data[8]``
+     - 288.0
+     - 201.4
+     - 184.4
+     - ``in_ready``
+     - 43.5
+     - ``in_data[63]``
    * - ``u_lane7``
-     - 275.5
-     - 192.2
-     - 74.5
-     - ``scan_in[0]``
-     - 68.9
-     - ``tbl_data[8]``
+     - 287.8
+     - 201.2
+     - 226.6
+     - ``in_ready``
+     - 40.0
+     - ``in_data[39]``

@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from hold_groups.tsv; regenerate, do not edit.
 
-.. list-table:: Worst hold path of each group at FF, flat, functional mode (run r13)
+.. list-table:: Worst hold path of each group at FF, flat, functional mode (run r23)
    :header-rows: 1
 
    * - group
@@ -12,42 +12,42 @@
      - capture clock (ps)
      - risk (under 5 ps)
    * - feedthrough stations
-     - 9.1
-     - ``u_ft_station0.u_data.q[250]``
-     - ``u_ft_station0.u_data.q[192]``
+     - 10.8
+     - ``u_ft_station2.u_data.q[167]``
+     - ``u_ft_station2.u_data.q[151]``
      - 0
-     - 252.9
-     - 291.8
+     - 244.8
+     - 281.8
      - no
    * - dispatcher
-     - 11.2
-     - ``g_column[2].u_drop.g_channel[1].u_channel.link_data[29]``
-     - ``u_dispatcher.bus_data[455]``
+     - 10.8
+     - ``spare_7_flop``
+     - ``u_dispatcher.quiet_count[12]``
      - 0
-     - 256.9
-     - 298.0
+     - 242.9
+     - 279.9
      - no
    * - lane port registers
-     - 15.7
-     - ``u_lane3/u_reporter.out_data[12]``
-     - ``g_link[3].g_relay[1].u_relay.skid_data[12]``
+     - 19.0
+     - ``u_lane0/u_reporter.page_done``
+     - ``u_return_path.g_lane[0].g_stage[0].held[1]``
      - 0
-     - 244.4
-     - 294.6
+     - 252.6
+     - 285.9
      - no
    * - SRAM macro inputs
-     - 20.0
-     - ``u_lane7/u_dfa.g_staging[0].held_word[17]``
-     - ``u_lane7/g_table[0].u_table.u_macro``
+     - 27.3
+     - ``u_lane6/u_dfa.g_staging[0].held_word[8]``
+     - ``u_lane6/g_table[1].u_table.u_macro``
      - 1
-     - 258.8
-     - 274.8
+     - 262.4
+     - 286.1
      - no
    * - other top registers
      - 7.5
-     - ``apb_paddr[0]``
-     - ``u_apb_bridge.request_addr[0]``
+     - ``apb_pwdata[29]``
+     - ``u_apb_bridge.request_wdata[29]``
      - 0
      - \-
-     - 39.0
+     - 36.2
      - no

@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from port_groups.tsv; regenerate, do not edit.
 
-.. list-table:: Worst path of each lane port group in all eight lanes, flat, functional mode (run r13)
+.. list-table:: Worst path of each lane port group in all eight lanes, flat, functional mode (run r23)
    :header-rows: 1
 
    * - group
@@ -12,127 +12,127 @@
      - lane's part (ps)
    * - in
      - setup SS
-     - 561.8
-     - ``g_column[3].u_drop.g_channel[0].u_channel.link_valid``
-     - ``u_lane6/u_parser.slot[1][27]``
-     - 251.0
-     - 265.5
+     - 427.9
+     - ``g_column[3].u_drop.g_channel[1].u_channel.link_valid``
+     - ``u_lane7/u_parser.slot[0][64]``
+     - 220.9
+     - 282.3
    * - in
      - hold FF
-     - 65.2
-     - ``g_column[0].u_drop.g_channel[1].u_channel.link_data[22]``
-     - ``u_lane1/u_parser.slot[0][22]``
-     - 41.8
-     - 51.0
+     - 40.0
+     - ``g_column[3].u_drop.g_channel[1].u_channel.link_data[39]``
+     - ``u_lane7/u_parser.slot[0][39]``
+     - 42.0
+     - 51.8
    * - ``in_ready``
      - setup SS
-     - 296.9
-     - ``u_lane1/u_parser.in_ready``
-     - ``g_column[0].u_drop.g_channel[1].u_channel.remaining[0]``
-     - 659.1
-     - 149.8
+     - 184.4
+     - ``u_lane6/u_parser.in_ready``
+     - ``g_column[3].u_drop.g_channel[0].u_channel.link_data[34]``
+     - 593.2
+     - 115.6
    * - ``in_ready``
      - hold FF
-     - 42.6
+     - 34.6
      - ``u_lane0/u_parser.in_ready``
      - ``u_return_path.g_lane[0].g_stage[0].held[3]``
-     - 24.3
-     - 67.4
+     - 18.9
+     - 48.4
    * - out
      - setup SS
-     - 466.3
+     - 259.2
      - ``u_lane7/u_reporter.out_valid``
-     - ``g_link[7].g_relay[3].u_relay.out_data[41]``
-     - 506.5
-     - 120.5
+     - ``g_link[7].g_relay[3].u_relay.out_data[6]``
+     - 507.0
+     - 129.8
    * - out
      - hold FF
-     - 15.7
-     - ``u_lane3/u_reporter.out_data[12]``
-     - ``g_link[3].g_relay[1].u_relay.skid_data[12]``
-     - 14.7
-     - 51.6
+     - 30.3
+     - ``u_lane1/u_reporter.out_data[20]``
+     - ``g_link[1].g_relay[0].u_relay.skid_data[20]``
+     - 15.2
+     - 48.3
    * - ``out_ready``
      - setup SS
-     - 476.6
-     - ``g_link[7].g_relay[3].u_relay.in_ready``
-     - ``u_lane7/u_replay.credit[3]``
-     - 282.7
-     - 296.8
+     - 228.4
+     - ``g_link[6].g_relay[3].u_relay.in_ready``
+     - ``u_lane6/u_replay.credit[3]``
+     - 300.0
+     - 378.0
    * - ``out_ready``
      - hold FF
-     - 74.8
+     - 68.4
      - ``g_link[3].g_relay[1].u_relay.in_ready``
      - ``u_lane3/u_reporter.page_error``
-     - 49.7
-     - 51.6
+     - 51.2
+     - 69.3
    * - tbl
      - setup SS
-     - 612.8
-     - ``u_table_broadcast.tbl_valid[1]``
-     - ``u_lane3/u_dfa.tbl_data_q[15]``
-     - 216.5
-     - 235.6
+     - 426.0
+     - ``u_table_broadcast.tbl_valid[2]``
+     - ``u_lane5/u_dfa.tbl_data_q[19]``
+     - 220.9
+     - 262.8
    * - tbl
      - hold FF
-     - 67.8
-     - ``u_table_broadcast.tbl_data[104]``
-     - ``u_lane6/u_dfa.tbl_data_q[8]``
-     - 46.4
-     - 52.5
+     - 48.1
+     - ``u_table_broadcast.tbl_data[100]``
+     - ``u_lane6/u_dfa.tbl_data_q[4]``
+     - 48.4
+     - 53.7
    * - sts
      - setup SS
-     - 632.1
+     - 299.3
      - ``u_lane7/sts_idle``
      - ``u_return_path.g_lane[7].g_stage[3].held[2]``
-     - 334.2
-     - 119.4
+     - 475.9
+     - 114.1
    * - sts
      - hold FF
-     - 18.3
-     - ``u_lane1/u_reporter.page_error``
-     - ``u_return_path.g_lane[1].g_stage[0].held[0]``
-     - 21.0
-     - 46.7
+     - 19.0
+     - ``u_lane0/u_reporter.page_done``
+     - ``u_return_path.g_lane[0].g_stage[0].held[1]``
+     - 1.0
+     - 50.5
    * - ``scan_in``
      - setup SS
-     - 68.5
-     - ``scan_in[12]``
-     - ``u_lane6/u_dfa.tbl_data_q[23]``
-     - 181.4
-     - 156.9
+     - 215.9
+     - ``scan_in_stage[12]``
+     - ``u_lane6/spare_15_flop``
+     - 523.2
+     - 166.5
    * - ``scan_in``
      - hold FF
-     - 27.8
-     - ``scan_in[3]``
-     - ``u_lane1/u_replay.position[10]``
-     - 18.8
-     - 59.3
+     - 56.9
+     - ``scan_in_stage[3]``
+     - ``u_lane1/spare_27_flop``
+     - 47.0
+     - 62.9
    * - ``scan_out``
      - setup SS
-     - 90.7
-     - ``u_lane7/u_reporter.g_entry[7].stored[47]``
-     - ``scan_out[14]``
-     - 264.1
-     - 158.5
+     - 288.3
+     - ``u_lane7/u_dfa.tbl_data_q[22]``
+     - ``scan_out_stage[14]``
+     - 425.8
+     - 164.1
    * - ``scan_out``
      - hold FF
-     - 58.7
-     - ``u_lane1/u_dfa.tbl_addr_q[5]``
-     - ``scan_out[3]``
-     - 43.9
-     - 57.1
+     - 45.7
+     - ``u_lane0/u_reporter.page_error``
+     - ``scan_out_stage[1]``
+     - 27.3
+     - 47.4
    * - ``rst_n``
      - setup SS
-     - 291.8
+     - 229.5
      - ``u_reset_stage3.held``
-     - ``u_lane6/u_parser.remaining[4]``
-     - 460.5
-     - 299.6
+     - ``u_lane7/u_replay.copy_left[8]``
+     - 400.3
+     - 285.0
    * - ``rst_n``
      - hold FF
-     - 189.7
+     - 121.5
      - ``u_reset_stage1.held``
-     - ``u_lane3/u_parser.literal_count[1]``
-     - 152.8
-     - 71.8
+     - ``u_lane2/u_replay.copy_source[2]``
+     - 102.9
+     - 67.7
