@@ -118,7 +118,7 @@ Losses against 1.3
 At 850 MHz both levels gain setup: the lane from the 500 ps of ``out_ready`` and the harder synthesis at 1 GHz, the top because the scan stage registers removed the far lanes' scan paths that set 1.3's worst path. These figures fall against 1.3, each with its cause:
 
 - Top hold at FF, +7.3 to +7.2 ps, on the APB data input into the bridge (``apb_pwdata[29]`` to ``u_apb_bridge.request_wdata[29]``), whose logic 2.0 does not change. The hold repair aims at a few ps of margin on every path, and the tenth of a ps lies within it.
-- Flat hold at FF, +4.8 to +3.90 ps, now on station 2's register to ``ft_out_data[189]``. The feedthrough outputs keep no port buffer, and the top's sinks run 18.6 ps ahead of the lanes' mean at FF, so an output whose register stands beside its pin keeps little hold against the mean of both levels (design review R48).
+- Flat hold at FF, +4.8 to +3.90 ps, now on station 2's register to ``ft_out_data[189]``. The feedthrough outputs keep no port buffer, and the top's sinks run 18.6 ps ahead of the lanes' mean at FF, so an output whose register stands beside its pin keeps little hold against the mean of both levels.
 - Port skew, 13.7 to 18.4 ps, and flat skew, 49.4 to 52.3 ps. The lane's own tree is new, and its latest clock pin moved from 282.3 to 288.0 ps (lane 6) while the top's sinks kept their aim.
 - SRAM clock lead at SS, least 20.4 to 16.7 ps and most 31.1 to 33.2 ps. The lane's new tree spreads the macro feeds further at SS, while at FF the least lead rose from 5.7 to 13.6 ps.
 - Static drop and power, with the clock: the top from 1.16% and 575.9 mW at 850 MHz to 1.302% and 647.1 mW at 1 GHz, the lane to 0.823% and 79.4 mW. Most of it is the macros, whose workload power follows the access rate.
