@@ -129,7 +129,7 @@ Hand-off and CI
 
 ``make handoff`` then wrote, from the same build folder, the GDS, LEF, Liberty for SS, TT and FF, netlists and SPEF of both levels, and the constraints of each mode and grade (``<level>_ghz.func.sdc``, ``<level>_func.sdc``, ``<level>_shift.sdc``), in 29 s.
 
-``make test`` ran alone on this machine, in a clean clone of commit 5907c8b with an empty home folder, after the sign-off run: 26 steps, 0 failed, in 21 min 1 s. The four early sign-off runs took 5 min of it one after another, so they now run side by side, which took 2 min 38 s on the same build folder.
+``make test`` ran alone on this machine, in a clean clone of commit 5907c8b with an empty home folder, after the sign-off run: 26 steps, 0 failed, in 21 min 1 s. The four early sign-off runs took 5 min of it one after another, so they now run side by side, which took 2 min 38 s on the same build folder. ``make test`` then ran alone again in a clean clone of commit 79cb853 with an empty home folder: 26 steps, 0 failed, in 17 min 44 s.
 
 Not run
 -------
