@@ -228,3 +228,23 @@ bench-bad-rtl: $(BENCH_BAD_RTL)/apb-reset/rgx_top_tb $(BENCH_BAD_RTL)/class-map/
 	grep -m 1 'BENCH FAIL.*STATUS reads 000003ff after the table word at 08[0-4][0-9a-f], expected row_open 0$$' \
 	  $(BENCH_BAD_RTL)/class-map/reload.log
 	@echo "bench-bad-rtl: the bench fails on an ERR_LANES bit 8 cleared by the APB reset and on a STATUS bit 9 kept by a class-map write"
+
+# MACRO CLOCKS HELD OPEN
+# The macro clock gates stop a port in a cycle without an access, so a port keeps its last
+# word where the macro model gives X. These four-state runs hold every macro gate open
+# (RGX_MACRO_CLOCKS_FREE), so that a consumer taking read data in a cycle after no access
+# meets the model's X again, at both clocks.
+BENCH_FREE := $(BENCH_BUILD)/clocks-free
+
+$(BENCH_FREE)/top.f: $(BENCH_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' +define+RGX_MACRO_CLOCKS_FREE $(BENCH_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH) > $@
+
+$(BENCH_FREE)/lane.f: $(BENCH_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' +define+RGX_MACRO_CLOCKS_FREE $(BENCH_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH) > $@
+
+.PHONY: bench-clocks-free
+bench-clocks-free: $(BENCH_FREE)/top.f $(BENCH_FREE)/lane.f $(BENCH_CASES)
+	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_lane_tb,$(BENCH_FREE)/lane.f),$(LANE_RUNS),$(BENCH_FREE)/lane,$(BENCH_PERIOD_GHZ))
+	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_top_tb,$(BENCH_FREE)/top.f),$(TOP_RUNS),$(BENCH_FREE)/top,$(BENCH_PERIOD_GHZ))

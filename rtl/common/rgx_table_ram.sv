@@ -9,9 +9,30 @@ module rgx_table_ram (
   output logic [127:0] read_data
 );
 
-  // The macro stays off during scan shift, so shifting never disturbs the array.
+  // CLOCK GATE
+  // The macro's clock pin is clocked only in a cycle with an access, a read or a write.
+  // A macro that is not clocked keeps its last read word, where the model gives X after
+  // a cycle without an access; no consumer takes read data in a cycle after no access
+  // (Specification, Release 2.1). During scan shift the gate is open and the macro
+  // stays off, so shifting never disturbs the array. RGX_MACRO_CLOCKS_FREE holds the
+  // gate open in simulation.
+`ifdef RGX_MACRO_CLOCKS_FREE
+  localparam logic GATE_OPEN = 1'b1;
+`else
+  localparam logic GATE_OPEN = 1'b0;
+`endif
+
+  logic macro_clock;
+
+  rgx_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (enable | GATE_OPEN),
+    .scan_en (scan_en),
+    .gclk    (macro_clock)
+  );
+
   fakeram_256x128 u_macro (
-    .clk    (clk),
+    .clk    (macro_clock),
     .ce_in  (enable & ~scan_en),
     .we_in  (write_enable),
     .addr_in(addr),

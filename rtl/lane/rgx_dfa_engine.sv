@@ -22,6 +22,11 @@ module rgx_dfa_engine (
   input  logic [12:0]       b_length,
   input  logic [2:0]        b_code,
 
+  // ISSUE STAGE
+  input  logic              issue_step,
+  input  logic              issue_step_copy,
+  input  logic [7:0]        issue_byte,
+
   // STATE LOAD AT THE END OF A REPLAY
   input  logic              load_valid,
   input  logic [7:0]        load_state,
@@ -155,10 +160,34 @@ module rgx_dfa_engine (
   assign table_write[0]   = row_write & ~tbl_addr_q[2];
   assign table_write[1]   = row_write & tbl_addr_q[2];
 
+  // TABLE CHOICE
   // A table is read only in the cycle before a step uses the row, and written on the
-  // fourth word of a row.
-  assign table_enable[0] = (b_valid & (b_kind == K_STEP)) | table_write[0];
-  assign table_enable[1] = (b_valid & (b_kind == K_STEP)) | table_write[1];
+  // fourth word of a row. T0 holds the rows of classes 0 to 15 and T1 those of 16 to 31,
+  // so a step needs only the table of its byte's class, and only that table is enabled,
+  // which lets its clock gate stop the other. The choice is made a stage before the read
+  // and registered, since the select stage's class settles too late for a clock gate:
+  // a literal's byte is known at issue. A copy's byte comes from the banks in the read
+  // cycle itself, so a copy step reads both tables, and so does a step issued while the
+  // class map is written, whose class the select stage takes from the new map.
+  logic [1:0] step_tables;
+  logic       issue_class_high;
+
+  assign issue_class_high = class_map[issue_byte][4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_tables <= 2'b00;
+    end else if (!issue_step) begin
+      step_tables <= 2'b00;
+    end else if (issue_step_copy || class_write) begin
+      step_tables <= 2'b11;
+    end else begin
+      step_tables <= {issue_class_high, ~issue_class_high};
+    end
+  end
+
+  assign table_enable[0] = step_tables[0] | table_write[0];
+  assign table_enable[1] = step_tables[1] | table_write[1];
 
   // CLASS STAGE
   logic [4:0] c_class;

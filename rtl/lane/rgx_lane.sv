@@ -97,6 +97,9 @@ module rgx_lane #(
   logic [2:0]        b_code;
   logic [15:0][7:0]  b_window_bytes;
   logic [15:0][7:0]  b_window_states;
+  logic              issue_step;
+  logic              issue_step_copy;
+  logic [7:0]        issue_byte;
   logic              replay_busy;
 
   logic              c_valid;
@@ -172,6 +175,9 @@ module rgx_lane #(
     .b_code                (b_code),
     .b_window_bytes        (b_window_bytes),
     .b_window_states       (b_window_states),
+    .issue_step            (issue_step),
+    .issue_step_copy       (issue_step_copy),
+    .issue_byte            (issue_byte),
     .busy                  (replay_busy)
   );
 
@@ -203,6 +209,9 @@ module rgx_lane #(
     .b_value          (b_value),
     .b_length         (b_length),
     .b_code           (b_code),
+    .issue_step       (issue_step),
+    .issue_step_copy  (issue_step_copy),
+    .issue_byte       (issue_byte),
     .load_valid       (load_valid),
     .load_state       (load_state),
     .table_enable     (table_enable),

@@ -60,6 +60,11 @@ module rgx_replay_unit #(
   output logic [15:0][7:0]  b_window_bytes,
   output logic [15:0][7:0]  b_window_states,
 
+  // ISSUE STAGE, FOR THE TABLE CHOICE
+  output logic              issue_step,      // a step is issued this cycle
+  output logic              issue_step_copy, // and its byte comes from a copy source
+  output logic [7:0]        issue_byte,      // a literal step's byte
+
   output logic              busy
 );
 
@@ -181,6 +186,11 @@ module rgx_replay_unit #(
       endcase
     end
   end
+
+  // A literal's byte is the operation's value; a copy's comes from the banks a cycle later.
+  assign issue_step      = issue & (issue_kind == K_STEP);
+  assign issue_step_copy = issue_copy;
+  assign issue_byte      = op_value[7:0];
 
   // BANK READ ADDRESSES
   // A step needs one word and a window two, always in two different banks.
