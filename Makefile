@@ -7,6 +7,8 @@ include tools/tools.mk
 include model/model.mk
 include tb/bench.mk
 include tests/directed/directed.mk
+include tests/directed/resets.mk
+include tests/directed/macro_clocks.mk
 include flow/synth.mk
 include flow/flow.mk
 include flow/route.mk
@@ -129,6 +131,8 @@ early-placed-%:
 
 CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top function-lane-ghz function-top-ghz \
             bench-id-old bench-bad-rtl bench-cut-bad bench-resync bench-resync-mutant \
+            bench-clocks-free bench-clocks-free-bad bench-macro-clocks bench-macro-clocks-bad macro-activity \
+            bench-reset-probe bench-reset-probe-bad bench-reset-hold bench-reset-hold-bad \
             layout placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
             equiv-lane-placed equiv-top-placed early-placed floorplan-check floorplan-check-bad spares-placed spares-bad
 
