@@ -22,13 +22,13 @@ foreach net [$block getNets] {
   }
 }
 
-# SINK SETS
-# The chains of the sets that miss the aim on the routed wires are built
-# again, and only their cells move.
+# CLOCK AIM
+# The level's own aim script rebuilds or resizes the clock cells that miss
+# their aim on the routed wires, and only those cells move.
 remove_fillers
 global_route -start_incremental
 set clock_aim_cells {}
-source flow/clock_aim.tcl
+source flow/$clock_aim_script
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $clock_aim_cells $inst] < 0} {

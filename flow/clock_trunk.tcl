@@ -278,8 +278,11 @@ report_cts -out_file $build_dir/cts/cts.rpt
 estimate_parasitics -placement
 
 # LANE PINS
-# The sets' chains load the trunk unevenly, so each column's lane buffer is
-# sized to bring its pins to the lanes' mean.
+# The sets' chains load the trunk unevenly. Each column's lane buffer takes
+# its fastest size first, and the columns are then brought to the latest of
+# them, so the latest lane pin is as early as the taps allow and the pins
+# still lie together. Aiming at the columns' mean instead left the latest
+# pin 8 ps past its budget (run r23).
 lassign [clock_sinks clk] unused lane_sta_pins
 proc column_late {column} {
   set lates {}
@@ -288,15 +291,29 @@ proc column_late {column} {
   }
   return [mean_of $lates]
 }
-foreach pass {1 2} {
-  set lates {}
-  foreach column $column_xs {
-    lappend lates [column_late $column]
+proc column_buffer {column} {
+  return [[[[lindex [dict get $::columns $column] 0] getNet] getFirstDriverTerm] getInst]
+}
+foreach column $column_xs {
+  set buffer [column_buffer $column]
+  set fastest [[$buffer getMaster] getName]
+  set earliest 1e9
+  foreach size $lane_tap_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set late [column_late $column]
+    if {$late < $earliest} {
+      set earliest $late
+      set fastest $size
+    }
   }
-  set lane_aim [mean_of $lates]
+  $buffer swapMaster [[ord::get_db] findMaster $fastest]
+}
+estimate_parasitics -placement
+foreach pass {1 2} {
+  set lane_aim [tcl::mathfunc::max {*}[lmap column $column_xs {column_late $column}]]
   foreach column $column_xs {
-    set buffer [[[lindex [dict get $columns $column] 0] getNet] getFirstDriverTerm]
-    set buffer [$buffer getInst]
+    set buffer [column_buffer $column]
     set best_size [[$buffer getMaster] getName]
     set best_error 1e9
     foreach size $lane_tap_buffers {

@@ -47,26 +47,36 @@ if {[llength $port_buffer_skip]} {
   puts "cts: $index ports buffered"
 }
 
-# SRAM CLOCK PINS
-# The tree builder gives macros a tree of their own, clocked far ahead of the
-# flops. Their clock pins are taken off before the tree is built and fed by a
-# branch of their own afterwards.
-set srams {}
+# SRAM CLOCK GATES
+# Each macro clock pin has a clock gate of its own, which stops the pin in a
+# cycle without an access on its port. The tree builder would give the gates
+# and macros a tree of their own, clocked far ahead of the flops, so each gate
+# is taken off the clock before the tree is built, moved beside its pin, and
+# fed by a branch of its own afterwards.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
     continue
   }
-  set pins {}
   foreach name $block_clock_pins {
     set iterm [$inst findITerm $name]
-    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
-      lappend pins $iterm
-      $iterm disconnect
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      continue
     }
+    set driver [[$iterm getNet] getFirstDriverTerm]
+    if {$driver == "NULL" || ![string match $sram_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName]/$name is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    [$gate findITerm CLK] disconnect
+    set box [$iterm getBBox]
+    $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $gate setPlacementStatus PLACED
+    lappend sram_gates [dict create inst $inst pin [get_pins [$inst getName]/$name] gate $gate]
   }
-  lappend srams [list $inst $pins]
 }
-puts "cts: [llength $srams] macros taken off the clock"
+detailed_placement
+puts "cts: [llength $sram_gates] macro clock gates taken off the clock"
 
 # TREE
 if {$clock_trunk} {
@@ -78,10 +88,11 @@ if {$clock_trunk} {
 }
 
 # SRAM CLOCK FEED
-# The macros get a branch of their own beside the register tree, from the
-# clock port's net, so their load moves no flop: one buffer at the middle of
-# their clock pins, then one at each macro, sized so that its lead on the
-# flops' mean lies in the window at SS and keeps the least lead at FF.
+# The gates get a branch of their own beside the register tree, from the clock
+# port's net, so the macros' load moves no flop: one buffer at the middle of
+# the gates, one at each group of gates, then the gates, sized so that each
+# pin's lead on the flops' mean lies in the window at SS and keeps the least
+# lead at FF.
 proc pins_centre {iterms} {
   set xs {}
   set ys {}
@@ -93,88 +104,59 @@ proc pins_centre {iterms} {
   return [list [expr {int([mean_of $xs])}] [expr {int([mean_of $ys])}]]
 }
 
-proc flop_means {flops} {
-  set means {}
-  foreach corner {SS FF} {
-    set lates {}
-    foreach pin $flops {
-      lappend lates [lindex [clock_arrival $pin $corner] 1]
-    }
-    dict set means $corner [mean_of $lates]
-  }
-  return $means
-}
-
-if {[llength $srams] > 0} {
+if {[llength $sram_gates] > 0} {
   lassign [clock_sinks clk] flops unused
-  set all_pins {}
-  foreach sram $srams {
-    set all_pins [concat $all_pins [lindex $sram 1]]
-  }
   set branch [odb::dbNet_create $block sram_clock]
   $branch setSigType CLOCK
   set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_branch_buffer] sram_clock_buffer]
   [$branch_buffer findITerm A] connect [[$block findBTerm clk] getNet]
   [$branch_buffer findITerm Y] connect $branch
-  $branch_buffer setLocation {*}[pins_centre $all_pins]
+  $branch_buffer setLocation {*}[pins_centre [lmap feed $sram_gates {[dict get $feed gate] findITerm CLK}]]
   $branch_buffer setPlacementStatus PLACED
 
-  set feeds {}
+  # GROUPS
+  # A far gate on the branch itself sees more wire delay, which scales less
+  # from SS to FF than the cells' delay, so its lead drifts out of the window
+  # at one corner or the other. Each group of macros (a bank's pair, the
+  # tables) has a buffer of its own at the middle of its gates.
+  set groups {}
   set index 0
-  foreach sram $srams {
-    lassign $sram inst pins
+  foreach pattern $sram_feed_groups {
+    set members [lmap feed $sram_gates {
+      if {[regexp $pattern [string map {\\ {}} [[dict get $feed inst] getName]]]} {set feed} else continue
+    }]
+    if {[llength $members] == 0} {
+      error "no macro clock gate matches $pattern"
+    }
+    set gate_pins [lmap feed $members {[dict get $feed gate] findITerm CLK}]
     set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK
-    foreach iterm $pins {
-      $iterm connect $net
-    }
-    set centre [pins_centre $pins]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_clock_buffers 0]] \
       sram_clock_buffer_$index]
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}$centre
-    $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $branch
-    lappend feeds [dict create inst $inst pin [get_pins [$inst getName]/[[[lindex $pins 0] getMTerm] getName]] \
-      buffer $buffer]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[pins_centre $gate_pins]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $gate_pins {
+      $iterm connect $net
+    }
+    lappend groups [dict create buffer $buffer members $members]
     incr index
   }
-
-  # SIZES
-  # One macro at a time tries every size with the others held, twice over,
-  # since each swap also moves the branch a little.
-  estimate_parasitics -placement
-  foreach pass {1 2} {
-    foreach feed $feeds {
-      set buffer [dict get $feed buffer]
-      set best_size [[$buffer getMaster] getName]
-      set best_cost 1e9
-      foreach size $sram_clock_buffers {
-        $buffer swapMaster [[ord::get_db] findMaster $size]
-        estimate_parasitics -placement
-        set means [flop_means $flops]
-        set lead_slow [expr {[dict get $means SS] - [lindex [clock_arrival [dict get $feed pin] SS] 1]}]
-        set lead_fast [expr {[dict get $means FF] - [lindex [clock_arrival [dict get $feed pin] FF] 1]}]
-        set cost [lead_cost $lead_slow $lead_fast]
-        if {$cost < $best_cost} {
-          set best_cost $cost
-          set best_size $size
-        }
-      }
-      $buffer swapMaster [[ord::get_db] findMaster $best_size]
-    }
+  set grouped [concat {*}[lmap group $groups {dict get $group members}]]
+  if {[llength $grouped] != [llength $sram_gates] || [llength [lsort -unique [lmap feed $grouped {dict get $feed pin}]]] != [llength $sram_gates]} {
+    error "the macro feed groups do not take each of the [llength $sram_gates] gates exactly once"
   }
   detailed_placement
+
+  # SIZES
+  set sram_parasitics placement
   estimate_parasitics -placement
-  set_dont_touch [get_cells sram_clock_buffer*]
-  set means [flop_means $flops]
-  foreach feed $feeds {
-    set buffer [dict get $feed buffer]
-    set lead_slow [expr {[dict get $means SS] - [lindex [clock_arrival [dict get $feed pin] SS] 1]}]
-    set lead_fast [expr {[dict get $means FF] - [lindex [clock_arrival [dict get $feed pin] FF] 1]}]
-    puts [format "cts: %s by %s (%s) from %s, %.1f ps ahead at SS, %.1f at FF" [[dict get $feed inst] getName] \
-      [$buffer getName] [[$buffer getMaster] getName] [[[$buffer findITerm A] getNet] getName] $lead_slow $lead_fast]
-  }
+  size_sram_feeds $groups $flops
+  detailed_placement
+  estimate_parasitics -placement
+  set_dont_touch [concat [get_cells sram_clock_buffer*] [lmap feed $sram_gates {get_cells [[dict get $feed gate] getName]}]]
+  report_sram_feeds cts $sram_gates $flops
 }
 
 # BLOCK CLOCK PINS

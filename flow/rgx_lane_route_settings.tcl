@@ -16,7 +16,11 @@ set sram_masters {fakeram_256x128 fakeregfile_128x64}
 set sram_lead_slow {20.0 30.0}        ;# ps ahead of the flops' mean at SS
 set sram_lead_fast 12.0               ;# ps ahead at FF, at least
 set sram_branch_buffer BUFx24_ASAP7_75t_L
+set sram_feed_groups {{^g_bank\[0\]} {^g_bank\[1\]} {^g_bank\[2\]} {^g_bank\[3\]} {^g_table}}  ;# one feed buffer each
 set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}  ;# slow to fast
+set clock_aim_script sram_aim.tcl    ;# the macro feed, after routing
+set sram_gate_pattern ICGx*          ;# the cell of each macro clock pin's gate
+set sram_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
 # REPAIR
 set test_ports {scan_en test_mode}     ;# held by case analysis in both modes
@@ -29,7 +33,7 @@ set route_setup_margin 5.0
 set route_repair_design 1
 set hold_margin 8.0                   ;# ps, flat timing reads lane hold a few ps worse
 set eco_hold_margin 2.0               ;# ps, on extracted wires
-set eco_input final                   ;# the stage whose database the ECO repairs
+set eco_input aim                     ;# after the macro feed is sized again on the routed wires
 set hold_buffer_prefix hold
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

@@ -27,6 +27,7 @@ set own_tree_clocks {apb_clk}
 # 430 um from the west edge against a port budget counted from the top's own
 # registers, and the lead comes off that path.
 set top_sink_lead 10.0                ;# ps, the specification allows 25
+set clock_aim_script clock_aim.tcl   ;# the sink sets, after routing
 set clock_aim_tolerance 6.0           ;# ps, a routed set further off the aim is built again
 set clock_wire_layer M5
 set clock_max_skew 30                 ;# ps

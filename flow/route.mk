@@ -52,7 +52,8 @@ $(eval $(call route_stage,rgx_lane,global_route,global_route,$(LANE_LAYOUT)/cts/
 $(eval $(call route_stage,rgx_lane,detail_route,detail_route,$(LANE_LAYOUT)/global_route/global_route.odb,))
 $(eval $(call route_stage,rgx_lane,final,finish,$(LANE_LAYOUT)/detail_route/detail_route.odb,))
 
-$(eval $(call route_stage,rgx_lane,eco,eco,$(LANE_LAYOUT)/final/final.odb,))
+$(eval $(call route_stage,rgx_lane,aim,aim,$(LANE_LAYOUT)/final/final.odb,flow/sram_aim.tcl))
+$(eval $(call route_stage,rgx_lane,eco,eco,$(LANE_LAYOUT)/aim/aim.odb,))
 
 $(eval $(call route_stage,rgx_top,cts,cts,$(TOP_LAYOUT)/detail_place/detail_place.odb,$(LANE_ROUTED_VIEWS) $(LANE_VIEWS)/clock.rpt flow/scan_reorder.tcl))
 $(eval $(call route_stage,rgx_top,global_route,global_route,$(TOP_LAYOUT)/cts/cts.odb,$(LANE_ROUTED_VIEWS)))
@@ -62,7 +63,7 @@ $(eval $(call route_stage,rgx_top,aim,aim,$(TOP_LAYOUT)/final/final.odb,$(LANE_R
 $(eval $(call route_stage,rgx_top,eco,eco,$(TOP_LAYOUT)/aim/aim.odb,$(LANE_ROUTED_VIEWS)))
 
 # Detailed routing takes more threads than the other stages.
-build/rgx_lane/detail_route/detail_route.odb build/rgx_top/detail_route/detail_route.odb build/rgx_top/aim/aim.odb: private THREADS = $(ROUTE_THREADS)
+build/rgx_lane/detail_route/detail_route.odb build/rgx_lane/aim/aim.odb build/rgx_top/detail_route/detail_route.odb build/rgx_top/aim/aim.odb: private THREADS = $(ROUTE_THREADS)
 
 # GDS
 # KLayout streams the final DEF and merges the cells' own layouts, and at the

@@ -333,3 +333,129 @@ proc lead_cost {lead_slow lead_fast} {
   set cost [expr {$cost + 2.0 * max(0.0, $sram_lead_fast - $lead_fast)}]
   return [expr {$cost + 0.01 * abs($lead_slow - ($low + $high) / 2.0)}]
 }
+
+# MACRO CLOCK FEED
+# Each macro clock pin hangs from a clock gate of its own, and the gates of a
+# group of macros hang from the group's buffer on the macros' branch.
+proc flop_means {flops} {
+  set means {}
+  foreach corner {SS FF} {
+    set lates {}
+    foreach pin $flops {
+      lappend lates [lindex [clock_arrival $pin $corner] 1]
+    }
+    dict set means $corner [mean_of $lates]
+  }
+  return $means
+}
+
+proc feed_leads {feed means} {
+  set pin [dict get $feed pin]
+  set lead_slow [expr {[dict get $means SS] - [lindex [clock_arrival $pin SS] 1]}]
+  set lead_fast [expr {[dict get $means FF] - [lindex [clock_arrival $pin FF] 1]}]
+  return [list $lead_slow $lead_fast]
+}
+
+# A new master drops the parasitics of its nets, so they are estimated or
+# read again after each change: from the placement before routing, from the
+# stage's extraction after it.
+proc refresh_parasitics {} {
+  global sram_parasitics
+  if {$sram_parasitics eq "placement"} {
+    estimate_parasitics -placement
+  } else {
+    read_spef $sram_parasitics
+  }
+}
+
+proc feeds_cost {feeds means} {
+  set cost 0.0
+  foreach feed $feeds {
+    set cost [expr {$cost + [lead_cost {*}[feed_leads $feed $means]]}]
+  }
+  return $cost
+}
+
+# The flops' tree does not see the branch, so their means are read once.
+# Each group tries every buffer size with every gate size shared by its
+# gates, then each gate alone tries every size, twice over.
+proc size_sram_feeds {groups flops} {
+  global sram_clock_buffers sram_gate_cells sram_lead_slow sram_lead_fast
+  set means [flop_means $flops]
+
+  # The routed wires move the leads, and the aim after routing sizes the
+  # gates alone, so the group choice keeps 1 ps inside the window at SS and
+  # 2 ps at FF, and leaves each gate a size on either side.
+  set window $sram_lead_slow
+  set floor $sram_lead_fast
+  set sram_lead_slow [list [expr {[lindex $window 0] + 1.0}] [expr {[lindex $window 1] - 1.0}]]
+  set sram_lead_fast [expr {$floor + 2.0}]
+  set all_gate_cells $sram_gate_cells
+  set sram_gate_cells [lrange $all_gate_cells 1 end-1]
+  foreach group $groups {
+    set buffer [dict get $group buffer]
+    set members [dict get $group members]
+    set best {}
+    set best_cost 1e9
+    foreach buffer_size $sram_clock_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $buffer_size]
+      foreach gate_size $sram_gate_cells {
+        foreach feed $members {
+          [dict get $feed gate] swapMaster [[ord::get_db] findMaster $gate_size]
+        }
+        refresh_parasitics
+        set cost [feeds_cost $members $means]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $buffer_size $gate_size]
+        }
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    foreach feed $members {
+      [dict get $feed gate] swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    }
+    refresh_parasitics
+  }
+  size_sram_gates $groups $flops
+  set sram_gate_cells $all_gate_cells
+  set sram_lead_slow $window
+  set sram_lead_fast $floor
+}
+
+proc size_sram_gates {groups flops} {
+  global sram_gate_cells
+  set means [flop_means $flops]
+  foreach pass {1 2} {
+    foreach group $groups {
+      foreach feed [dict get $group members] {
+        set gate [dict get $feed gate]
+        set best_size [[$gate getMaster] getName]
+        set best_cost 1e9
+        foreach size $sram_gate_cells {
+          $gate swapMaster [[ord::get_db] findMaster $size]
+          refresh_parasitics
+          set cost [feeds_cost [list $feed] $means]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best_size $size
+          }
+        }
+        $gate swapMaster [[ord::get_db] findMaster $best_size]
+        refresh_parasitics
+      }
+    }
+  }
+}
+
+proc report_sram_feeds {stage feeds flops} {
+  set means [flop_means $flops]
+  foreach feed $feeds {
+    set gate [dict get $feed gate]
+    set buffer [[[[$gate findITerm CLK] getNet] getFirstDriverTerm] getInst]
+    lassign [feed_leads $feed $means] lead_slow lead_fast
+    puts [format "%s: %s by %s (%s) from %s (%s), %.1f ps ahead at SS, %.1f at FF" $stage \
+      [get_full_name [dict get $feed pin]] [$gate getName] [[$gate getMaster] getName] [$buffer getName] \
+      [[$buffer getMaster] getName] $lead_slow $lead_fast]
+  }
+}
