@@ -29,22 +29,33 @@ bench-macro-clocks: $(MACRO_CLOCKS_BUILD)/rtl/rgx_macro_clock_tb $(MACRO_CLOCKS_
 # BROKEN GATE ENABLES
 # Each copy of rtl/ changes exactly one line. read-gate holds every register file read
 # gate open, table-choice enables both tables for every step, and table-gate holds the
-# table gates open. The bench must fail on each at the pins named and nowhere else.
-MACRO_CLOCKS_BAD := read-gate table-choice table-gate
+# table gates open. over-read also reads the next word's bank for every copy step, and
+# over-write also writes the next word's bank, with an empty mask, for every write that
+# fills one word. Both change only the power, so only the pin counts can catch them.
+# The bench must fail on each at the pins named and nowhere else.
+MACRO_CLOCKS_BAD := read-gate table-choice table-gate over-read over-write
 
-MACRO_CLOCKS_PINS_read-gate    := g_bank\[[0-3]\]\.u_(history|state)\.u_macro\.rclk: [0-9]+ rising edges, [0-9]+ predicted \(cycles with ren_in\)$$
+MACRO_CLOCKS_PINS_read-gate    := g_bank\[[0-3]\]\.u_(history|state)\.u_macro\.rclk: [0-9]+ rising edges, [0-9]+ predicted \(copy steps [0-9]+, windows [0-9]+\)$$
 MACRO_CLOCKS_PINS_table-choice := g_table\[[01]\]\.u_table\.u_macro\.clk: [0-9]+ rising edges, [0-9]+ predicted \(literal steps
 MACRO_CLOCKS_PINS_table-gate   := $(MACRO_CLOCKS_PINS_table-choice)
+MACRO_CLOCKS_PINS_over-read    := $(MACRO_CLOCKS_PINS_read-gate)
+MACRO_CLOCKS_PINS_over-write   := g_bank\[[0-3]\]\.u_(history|state)\.u_macro\.wclk: [0-9]+ rising edges, [0-9]+ predicted \(steps [0-9]+, windows [0-9]+\)$$
 MACRO_CLOCKS_COUNT_read-gate    := 8
 MACRO_CLOCKS_COUNT_table-choice := 2
 MACRO_CLOCKS_COUNT_table-gate   := 2
+MACRO_CLOCKS_COUNT_over-read    := 8
+MACRO_CLOCKS_COUNT_over-write   := 8
 
 MACRO_CLOCKS_FILE_read-gate    := rtl/common/rgx_regfile_ram.sv
 MACRO_CLOCKS_FILE_table-choice := rtl/lane/rgx_dfa_engine.sv
 MACRO_CLOCKS_FILE_table-gate   := rtl/common/rgx_table_ram.sv
+MACRO_CLOCKS_FILE_over-read    := rtl/lane/rgx_replay_unit.sv
+MACRO_CLOCKS_FILE_over-write   := rtl/lane/rgx_write_aligner.sv
 MACRO_CLOCKS_SED_read-gate      = s/^\(    \.enable  \)(read_enable | GATES_OPEN),$$/\1(1'b1),/
 MACRO_CLOCKS_SED_table-choice   = /^ *step_tables <= {issue_class_high, ~issue_class_high};$$/s/{issue_class_high, ~issue_class_high}/2'b11/
 MACRO_CLOCKS_SED_table-gate     = s/^\(    \.enable  \)(enable | GATE_OPEN),$$/\1(1'b1),/
+MACRO_CLOCKS_SED_over-read      = s/^\( *\)(send_window & (issue_next_word\[1:0\] == 2'(bank))));$$/\1(issue_next_word[1:0] == 2'(bank)));/
+MACRO_CLOCKS_SED_over-write     = s/^\( *write_enable\[bank\] *= low_bank\[bank\] | high_bank\[bank\]\);$$/\1 | low_bank[(bank + 3) % 4];/
 
 $(MACRO_CLOCKS_BUILD)/bad-%/lane.f: $(BENCH_MODELS) $(BENCH_LANE_RTL) $(MACRO_CLOCKS_BENCH)
 	rm -rf $(@D)

@@ -4,9 +4,7 @@ module rgx_macro_activity (
 
   // REGISTER FILE PINS, HISTORY BANKS 0 TO 3 THEN STATE BANKS 0 TO 3
   input logic [7:0]          read_clock,
-  input logic [7:0]          read_pin,
   input logic [7:0]          write_clock,
-  input logic [7:0]          write_pin,
 
   // TABLE MACRO PINS
   input logic [1:0]          table_clock,
@@ -15,20 +13,33 @@ module rgx_macro_activity (
   input logic                b_valid,
   input logic [2:0]          b_kind,
   input logic                b_copy,
+  input logic [12:0]         b_source,
   input logic [7:0]          b_step_byte,
   input logic [255:0][4:0]   class_map,
+
+  // WRITE STAGE
+  input logic                p_valid,
+  input logic [2:0]          p_kind,
+  input logic [9:0]          p_word,
+  input logic [2:0]          p_start,
+  input logic [3:0]          p_count,
 
   // TABLE WRITE PORT
   input logic                tbl_valid,
   input logic [12:0]         tbl_addr
 );
 
-  localparam logic [2:0] K_STEP = 3'd1;
+  localparam logic [2:0] K_STEP   = 3'd1;
+  localparam logic [2:0] K_WINDOW = 3'd2;
 
   // COUNTS
   longint cycles = 0;
-  longint read_cycles [8];
-  longint write_cycles [8];
+  longint read_cycles [4];         // per bank, for its history and state macros alike
+  longint write_cycles [4];
+  longint step_reads [4];
+  longint window_reads [4];
+  longint step_writes [4];
+  longint window_writes [4];
   longint read_edges [8];
   longint write_edges [8];
   longint literal_reads [2];
@@ -39,9 +50,15 @@ module rgx_macro_activity (
   longint table_edges [2];
 
   initial begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_cycles[bank] = 0;
+      write_cycles[bank] = 0;
+      step_reads[bank] = 0;
+      window_reads[bank] = 0;
+      step_writes[bank] = 0;
+      window_writes[bank] = 0;
+    end
     for (int port = 0; port < 8; port++) begin
-      read_cycles[port] = 0;
-      write_cycles[port] = 0;
       read_edges[port] = 0;
       write_edges[port] = 0;
     end
@@ -68,7 +85,52 @@ module rgx_macro_activity (
       table_edges[half]++;
   end
 
-  // ACCESSES
+  // REGISTER FILE ACCESSES
+  // A copy step reads the bank of its source word and a window the banks of both source
+  // words, in the cycle before the select stage holds it. A write fills the bank of the
+  // write stage's word, and the next bank as well when its positions run past lane 7.
+  always @(posedge clk) begin
+    logic [3:0] read;
+    logic [3:0] write;
+    logic [1:0] bank;
+
+    read = 4'b0000;
+    write = 4'b0000;
+    bank = b_source[4:3];
+    if (b_valid === 1'b1 && b_kind === K_STEP && b_copy === 1'b1) begin
+      read[bank] = 1'b1;
+      step_reads[bank]++;
+    end
+    if (b_valid === 1'b1 && b_kind === K_WINDOW) begin
+      read[bank] = 1'b1;
+      read[bank + 2'd1] = 1'b1;
+      window_reads[bank]++;
+      window_reads[bank + 2'd1]++;
+    end
+
+    bank = p_word[1:0];
+    if (p_valid === 1'b1 && p_kind === K_STEP) begin
+      write[bank] = 1'b1;
+      step_writes[bank]++;
+    end
+    if (p_valid === 1'b1 && p_kind === K_WINDOW) begin
+      write[bank] = 1'b1;
+      window_writes[bank]++;
+      if (int'(p_start) + int'(p_count) > 8) begin
+        write[bank + 2'd1] = 1'b1;
+        window_writes[bank + 2'd1]++;
+      end
+    end
+
+    for (int index = 0; index < 4; index++) begin
+      if (read[index])
+        read_cycles[index]++;
+      if (write[index])
+        write_cycles[index]++;
+    end
+  end
+
+  // TABLE ACCESSES
   // The lane registers a table word a cycle before it decodes it, so a row's fourth word
   // is stored one edge after it was taken, and a class-map word is written in the cycle
   // after it was taken. A step in the select stage was issued the cycle before, so the
@@ -84,13 +146,6 @@ module rgx_macro_activity (
     logic       high;
 
     cycles++;
-    for (int port = 0; port < 8; port++) begin
-      if (read_pin[port] === 1'b1)
-        read_cycles[port]++;
-      if (write_pin[port] === 1'b1)
-        write_cycles[port]++;
-    end
-
     read = 2'b00;
     write = 2'b00;
     if (b_valid === 1'b1 && b_kind === K_STEP) begin
@@ -158,8 +213,8 @@ module rgx_macro_activity (
     $display("  %s %s %9s %8s %9s", pad("macro", 20), pad("port", 10), "cycles", "share", "edges");
     for (int port = 0; port < 8; port++) begin
       macro = port_name(port);
-      row(macro, "read", read_cycles[port], read_edges[port]);
-      row(macro, "write", write_cycles[port], write_edges[port]);
+      row(macro, "read", read_cycles[port % 4], read_edges[port]);
+      row(macro, "write", write_cycles[port % 4], write_edges[port]);
     end
     for (int half = 0; half < 2; half++) begin
       macro = $sformatf("g_table[%0d]", half);
@@ -184,24 +239,22 @@ bind rgx_lane rgx_macro_activity u_macro_activity (
                   g_bank[1].u_state.u_macro.rclk, g_bank[0].u_state.u_macro.rclk,
                   g_bank[3].u_history.u_macro.rclk, g_bank[2].u_history.u_macro.rclk,
                   g_bank[1].u_history.u_macro.rclk, g_bank[0].u_history.u_macro.rclk}),
-  .read_pin     ({g_bank[3].u_state.u_macro.ren_in, g_bank[2].u_state.u_macro.ren_in,
-                  g_bank[1].u_state.u_macro.ren_in, g_bank[0].u_state.u_macro.ren_in,
-                  g_bank[3].u_history.u_macro.ren_in, g_bank[2].u_history.u_macro.ren_in,
-                  g_bank[1].u_history.u_macro.ren_in, g_bank[0].u_history.u_macro.ren_in}),
   .write_clock  ({g_bank[3].u_state.u_macro.wclk, g_bank[2].u_state.u_macro.wclk,
                   g_bank[1].u_state.u_macro.wclk, g_bank[0].u_state.u_macro.wclk,
                   g_bank[3].u_history.u_macro.wclk, g_bank[2].u_history.u_macro.wclk,
                   g_bank[1].u_history.u_macro.wclk, g_bank[0].u_history.u_macro.wclk}),
-  .write_pin    ({g_bank[3].u_state.u_macro.wen_in, g_bank[2].u_state.u_macro.wen_in,
-                  g_bank[1].u_state.u_macro.wen_in, g_bank[0].u_state.u_macro.wen_in,
-                  g_bank[3].u_history.u_macro.wen_in, g_bank[2].u_history.u_macro.wen_in,
-                  g_bank[1].u_history.u_macro.wen_in, g_bank[0].u_history.u_macro.wen_in}),
   .table_clock  ({g_table[1].u_table.u_macro.clk, g_table[0].u_table.u_macro.clk}),
   .b_valid      (b_valid),
   .b_kind       (b_kind),
   .b_copy       (b_copy),
+  .b_source     (u_replay.b_source),
   .b_step_byte  (b_step_byte),
   .class_map    (u_dfa.class_map),
+  .p_valid      (p_valid),
+  .p_kind       (p_kind),
+  .p_word       (p_word),
+  .p_start      (p_start),
+  .p_count      (p_count),
   .tbl_valid    (tbl_valid),
   .tbl_addr     (tbl_addr)
 );

@@ -351,9 +351,10 @@ module rgx_macro_clock_tb;
   endtask
 
   // CLOCK PIN CHECK
-  // Each register file port must see exactly one rising edge for each clk edge at which
-  // its enable pin is high. Each table macro must see one for each clk edge that ends a
-  // cycle in which it is read for a step in the select stage or written.
+  // Each macro clock pin must see exactly one rising edge for each clk edge that ends a
+  // cycle with an access on its port. The probe finds register file accesses from the
+  // copy steps and windows issued and the words in the write stage, and table accesses
+  // from the steps in the select stage and the table writes, never from the enables.
   function automatic void check_pin(input string pin, input longint edges, input longint accesses,
                                     input string detail);
     $display("PIN %s: %0d edges, %0d predicted%s", pin, edges, accesses, detail);
@@ -365,17 +366,24 @@ module rgx_macro_clock_tb;
     string pin;
     string bank;
     string detail;
+    int    index;
     for (int port = 0; port < 8; port++) begin
+      index = port % 4;
       if (port < 4)
-        bank = $sformatf("g_bank[%0d].u_history", port);
+        bank = $sformatf("g_bank[%0d].u_history", index);
       else
-        bank = $sformatf("g_bank[%0d].u_state", port - 4);
+        bank = $sformatf("g_bank[%0d].u_state", index);
+      detail = $sformatf(" (copy steps %0d, windows %0d)", dut.u_macro_activity.step_reads[index],
+                         dut.u_macro_activity.window_reads[index]);
       check_pin({bank, ".u_macro.rclk"}, dut.u_macro_activity.read_edges[port],
-                dut.u_macro_activity.read_cycles[port], " (cycles with ren_in)");
+                dut.u_macro_activity.read_cycles[index], detail);
+      detail = $sformatf(" (steps %0d, windows %0d)", dut.u_macro_activity.step_writes[index],
+                         dut.u_macro_activity.window_writes[index]);
       check_pin({bank, ".u_macro.wclk"}, dut.u_macro_activity.write_edges[port],
-                dut.u_macro_activity.write_cycles[port], " (cycles with wen_in)");
-      if (dut.u_macro_activity.read_cycles[port] == 0 || dut.u_macro_activity.write_cycles[port] == 0)
-        fail($sformatf("%s was never read or never written", bank));
+                dut.u_macro_activity.write_cycles[index], detail);
+      if (dut.u_macro_activity.step_reads[index] == 0 || dut.u_macro_activity.window_reads[index] == 0
+          || dut.u_macro_activity.step_writes[index] == 0 || dut.u_macro_activity.window_writes[index] == 0)
+        fail($sformatf("%s missed a copy step or window read, or a step or window write", bank));
     end
     for (int half = 0; half < 2; half++) begin
       pin = $sformatf("g_table[%0d].u_table.u_macro.clk", half);
