@@ -182,10 +182,20 @@ build/rgx_top/eco/spares.png: build/rgx_top/eco/eco.odb scripts/spare_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py --def build/rgx_top/eco/eco.def \
 	  --block rgx_lane=103.68,142.56 --width 1000 --out $@
 
+# Lane picture with the macro clock gates and feed buffer marked
+.PHONY: gate-picture
+gate-picture: build/rgx_lane/eco/gates.png
+
+build/rgx_lane/eco/gates.png: build/rgx_lane/eco/eco.odb scripts/spare_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py --def build/rgx_lane/eco/eco.def \
+	  --block fakeram_256x128=16.72,84.0 --block fakeregfile_128x64=8.36,33.6 --width 500 \
+	  --mark 'u_read_gate\.u_icg$$' --mark 'u_write_gate\.u_icg$$' --mark 'u_table\.u_gate\.u_icg$$' \
+	  --mark '^sram_clock_buffer' --out $@
+
 # PICTURES OF THE ROUTED LEVELS
 # doc/images/rgx_top_routed.png and rgx_lane_routed.png are copied from here.
 .PHONY: pictures
-pictures: build/rgx_lane/eco/rgx_lane.png build/rgx_top/eco/rgx_top.png
+pictures: build/rgx_lane/eco/rgx_lane.png build/rgx_top/eco/rgx_top.png gate-picture
 
 build/rgx_lane/eco/rgx_lane.png: build/rgx_lane/eco/eco.odb flow/picture.tcl
 	DEF_FILE=$(<D)/eco.def IMAGE_FILE=$@ RESOLUTION=0.1 BLOCK_LEFS= QT_QPA_PLATFORM=offscreen \

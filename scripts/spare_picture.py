@@ -11,6 +11,7 @@ DIE = re.compile(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d
 SPARE = re.compile(r"^spare_(\d+)_")
 REVISION = re.compile(r"u_revision[./]g_bit")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+ESCAPE = re.compile(r"\\(.)")
 
 
 def main():
@@ -21,7 +22,9 @@ def main():
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--used", help="a change report whose 'cell NAME' lines name the spares in use, drawn in orange")
     parser.add_argument("--window", help="x1,y1,x2,y2 in um, drawn instead of the whole die")
+    parser.add_argument("--mark", action="append", default=[], help="regex on instance names, drawn in magenta over the rest")
     args = parser.parse_args()
+    patterns = [re.compile(pattern) for pattern in args.mark]
 
     used = set()
     if args.used:
@@ -45,6 +48,7 @@ def main():
     spares = layout.layer(4, 0)
     revision = layout.layer(5, 0)
     in_use = layout.layer(6, 0)
+    marked = layout.layer(7, 0)
 
     die = None
     in_components = False
@@ -52,6 +56,7 @@ def main():
     counted = 0
     found = set()
     used_groups = set()
+    hits = [0] * len(patterns)
     with open(args.def_file) as text:
         for line in text:
             if line.startswith("DIEAREA"):
@@ -68,6 +73,11 @@ def main():
                 if not match:
                     continue
                 name, master, x, y = match.group(1), match.group(2), int(match.group(3)), int(match.group(4))
+                plain = ESCAPE.sub(r"\1", name)
+                for number, pattern in enumerate(patterns):
+                    if pattern.search(plain):
+                        top.shapes(marked).insert(db.Box(x - 1000, y - 1000, x + 1300, y + 1270))
+                        hits[number] += 1
                 if master in sizes:
                     width, height = sizes[master]
                     top.shapes(blocks).insert(db.Box(x, y, x + int(width * 1000), y + int(height * 1000)))
@@ -86,6 +96,9 @@ def main():
         sys.exit("spare picture: no die area or no spare group in the DEF")
     if used - found:
         sys.exit(f"spare picture: {', '.join(sorted(used - found))} not in the DEF")
+    missing = [pattern for pattern, count in zip(args.mark, hits) if count == 0]
+    if missing:
+        sys.exit(f"spare picture: no component matches {', '.join(missing)}")
     top.shapes(outline).insert(die)
     for group, cells in groups.items():
         x = sum(point[0] for point in cells) // len(cells)
@@ -107,11 +120,12 @@ def main():
         index = view.show_layout(layout, False)
     view.max_hier()
     for layer, colour, dither in ((outline, 0xffffff, 0), (blocks, 0xb0b0b0, 0), (logic, 0x7fa7d0, 0),
-                                  (spares, 0xd02020, 0), (revision, 0x20a020, 0), (in_use, 0xff9900, 0)):
+                                  (spares, 0xd02020, 0), (revision, 0x20a020, 0), (in_use, 0xff9900, 0),
+                                  (marked, 0xe000e0, 0)):
         props = lay.LayerPropertiesNode()
         props.source = f"{layout.get_info(layer).layer}/0@1"
         props.fill_color = colour
-        props.frame_color = 0x000000 if layer == outline else colour
+        props.frame_color = 0x000000 if layer in (outline, marked) else colour
         props.dither_pattern = dither
         view.insert_layer(view.end_layers(), props)
     frame = die
@@ -123,7 +137,8 @@ def main():
         view.zoom_fit()
     height = int(args.width * frame.height() / frame.width())
     view.save_image(args.out, args.width, height)
-    print(f"spare picture: {len(groups)} groups, {counted} logic cells, {len(found)} used spares, {args.out}")
+    marks = f", {sum(hits)} marked" if patterns else ""
+    print(f"spare picture: {len(groups)} groups, {counted} logic cells, {len(found)} used spares{marks}, {args.out}")
 
 
 if __name__ == "__main__":
