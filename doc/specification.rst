@@ -921,6 +921,131 @@ Resets
 
 At 1 GHz the 32 ``clk`` cycles of ``rst_n`` last 32 ns, which no longer cover 3 ``apb_clk`` cycles and the 3 ``clk`` cycles of a request's crossing (33 ns). At 1 GHz ``rst_n`` must therefore be held for at least 34 ``clk`` cycles and 3 ``apb_clk`` cycles. The other minimum lengths of the Resets section stand.
 
+Release 2.1
+-----------
+
+Release 2.1 recovers power on the function, registers, ``ID`` (0x52475804), ports, outline, macros, floorplan and limits of release 2.0. Both levels are built again at 1 GHz and signed off at 1 GHz and at 850 MHz. ``ID`` does not tell 2.1 from 2.0.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The lane's power is mostly its macros' clock pins. In the kit's Liberty each clock pin of ``fakeregfile_128x64`` (``rclk``, ``wclk``) and of ``fakeram_256x128`` (``clk``) takes 1.345 pJ on each edge, with no ``when`` condition, so a pin that toggles draws 2.69 pJ a cycle whether or not its port is accessed. In release 2.0 all 18 pins ran on the free clock. The 2.0 power report of the lane's workload run (the lane bench's ``smoke`` run, 99,566 cycles) splits as follows (run r23).
+
+.. list-table:: Lane power in release 2.0, by group (mW)
+   :header-rows: 1
+
+   * - group
+     - 1 GHz
+     - 850 MHz
+   * - macro clock pins, 18 at 2.69 pJ a cycle
+     - 48.44
+     - 41.19
+   * - macro power stated by the limits (8 x 2.0 + 2 x 3.5)
+     - 23.00
+     - 23.00
+   * - macro leakage and data pins
+     - 1.38
+     - 1.37
+   * - standard cells (clock network, sequential, combinational)
+     - 6.61
+     - 5.63
+   * - lane
+     - 79.43
+     - 71.18
+
+The top's figure takes each lane at its own sign-off figure, so 647.1 mW at 1 GHz is eight lanes and 11.7 mW of the top's own cells, and 579.4 mW at 850 MHz is eight lanes and 10.0 mW.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Every macro clock pin gets its own gate (``rgx_clock_gate``) inside the wrappers, which passes a clock edge only in a cycle with an access on that port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - gate enable
+     - source
+   * - ``rclk`` of history and state bank b
+     - ``read_enable[b]``
+     - the replay unit's issue logic, one cycle before the select stage uses the word
+   * - ``wclk`` of history and state bank b
+     - ``write_enable[b]``
+     - the write aligner's bank decode
+   * - ``clk`` of table T0 and T1
+     - ``table_enable[h]``
+     - ``step_tables[h]`` or the table write decode, both registered
+
+T0 holds the rows of classes 0 to 15 and T1 those of 16 to 31, so a DFA step needs only the table of its byte's class. The select stage's class comes too late for a gate. On the 2.0 lane it reached ``u_dfa.c_class`` with 59.7 ps of slack at SS, and a gate's clock arrives earlier than its flops by the lead and the gate's own delay. The table is therefore chosen at issue, one stage before the read, and held in ``step_tables``. A literal's byte is the operation's value, so its class is known at issue. A copy's byte comes from the history banks in the read cycle itself, so a copy step enables both tables. A step issued in a cycle that writes the class map also enables both, because the select stage then reads the new map. The top refuses table writes while a lane is busy, so that case is not reached in normal use.
+
+Each enable is known from the first cycle of a reset, since it comes from reset registers. During scan shift ``scan_en`` opens every gate, as it does for the lane's other gates, and ``ren_in``, ``wen_in`` and ``ce_in`` stay off, so the arrays are not touched. With ``test_mode`` alone the gates follow their functional enables.
+
+Stale words
+~~~~~~~~~~~
+
+A macro that is not clocked keeps its last read word, where the kit's model gives X after a cycle without a read. No consumer takes read data in a cycle after no access on that port. The select stage merges a bank word only in the cycle after its read was issued, and the half of the merge that a step does not read feeds only the window, which is used only after a window read of both banks. A table row is used only by a step in the class stage, whose table was enabled in the cycle before, and the other table's output is never selected. A read of a word in the cycle that writes it gives X in both models, and the forwarding window covers it as in release 2.0.
+
+The benches cannot see a held word, because it looks like valid data. Every locked bench therefore also runs in four states with the macro gates held open (``RGX_MACRO_CLOCKS_FREE``), where the model's X returns after a cycle without a read. ``make bench-clocks-free-bad`` shows these runs failing on a lane that skips a repeated read and keeps the held word, which every gated run passes.
+
+Predicted power
+~~~~~~~~~~~~~~~
+
+The share of cycles with an access on each port comes from the lane's workload run (``make macro-activity``, which counts the cycles of the same run at the macro ports). History and state banks share their enables.
+
+.. list-table:: Macro port activity in the lane's workload run (99,566 cycles)
+   :header-rows: 1
+
+   * - port
+     - share of cycles
+   * - ``rclk``, banks 0 to 3
+     - 15.19%, 14.96%, 14.74%, 14.62%
+   * - ``wclk``, banks 0 to 3
+     - 24.25%, 24.36%, 24.46%, 24.31%
+   * - T0 ``clk`` (literal steps 20.60%, copy steps 46.70%, writes 0.51%)
+     - 67.81%
+   * - T1 ``clk`` (literal steps 18.83%, copy steps 46.70%, writes 0.51%)
+     - 66.04%
+
+The gated pins then take 2.69 pJ x (2 x 59.51% + 2 x 97.38% + 133.85%) = 12.05 pJ a cycle, against 48.44. The gates and their feed buffers add about 0.1 mW.
+
+.. list-table:: Predicted power (mW)
+   :header-rows: 1
+
+   * - figure
+     - 2.0
+     - 2.1 predicted
+     - 2.1 goal
+   * - lane, 1 GHz
+     - 79.4
+     - 43.1
+     - 55.5
+   * - lane, 850 MHz
+     - 71.2
+     - 40.3
+     - 49.8
+   * - top, 1 GHz
+     - 647.1
+     - 356
+     - 456
+   * - top, 850 MHz
+     - 579.4
+     - 332
+     - 409
+
+Copy steps take 46.7% of the cycles in this run, which is why the table split saves only 1.07 mW of the tables' 4.66 mW. The goals stand as ``[[goal]]`` entries on ``power_mw`` in the four sign-off configurations.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate checks its enable against its own clock pin, which is earlier than the macro pin by the gate's delay. On the 2.0 lane the read enables met ``ren_in`` with 193 ps of slack at SS at 1 GHz, the write enables ``wen_in`` with 407 ps and the table enables ``ce_in`` with 484 ps. The gates' own setup at SS is 40 to 150 ps depending on size (70 ps for ``ICGx3``), against the macros' 55 ps, so the read enables keep about 140 ps at the gates. The table enables are now a register and an OR gate. No enable is a multicycle or false path.
+
+Clock tree through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates stand where release 2.0 had one buffer a macro. Each gate is taken off the clock before the tree is built, moved beside its pin, and fed from the macros' own branch afterwards. The branch buffer at the middle of the gates drives one buffer for each bank's pair of macros and one for the two tables, and each of those drives its gates. A gate fed straight from the branch over 50 um of wire had too much wire delay, which scales less from SS to FF than cell delay, so the far banks led by 34 to 36 ps at SS and only 10.9 ps at FF (run r24). Each group's buffer and gates are sized together, from the kit's ten gate sizes, for a lead of 20 to 30 ps over the lane's mean flop arrival at SS and at least 12 ps at FF. The choice keeps 1 ps inside the window at SS and 2 ps at FF, and leaves each gate a size on either side. The routed wires move the flops' tree more than the branch, so the lane has an aim stage after routing that sizes the gates again on extracted wires, and only the gates move. Release 1.2 (Clock corrections) tried sizing the macro feeds again on routed wires and dropped it, because the flat leads moved further from the window. With the gates, one buffer feeds a group and each gate drives one pin, so a gate's new size moves only its own pin. The 2.1 stage leaves the group buffers alone, since a new buffer reroutes the macros' branch, reads the extraction again after each change, and keeps 1 ps inside the window. The flat clock report reads the leads of every lane at both corners.
+
+At the top the latest lane clock pin must arrive within 280 ps at SS. In release 2.0 it read 288.0 ps in flat timing with the 5% late derate, which is 275.7 ps without it. The column taps had been sized to bring each column to the columns' mean. Each tap now takes its fastest size first, and the other columns are brought to the latest of them. A larger trunk buffer does not help, since ``BUFx24`` is slower than ``BUFx16f`` below about 65 fF of load, and the trunk's stages drive 15 to 50 fF.
+
 Sizes
 -----
 

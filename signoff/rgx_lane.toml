@@ -73,3 +73,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# POWER GOAL
+# Release 2.1's goal with the macro clock gates (Specification, Release 2.1).
+[[goal]]
+figure = "power_mw"
+max = 49.8
