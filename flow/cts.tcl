@@ -159,6 +159,29 @@ if {[llength $sram_gates] > 0} {
   report_sram_feeds cts $sram_gates $flops
 }
 
+# CLOCK PORT BUFFER
+# One buffer at the clock pin drives the tree's roots and the macros' branch,
+# so the top's column tap sees one buffer's input and a short wire. On the 2.0
+# lane the pin took 20.3 fF, most of it the port net's wire to three root
+# buffers and the branch buffer, and the tap driving two such pins set the
+# latest lane pin 8 ps past its budget (run r23).
+if {$clock_port_buffer != ""} {
+  set bterm [$block findBTerm clk]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set port_buffer [insert_buffer -buffer_cell $clock_port_buffer -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [micron [$pin xCenter]] [micron [$pin yCenter]]] \
+    -buffer_name clock_port_buffer -net_name clock_port_net]
+  set buffer [$block findInst [get_full_name $port_buffer]]
+  foreach name {A Y} {
+    [[$buffer findITerm $name] getNet] setSigType CLOCK
+  }
+  set_dont_touch $port_buffer
+  puts "cts: clock port buffer [$buffer getName] drives [llength [[[$buffer findITerm Y] getNet] getITerms]] pins"
+
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # BLOCK CLOCK PINS
 # The copies of a hardened block are brought to one clock arrival.
 if {[llength $block_names] > 0 && !$clock_trunk} {

@@ -11,6 +11,7 @@ set clock_rule_layers {M5:M6}         ;# double spacing
 set clock_trunk_layers M5-M6
 set clock_trunk 0
 set block_clock_pins {clk wclk rclk}  ;# macro clock pins
+set clock_port_buffer BUFx12f_ASAP7_75t_L  ;# drives the whole tree from the clock pin
 set report_clocks {clk}
 set sram_masters {fakeram_256x128 fakeregfile_128x64}
 set sram_lead_slow {20.0 30.0}        ;# ps ahead of the flops' mean at SS

@@ -35,6 +35,7 @@ set clock_max_slew 50                 ;# ps at SS
 set clock_rule_layers {M5:M7}         ;# double spacing
 set clock_trunk_layers M5-M7
 set block_clock_pins {clk}            ;# lane clock pins
+set clock_port_buffer {}              ;# the trunk's root stands beside the pin
 set block_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set report_clocks {clk apb_clk}
 set sram_masters {}

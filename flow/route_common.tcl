@@ -378,7 +378,8 @@ proc feeds_cost {feeds means} {
 
 # The flops' tree does not see the branch, so their means are read once.
 # Each group tries every buffer size with every gate size shared by its
-# gates, then each gate alone tries every size, twice over.
+# gates. A gate alone is sized only on routed wires, where a single swap's
+# estimate is steadier.
 proc size_sram_feeds {groups flops} {
   global sram_clock_buffers sram_gate_cells sram_lead_slow sram_lead_fast
   set means [flop_means $flops]
@@ -416,34 +417,43 @@ proc size_sram_feeds {groups flops} {
       [dict get $feed gate] swapMaster [[ord::get_db] findMaster [lindex $best 1]]
     }
     refresh_parasitics
+    puts [format "macro feed %s: %s with %s, cost %.2f" [$buffer getName] {*}$best $best_cost]
   }
-  size_sram_gates $groups $flops
   set sram_gate_cells $all_gate_cells
   set sram_lead_slow $window
   set sram_lead_fast $floor
 }
 
+# A gate whose pin lies in the window keeps its size, since a single swap's
+# new wires move the other gates of its group a little too.
 proc size_sram_gates {groups flops} {
   global sram_gate_cells
   set means [flop_means $flops]
-  foreach pass {1 2} {
-    foreach group $groups {
-      foreach feed [dict get $group members] {
-        set gate [dict get $feed gate]
-        set best_size [[$gate getMaster] getName]
-        set best_cost 1e9
-        foreach size $sram_gate_cells {
-          $gate swapMaster [[ord::get_db] findMaster $size]
-          refresh_parasitics
-          set cost [feeds_cost [list $feed] $means]
-          if {$cost < $best_cost} {
-            set best_cost $cost
-            set best_size $size
-          }
-        }
-        $gate swapMaster [[ord::get_db] findMaster $best_size]
-        refresh_parasitics
+  set missing {}
+  foreach group $groups {
+    foreach feed [dict get $group members] {
+      if {[lead_cost {*}[feed_leads $feed $means]] >= 0.5} {
+        lappend missing $feed
       }
+    }
+  }
+  puts "macro feed: [llength $missing] gates outside the window"
+  foreach pass {1 2} {
+    foreach feed $missing {
+      set gate [dict get $feed gate]
+      set best_size [[$gate getMaster] getName]
+      set best_cost 1e9
+      foreach size $sram_gate_cells {
+        $gate swapMaster [[ord::get_db] findMaster $size]
+        refresh_parasitics
+        set cost [feeds_cost [list $feed] $means]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best_size $size
+        }
+      }
+      $gate swapMaster [[ord::get_db] findMaster $best_size]
+      refresh_parasitics
     }
   }
 }
