@@ -64,7 +64,8 @@ foreach corner $route_corners {
 set worst [tcl::mathfunc::min {*}$misses]
 puts [format "eco: worst slack %.1f ps, %d clock buffers resized" $worst [llength $resized]]
 
-if {$worst >= 0 && [llength $resized] == 0} {
+set worst_setup [worst_slack -max -scene [lindex $route_corners 0]]
+if {$worst >= 0 && $worst_setup >= $eco_setup_guard && [llength $resized] == 0} {
   puts "eco: nothing to repair"
   write_db $build_dir/eco/eco.odb
   write_def $build_dir/eco/eco.def
@@ -74,12 +75,16 @@ if {$worst >= 0 && [llength $resized] == 0} {
   exit
 }
 
-# HOLD CELLS ON SETUP MISSES
-# The aim stage moves the top's sink sets after the repairs, so a hold cell put
-# in for an earlier clock can cost setup. The hold cells on every path that
-# misses setup come out, and hold repair puts back what the routed clocks need.
+# HOLD CELLS ON THIN SETUP
+# The aim stage moves the top's sink sets after the repairs, and the earlier
+# stages repair hold with a wider margin on estimated wires, so a hold cell
+# can cost setup that the routed clocks do not need. On the first 2.1 top the
+# feedthrough inputs into station 0 kept 54 ps of hold at FF through three
+# hold cells while their setup was 0.9 ps (run r24). The hold cells on every
+# path within the guard of setup come out, and hold repair puts back what the
+# routed clocks need.
 set surplus {}
-foreach path [find_timing_paths -path_delay max -corner [lindex $route_corners 0] -slack_max 0 \
+foreach path [find_timing_paths -path_delay max -corner [lindex $route_corners 0] -slack_max $eco_setup_guard \
   -group_path_count 100000 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     set inst [get_property [get_property $point pin] instance]
@@ -92,7 +97,7 @@ set surplus [lsort -unique $surplus]
 if {[llength $surplus]} {
   remove_buffers {*}$surplus
 }
-puts "eco: [llength $surplus] hold cells taken off paths that miss setup"
+puts "eco: [llength $surplus] hold cells taken off paths within $eco_setup_guard ps of setup"
 
 # REPAIR
 # Cells that stand are locked, so only new and resized cells move.

@@ -34,6 +34,7 @@ set route_setup_margin 5.0
 set route_repair_design 1
 set hold_margin 8.0                   ;# ps, flat timing reads lane hold a few ps worse
 set eco_hold_margin 2.0               ;# ps, on extracted wires
+set eco_setup_guard 20.0              ;# ps, hold cells on paths with less setup come out again
 set eco_input aim                     ;# after the macro feed is sized again on the routed wires
 set hold_buffer_prefix hold
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
