@@ -10,8 +10,24 @@ if {$placement_repair_timing} {
 }
 
 # LEGALISE
+# The wire-length pass after legalising pulled two of the lane's output
+# registers 21 and 23 um from the pins that global placement had put them
+# beside (run r24), so the port registers sit out that pass.
 detailed_placement
+set held {}
+set group [[ord::get_db_block] findGroup port_registers]
+if {$group != "NULL"} {
+  foreach inst [$group getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+}
 improve_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose -report_file_name $build_dir/detail_place/check_placement.rpt
 
 report_placed_timing detail_place

@@ -23,10 +23,12 @@ set clock_gate_pattern ICGx*
 set tree_root_buffer BUFx12f_ASAP7_75t_L
 set lane_tap_buffers {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set own_tree_clocks {apb_clk}
-# The top's sinks lead the lanes' a little. Scan inputs into the far lanes run
-# 430 um from the west edge against a port budget counted from the top's own
-# registers, and the lead comes off that path.
-set top_sink_lead 10.0                ;# ps, the specification allows 25
+# The top's sinks are aimed at the lanes' mean arrival. They led it by 10 ps
+# while the far lanes' scan inputs crossed the die, which the stage registers
+# of release 2.0 ended. The lead set the top's port reference 10 to 13 ps
+# before the flat one, so the feedthrough inputs that met setup at the top
+# missed it by up to 8 ps in flat timing (run r24).
+set top_sink_lead 0.0                 ;# ps, the specification allows 25
 set clock_aim_script clock_aim.tcl   ;# the sink sets, after routing
 set clock_aim_tolerance 6.0           ;# ps, a routed set further off the aim is built again
 set clock_wire_layer M5
