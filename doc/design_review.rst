@@ -1,7 +1,7 @@
 Oranmore-RGX Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Their tests and the 1.3 ECO stage's checks are make targets of release 1.3's own commit, ff0c3bd. R45 to R48 came from the trial layouts of release 2.0 at 1 GHz (run r22), and R49 to R58 from a review of the release 2.0 plan (Specification, Release 2.0) against the requirements, made on the trial layouts. R59 came from the sign-off runs of the trial layouts. Every row names the testbench run or the layout run that covers it.
+The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Their tests and the 1.3 ECO stage's checks are make targets of release 1.3's own commit, ff0c3bd. R45 to R48 came from the trial layouts of release 2.0 at 1 GHz (run r22), and R49 to R58 from a review of the release 2.0 plan (Specification, Release 2.0) against the requirements, made on the trial layouts. R59 came from the sign-off runs of the trial layouts. R60 to R63 came from the trial layouts of release 2.1 (run r24), R64 to R68 from a review of the release 2.1 plan (Specification, Release 2.1) against the requirements, made on the first trial lane, and R69 to R71 from the later trial layouts. Every row names the testbench run or the layout run that covers it.
 
 The 1.3 review also looked for these cases and found none:
 
@@ -20,6 +20,15 @@ The 2.0 review also looked at these and found them sound on the trial layouts:
 - The locked benches at 1 ns (literal latency 6 cycles, 11.526 GB/s), and the mutants on this RTL (28 of 30).
 - The SLVT and hold-cell shares, and the lane's drop at 1 GHz (0.823%).
 - The uncertainty, derates, shift constraints, APB crossing bound and reset bound of both grades.
+
+The 2.1 review worked these cases through the RTL and the trial lane and found them sound:
+
+- The table choice. A step issued in one cycle sets ``step_tables`` at the next edge, its gate opens for the edge after, and the class stage uses that row, as in 2.0. A class-map write in the issue cycle enables both tables, and one a cycle later leaves the class stage with the map as it stood at issue.
+- Resyncs and stalls. The steps still in flight after a resync are copy steps, which enable both tables, and nothing stalls after issue, since missing credit only holds the issue.
+- Stale words. The select stage merges only the bank that was read, the merge's other half feeds only windows, which read both banks, and only the selected table's row is used. A read and a write of one word in one cycle give X in both models and the forwarding window covers them, and the two clocks of a macro differ by at most 0.3 ps.
+- Resets, shift and ``test_mode``. Every enable comes from a reset register, ``scan_en`` opens every gate while the ports stay off, and ``test_mode`` only holds the resets inactive.
+- Hold at FF on the trial lane: 31.5 ps or more at the macro inputs and 75 ps or more at the gate enables. Setup at SS: 408 ps or more at the write gates, 474 ps at the table gates, 95.5 ps into ``step_tables`` and 124 ps to the table address.
+- The power arithmetic of the plan (12.04 pJ a cycle on the gated pins, 43.1 mW predicted for the lane at 1 GHz) and the literal latency, which stays at 6 cycles.
 
 The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_lane_tb``, selected by ``+test=``, and the timing runs on the routed design.
 
@@ -344,21 +353,21 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
    * - R52
      - The top's worst setup at 1 GHz was about 20 ps, all on input ports (``scan_in[12]`` through four hold cells, 192 ps of its 325). The flow repairs both corners in one session, and the port budgets' mean arrival is then taken from SS, which at FF lies 16 to 23 ps before the FF mean, so the flow pads hold at FF beyond what sign-off needs.
      - medium
-     - None in 2.0. The inputs keep positive setup at both grades, and the flow's mean arrival is listed as a weakness.
-     - sign-off ``slack`` at SS and FF
-     - see run r23
+     - Release 2.1 read the flow's port reference on the routed top: the constraint helper's register lies at the mean of its own corner at both SS and FF (419.2 and 263.0 ps, midway between its early and late arrivals), so the reference was not the cause. The surplus came from hold cells put in with the 8 ps margin of the earlier stages on estimated wires, which the ECO stage left on every path that still met setup. The ECO stage now takes hold cells off every path within 20 ps of setup and repairs hold again at 2 ps on the extracted wires.
+     - sign-off ``slack`` at SS and FF; flat timing
+     - on the same routed top, the feedthrough inputs into station 0 went from +0.9 to +21.0 ps of setup at SS with hold met at FF (run r24)
    * - R53
      - The ``resets`` run of the locked bench probes a main reset in each cycle of a table write, up to 62 cycles. At 1 GHz the write takes 60 ``clk`` cycles, 63 probes are needed, and the last cycle goes untested. At 850 MHz the write takes 51.
      - medium
-     - None: the bench is locked. The miss is listed.
-     - ``rgx_top_tb`` ``resets`` at ``+period_ns=1.0`` prints the note
-     - listed (README)
+     - The locked bench is unchanged. A directed top test meets the fourth word of a row with ``rst_n`` in every ``clk`` cycle from the cycle before its setup to two cycles after its end, holds the reset for its minimum, and then checks that the write was taken or refused, that the next access is taken, the registers' reset values, and that a search on all eight lanes finds the whole old or the whole new row (release 2.1).
+     - ``bench-reset-probe`` (1 GHz: 64 probes; 850 MHz: 56), ``bench-reset-probe-bad`` (reset pipeline one cycle short for lanes 6 and 7, which the locked ``resets`` run passes)
+     - passes on the RTL; fails on the broken copy at both periods
    * - R54
      - The Resets section covers an access that meets the start of ``rst_n`` with its 32 ``clk`` cycles, which at 850 MHz last 37.6 ns against 3 ``apb_clk`` cycles and 3 ``clk`` cycles of crossing (33.5 ns). At 1 GHz 32 cycles last 32 ns, against 33 ns.
      - low
-     - At 1 GHz ``rst_n`` must be held for at least 34 ``clk`` cycles (Specification, Release 2.0; Interface, Resets).
-     - no run: the locked ``resets`` run holds ``rst_n`` at its own minimum and passed at 1 GHz, but sets no worst phase
-     - not run
+     - At 1 GHz ``rst_n`` must be held for at least 34 ``clk`` cycles (Specification, Release 2.0; Interface, Resets). A directed top test holds it for exactly 34 cycles from every ``clk`` cycle of a ``TBL_ADDR`` write and of an ``ID`` read, at two ``apb_clk`` phases, and checks that each access is answered, refused when its setup follows the reset's start, and that the next access is taken with ``TBL_ADDR`` at 0 (release 2.1).
+     - ``bench-reset-hold`` (256 probes at 1 GHz, 220 at 850 MHz with 32 cycles), ``bench-reset-hold-bad`` (the bridge answers without ``apb_pslverr`` during a reset)
+     - passes; the shortest reset that still refuses a write set up a cycle later is 18 cycles, so the 34-cycle minimum has 16 cycles of margin and no one-line mutant shows the length limit itself
    * - R55
      - The plan's DFA loop figure (270.6 ps) was the table-to-table leg alone. The worst leg runs from ``u_dfa.c_class[4]`` to a table's address (135.7 ps), and there the table clock's lead comes off the path, since the class flop is clocked after the table.
      - low
@@ -389,5 +398,77 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - A directed lane test counts the cycles of five pages with one long copy each against the Throughput section's cost, r + ceil((n - r) / 8) cycles for the copy, and checks every record. The locked benches are unchanged.
      - ``bench-resync`` (both periods), ``bench-resync-mutant`` (the same inversion by sed)
      - passes on the RTL, 7 to 9 cycles under each page's bound; fails on the mutant at both periods (4,120 cycles against 550 on the first page)
+   * - R60
+     - With each gate fed straight from the macros' branch, the far banks' gates sat 50 um of wire from the branch buffer. Wire delay scales less from SS to FF than cell delay, so banks 0 and 3 led by 33.1 to 36.0 ps at SS and only 10.9 to 13.8 ps at FF, and no gate size brought both corners into the window.
+     - medium
+     - One buffer a group of macros (each bank's pair, the tables) at the middle of its gates, sized together with the gates.
+     - the tree stage's lead lines; the flat clock report
+     - see run r24
+   * - R61
+     - The sizing loop judged each new buffer or gate size without estimating the parasitics again, so the nets of a resized cell were timed without their wires. A gate chosen for 23 to 27 ps of lead on that view led by 10 to 16 ps once routed.
+     - medium
+     - The parasitics are estimated again, or the extraction read again, after each change.
+     - the tree stage's and aim stage's lead lines against the routed leads
+     - see run r24
+   * - R62
+     - On the routed wires the lane's flops came out about 17 ps earlier at SS than their estimate while the macros' branch moved less, so the tables' lead fell from 25 ps at the tree stage to 14.3 to 15.7 ps at SS and 8.6 to 9.8 ps at FF.
+     - medium
+     - A lane aim stage after routing sizes the gates again on the extracted wires and moves only them. Resizing the group buffers there rerouted the branch through 20 um of M3, so the buffers keep their tree-stage sizes.
+     - the aim stage's lead lines; the flat clock report
+     - see run r24
+   * - R63
+     - The trial's first power figure had to be checked against the plan before the top was built.
+     - low
+     - The lane's power check was run alone on the first trial lane: 42.80 mW at 1 GHz against 43.1 mW predicted (0.7% apart).
+     - sign-off ``power`` with ``--only``
+     - see run r24
+   * - R64
+     - A trunk of ``BUFx24`` buffers, planned to bring the latest lane clock pin under 280 ps, is slower than ``BUFx16f`` below about 65 fF of load, and the trunk's stages drive 15 to 50 fF, so each of the five stages would lose 1.8 to 3.3 ps. Sizing every tap to its largest cell first would pin the columns to the slowest choice.
+     - medium
+     - The trunk keeps ``BUFx16f``. Each tap takes its fastest size, found by trying every size on the estimated wires, and the other columns are brought to the latest of them.
+     - the flat clock report's lane pin figures
+     - see run r24
+   * - R65
+     - The edge count compared each register file's clock with its own ``ren_in`` and ``wen_in``, which come from the same enables as the gates. A read enable for the window's second bank on every copy step adds 2.5 mW, and one for all four banks on every copy 8.2 mW, while every bench, the open-gate runs and the macro activity count still pass and the power stays under the goal.
+     - medium
+     - The bench predicts each bank's reads from the select stage's copy steps and windows and its writes from the write stage's steps and windows, never from the enables. Broken copies with an over-read and an over-write enable are caught.
+     - ``bench-macro-clocks``, ``bench-macro-clocks-bad`` (over-read, over-write)
+     - all five broken copies caught
+   * - R66
+     - The plan said the gates' setup was shorter than the macros' 55 ps. At SS the kit's gates need 40 to 150 ps on the enable (70 ps for ``ICGx3``), and the sizing loop picks sizes for the lead alone.
+     - low
+     - The text is corrected, and each gate's enable slack is read on the routed lane. The bank 3 read gate kept 142.4 ps on the first trial.
+     - timing of the routed lane at SS and FF
+     - see run r24
+   * - R67
+     - Release 1.2 (Clock corrections) dropped a resizing of the macro feeds on routed wires because the flat leads moved away from the window, and release 2.1 adds such a stage.
+     - low
+     - The 2.1 stage resizes only the gates, each of which drives one pin, reads the extraction again after each change and keeps 1 ps inside the window. The flat clock report reads every lane's leads at both corners.
+     - the flat clock report
+     - see run r24
+   * - R68
+     - A gate enable mutated to stay on changes only power, so no bench and no output sees it, and the sign-off command's mutant draw can leave it alive.
+     - medium
+     - The edge count is the test of the gate enables. Surviving enable mutants of the command's draw are listed with it.
+     - ``bench-macro-clocks``, ``bench-macro-clocks-bad``
+     - see run r24
+   * - R69
+     - The lane's clock pin took 20.3 fF, most of it the lane's port net to three root buffers and the macros' branch buffer, and each column tap at the top drove two such pins. The latest lane pin read 288.0 ps in flat timing in 2.0 against the 280 ps budget, and fastest-first taps alone gained 1.4 ps.
+     - medium
+     - A ``BUFx12f`` at the lane's clock pin drives the whole lane tree, so the pin takes 3.4 fF, and the lane's depth below its pin stays within its 220 ps (Specification, Release 2.1).
+     - the flat clock report's lane pin and depth figures
+     - see run r24
+   * - R70
+     - The top's sinks led the lanes' mean by 10 ps, so the top's own port reference lay 10 to 13 ps before the flat one. The feedthrough inputs into station 0 pass three to five hold cells and met setup at the top by 0.9 ps, and missed it by 8.05 ps in flat timing at 1 GHz. The hold cells were also more than the routed clocks need (54 ps of hold left at FF), because only paths that missed setup had theirs taken off.
+     - high
+     - The top's sinks are aimed at the lanes' mean, since the lead served scan inputs that the stage registers now take, and the ECO stage takes hold cells off every path within 20 ps of setup before repairing hold again.
+     - flat timing at 1 GHz (``checks-flat-timing``)
+     - see run r24
+   * - R71
+     - The wire-length pass after legalising pulled two lane output registers (``out_data[43]``, ``out_data[54]``) 21.3 and 23.4 um from the pins that global placement had put them beside, and the floorplan check, which allows 20 um, failed in CI.
+     - medium
+     - The port registers sit out that pass.
+     - ``floorplan-check``
+     - passes on the lane and the top
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.

@@ -1,14 +1,14 @@
 Oranmore-RGX Integration Notes
 ==============================
 
-Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.0 runs at 1 GHz, and the same GDS is signed off at 850 MHz as well. Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
+Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.1 runs at 1 GHz, and the same GDS is signed off at 850 MHz as well. Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view of both levels from the database after the ECO stage. Each timing view is written in a session of its own with one corner loaded, from the functional constraints read without any port driving cell, so that the chip's own driver on ``clk`` and on the data ports is counted once and not again inside every arc. Each mode's constraints are written from the same database with the tree built, so that every port budget is tied to a register clock pin and the file stands without the Tcl procedures that the committed constraints source. No view is committed. ``make handoff-lane`` and ``make handoff-top`` build one level alone. ``<level>`` stands for ``rgx_lane`` or ``rgx_top``.
 
-Release 2.0 is one layout of each level, built at 1 GHz. Every view but the functional constraints serves both grades, and each grade has its own functional SDC.
+Release 2.1 is one layout of each level, built at 1 GHz. Every view but the functional constraints serves both grades, and each grade has its own functional SDC.
 
 .. list-table::
    :header-rows: 1
@@ -80,6 +80,34 @@ Release 2.0 has the function, registers, ports, outline and power grid of releas
      - ``rgx_lane``, ``rgx_top``
 
 The outside delays, the uncertainty, the scan shift at 100 MHz and the drop shares are the same in both grades, and so are the resets' minimum lengths, except that ``rst_n`` needs 34 ``clk`` cycles at 1 GHz. Against release 1.3 the chip sees one change: each lane scan chain passes a stage register at both ends, so one load takes 1,817 shift cycles in place of 1,815 (Oranmore-RGX Specification, Release 2.0).
+
+Release 2.1
+-----------
+
+Release 2.1 has the function, registers, ports, outline, floorplan and power grid of release 2.0, and ``ID`` still reads ``0x52475804``, so software cannot tell 2.1 from 2.0. Its layouts are new, so every mask is new. Each lane's 18 SRAM clock pins are now gated, each clocked only in a cycle with an access on its port, which cuts the block's workload power by about 45% (Oranmore-RGX Specification, Release 2.1).
+
+.. list-table:: Workload power, SS-built layouts at the typical corner (mW)
+   :header-rows: 1
+
+   * - figure
+     - 2.0, 1 GHz
+     - 2.1, 1 GHz
+     - 2.0, 850 MHz
+     - 2.1, 850 MHz
+   * - one lane
+     - 79.4
+     - POWER_LANE_GHZ
+     - 71.2
+     - POWER_LANE_850
+   * - block
+     - 647.1
+     - POWER_TOP_GHZ
+     - 579.4
+     - POWER_TOP_850
+
+The figures are estimates. The block's figure takes each lane at its own sign-off figure from the lane's workload run and adds the top's own cells from the top's workload run. The SRAM macros have a typical view only, their clock pins' energy comes from that view, and their other power is the fixed figure of the limits (2.0 mW for each 128x64 and 3.5 mW for each 256x128 macro). The drop analysis uses the same figures.
+
+Each lane's clock pin now sees one buffer (3.4 fF in the SS view, where the 2.0 pin took 20.3 fF), so the block's clock reaches the lane pins about 13 ps earlier and the lanes' own insertion grows by about as much. During scan shift the SRAM clock gates are open and the macros stay disabled, as in 2.0.
 
 Clocks and resets
 -----------------

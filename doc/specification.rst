@@ -1037,14 +1037,20 @@ Copy steps take 46.7% of the cycles in this run, which is why the table split sa
 Enable timing
 ~~~~~~~~~~~~~
 
-A gate checks its enable against its own clock pin, which is earlier than the macro pin by the gate's delay. On the 2.0 lane the read enables met ``ren_in`` with 193 ps of slack at SS at 1 GHz, the write enables ``wen_in`` with 407 ps and the table enables ``ce_in`` with 484 ps. The gates' own setup at SS is 40 to 150 ps depending on size (70 ps for ``ICGx3``), against the macros' 55 ps, so the read enables keep about 140 ps at the gates. The table enables are now a register and an OR gate. No enable is a multicycle or false path.
+A gate checks its enable against its own clock pin, which is earlier than the macro pin by the gate's delay. On the 2.0 lane the read enables met ``ren_in`` with 193 ps of slack at SS at 1 GHz, the write enables ``wen_in`` with 407 ps and the table enables ``ce_in`` with 484 ps. The gates' own setup at SS is 40 to 150 ps depending on size (70 ps for ``ICGx3``), against the macros' 55 ps, so the read enables keep less at the gates than at the macros. On the trial lane every gate enable kept at least 125 ps at SS and 68 ps of hold at FF (run r24). The table enables are now a register and an OR gate. No enable is a multicycle or false path.
 
 Clock tree through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The gates stand where release 2.0 had one buffer a macro. Each gate is taken off the clock before the tree is built, moved beside its pin, and fed from the macros' own branch afterwards. The branch buffer at the middle of the gates drives one buffer for each bank's pair of macros and one for the two tables, and each of those drives its gates. A gate fed straight from the branch over 50 um of wire had too much wire delay, which scales less from SS to FF than cell delay, so the far banks led by 34 to 36 ps at SS and only 10.9 ps at FF (run r24). Each group's buffer and gates are sized together, from the kit's ten gate sizes, for a lead of 20 to 30 ps over the lane's mean flop arrival at SS and at least 12 ps at FF. The choice keeps 1 ps inside the window at SS and 2 ps at FF, and leaves each gate a size on either side. The routed wires move the flops' tree more than the branch, so the lane has an aim stage after routing that sizes the gates again on extracted wires, and only the gates move. Release 1.2 (Clock corrections) tried sizing the macro feeds again on routed wires and dropped it, because the flat leads moved further from the window. With the gates, one buffer feeds a group and each gate drives one pin, so a gate's new size moves only its own pin. The 2.1 stage leaves the group buffers alone, since a new buffer reroutes the macros' branch, reads the extraction again after each change, and keeps 1 ps inside the window. The flat clock report reads the leads of every lane at both corners.
 
-At the top the latest lane clock pin must arrive within 280 ps at SS. In release 2.0 it read 288.0 ps in flat timing with the 5% late derate, which is 275.7 ps without it. The column taps had been sized to bring each column to the columns' mean. Each tap now takes its fastest size first, and the other columns are brought to the latest of them. A larger trunk buffer does not help, since ``BUFx24`` is slower than ``BUFx16f`` below about 65 fF of load, and the trunk's stages drive 15 to 50 fF.
+At the top the latest lane clock pin must arrive within 280 ps at SS. In release 2.0 it read 288.0 ps in flat timing with the 5% late derate, which is 275.7 ps without it. Each column tap drove two lane clock pins of 20.3 fF each, most of it the lane's own port net, which ran 130 um of wire to three root buffers of the lane's tree and to the macros' branch buffer. A ``BUFx12f`` at the lane's clock pin now drives those four, so the pin takes 3.4 fF and the tap drives two such pins and its wire. The buffer adds about 18 ps inside the lane, and the lane pins arrive about 14 ps earlier. The column taps also take their fastest size first, and the other columns are brought to the latest of them. A larger trunk buffer does not help, since ``BUFx24`` is slower than ``BUFx16f`` below about 65 fF of load, and the trunk's stages drive 15 to 50 fF.
+
+The lane's depth below its pin grows by the buffer and stays within the Clock section's 220 ps.
+
+The top's sinks are now aimed at the lanes' mean sink arrival, where they led it by 10 ps. The lead served the far lanes' scan inputs, which the stage registers of release 2.0 took over, and it placed the top's port reference 10 to 13 ps before the flat one. The feedthrough inputs, which pass three to five hold cells at the top, then met setup at the top and missed it by up to 8 ps in flat timing (run r24).
+
+The ECO stage used to take hold cells off the paths that missed setup only. It now takes them off every path within 20 ps of setup and repairs hold again on the extracted wires, since the earlier stages repair hold with an 8 ps margin on estimated wires and the aim stage moves the top's sinks after them.
 
 Sizes
 -----
