@@ -18,6 +18,9 @@ SIM_VERILATE  = $(SIM) verilate
 SIM_VERILATE_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS)
 SIM_FLAGS          = --timescale 1ns/1ps --threads $(THREADS)
 
+# $(call SIM_DEFINE,NAME) is the file-list line that defines a macro for every source after it.
+SIM_DEFINE = +define+$(1)
+
 # $(call SIM_BUILD,TOP,FILE_LIST,FOLDER) builds the two-state executable FOLDER/TOP.
 SIM_BUILD = $(SIM_VERILATE) $(SIM_VERILATE_FLAGS) --top-module $(1) -Mdir $(3)/obj -o ../$(1) -f $(2)
 
