@@ -238,11 +238,11 @@ BENCH_FREE := $(BENCH_BUILD)/clocks-free
 
 $(BENCH_FREE)/top.f: $(BENCH_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH)
 	mkdir -p $(@D)
-	printf '%s\n' +define+RGX_MACRO_CLOCKS_FREE $(BENCH_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH) > $@
+	printf '%s\n' $(call SIM_DEFINE,RGX_MACRO_CLOCKS_FREE) $(BENCH_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH) > $@
 
 $(BENCH_FREE)/lane.f: $(BENCH_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH)
 	mkdir -p $(@D)
-	printf '%s\n' +define+RGX_MACRO_CLOCKS_FREE $(BENCH_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH) > $@
+	printf '%s\n' $(call SIM_DEFINE,RGX_MACRO_CLOCKS_FREE) $(BENCH_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH) > $@
 
 .PHONY: bench-clocks-free
 bench-clocks-free: $(BENCH_FREE)/top.f $(BENCH_FREE)/lane.f $(BENCH_CASES)

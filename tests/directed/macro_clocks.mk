@@ -127,11 +127,11 @@ $(MACRO_CLOCKS_BUILD)/bad-%/rtl/common/rgx_regfile_ram.sv: $(BENCH_LANE_RTL) $(B
 	test "$$(diff -r rtl $(MACRO_CLOCKS_BUILD)/bad-$*/rtl | grep -c '^>')" -eq $(MACRO_CLOCKS_LINES_$*)
 
 $(MACRO_CLOCKS_BUILD)/bad-%/free-lane.f: $(MACRO_CLOCKS_BUILD)/bad-%/rtl/common/rgx_regfile_ram.sv $(BENCH_MODELS) $(LANE_BENCH)
-	printf '%s\n' +define+RGX_MACRO_CLOCKS_FREE $(BENCH_MODELS) $(addprefix $(@D)/,$(BENCH_LANE_RTL)) \
+	printf '%s\n' $(call SIM_DEFINE,RGX_MACRO_CLOCKS_FREE) $(BENCH_MODELS) $(addprefix $(@D)/,$(BENCH_LANE_RTL)) \
 	  $(LANE_BENCH) > $@
 
 $(MACRO_CLOCKS_BUILD)/bad-%/free-top.f: $(MACRO_CLOCKS_BUILD)/bad-%/rtl/common/rgx_regfile_ram.sv $(BENCH_MODELS) $(TOP_BENCH)
-	printf '%s\n' +define+RGX_MACRO_CLOCKS_FREE $(BENCH_MODELS) $(addprefix $(@D)/,$(BENCH_TOP_RTL)) \
+	printf '%s\n' $(call SIM_DEFINE,RGX_MACRO_CLOCKS_FREE) $(BENCH_MODELS) $(addprefix $(@D)/,$(BENCH_TOP_RTL)) \
 	  $(TOP_BENCH) > $@
 
 $(MACRO_CLOCKS_BUILD)/bad-%/gated-lane.f: $(MACRO_CLOCKS_BUILD)/bad-%/rtl/common/rgx_regfile_ram.sv $(BENCH_MODELS) $(LANE_BENCH)
@@ -144,11 +144,11 @@ $(MACRO_CLOCKS_BUILD)/bad-%/gated-top.f: $(MACRO_CLOCKS_BUILD)/bad-%/rtl/common/
 
 $(MACRO_CLOCKS_BUILD)/free/lane.f: $(BENCH_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH)
 	mkdir -p $(@D)
-	printf '%s\n' +define+RGX_MACRO_CLOCKS_FREE $(BENCH_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH) > $@
+	printf '%s\n' $(call SIM_DEFINE,RGX_MACRO_CLOCKS_FREE) $(BENCH_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH) > $@
 
 $(MACRO_CLOCKS_BUILD)/free/top.f: $(BENCH_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH)
 	mkdir -p $(@D)
-	printf '%s\n' +define+RGX_MACRO_CLOCKS_FREE $(BENCH_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH) > $@
+	printf '%s\n' $(call SIM_DEFINE,RGX_MACRO_CLOCKS_FREE) $(BENCH_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH) > $@
 
 # $(call macro_clocks_survey,COMMAND,RUNS,LOG_FOLDER,PERIOD_NS) runs as bench_judge does, and
 # never stops. It lists in LOG_FOLDER/failed each run that ended with a BENCH FAIL line. A
