@@ -52,6 +52,7 @@ set scan_band 10.0                    ;# um, height of one pass of the walk
 set scan_last_avoid {sync.*meta}      ;# first synchroniser stages
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_span 0                      ;# no bound, the lane is 104 x 143 um
 
 # UNITS
 set dfa_core_regexp {^u_dfa\.}

@@ -61,6 +61,7 @@ set scan_band 10.0
 set scan_last_avoid {sync.*meta}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_span 80.0                   ;# um of width plus height; a 2.1 tree buffer with 20 loads over 207 um gave 447 ps of slew
 set scan_stage_regexp {^scan_(in|out)_stage\\?\[}  ;# a register at each end of every lane chain
 set scan_stage_count 32
 

@@ -183,6 +183,6 @@ close $out
 source flow/buffer_tree.tcl
 set scan_enable [[$block findBTerm scan_en] getNet]
 $scan_enable setDoNotTouch 0
-build_buffer_tree $scan_enable $scan_enable_fanout $scan_enable_buffer scan_en_tree
+build_buffer_tree $scan_enable $scan_enable_fanout $scan_enable_buffer scan_en_tree $scan_enable_span
 
 save_stage scan_stitch
