@@ -1,45 +1,45 @@
 name,figure,value
 rgx_lane,bench_match_latency,6
-rgx_lane,cell_area_um2,3112.95
+rgx_lane,cell_area_um2,3181.06
 rgx_lane,core_area_um2,14780.6
 rgx_lane,die_area_um2,14780.6
 rgx_lane,excepted_endpoints,0
 rgx_lane,exceptions,2
-rgx_lane,hold_slack_ns,0.006421
+rgx_lane,hold_slack_ns,0.007174
 rgx_lane,period_ns,1.1765
-rgx_lane,power_mw,71.1828
-rgx_lane,setup_slack_ns,0.034587
-rgx_lane,synth_cells,16208
-rgx_lane,timed_endpoints,17282
-rgx_lane,wire_length_um,198967
+rgx_lane,power_mw,40.0302
+rgx_lane,setup_slack_ns,0.04079
+rgx_lane,synth_cells,16692
+rgx_lane,timed_endpoints,17324
+rgx_lane,wire_length_um,186214
 rgx_lane_ghz,bench_match_latency,6
-rgx_lane_ghz,cell_area_um2,3112.95
+rgx_lane_ghz,cell_area_um2,3181.06
 rgx_lane_ghz,core_area_um2,14780.6
 rgx_lane_ghz,die_area_um2,14780.6
 rgx_lane_ghz,excepted_endpoints,0
 rgx_lane_ghz,exceptions,2
-rgx_lane_ghz,hold_slack_ns,0.006421
+rgx_lane_ghz,hold_slack_ns,0.007174
 rgx_lane_ghz,period_ns,1
-rgx_lane_ghz,power_mw,79.4297
-rgx_lane_ghz,setup_slack_ns,0.034587
-rgx_lane_ghz,synth_cells,16208
-rgx_lane_ghz,timed_endpoints,17282
-rgx_lane_ghz,wire_length_um,198967
+rgx_lane_ghz,power_mw,42.7938
+rgx_lane_ghz,setup_slack_ns,0.04079
+rgx_lane_ghz,synth_cells,16692
+rgx_lane_ghz,timed_endpoints,17324
+rgx_lane_ghz,wire_length_um,186214
 rgx_top,bench_cycles,5686
 rgx_top,bench_text_gbps,9.801
-rgx_top,cell_area_um2,5266.59
+rgx_top,cell_area_um2,5353.95
 rgx_top,core_area_um2,163409
 rgx_top,die_area_um2,163409
 rgx_top,excepted_endpoints,336
 rgx_top,exceptions,8
-rgx_top,hold_slack_ns,0.007153
-rgx_top,max_delays_ns,16.4575
+rgx_top,hold_slack_ns,0.002633
+rgx_top,max_delays_ns,16.4766
 rgx_top,period_ns,1.1765
-rgx_top,power_mw,579.412
-rgx_top,setup_slack_ns,0.187193
+rgx_top,power_mw,330.299
+rgx_top,setup_slack_ns,0.187956
 rgx_top,synth_cells,20919
-rgx_top,timed_endpoints,40182
-rgx_top,wire_length_um,403014
+rgx_top,timed_endpoints,40178
+rgx_top,wire_length_um,403564
 rgx_top_eco1,bench_cycles,5686
 rgx_top_eco1,bench_text_gbps,9.801
 rgx_top_eco1,cell_area_um2,5171.74
@@ -72,16 +72,16 @@ rgx_top_eco2,timed_endpoints,40038
 rgx_top_eco2,wire_length_um,398982
 rgx_top_ghz,bench_cycles,5686
 rgx_top_ghz,bench_text_gbps,11.526
-rgx_top_ghz,cell_area_um2,5266.59
+rgx_top_ghz,cell_area_um2,5353.95
 rgx_top_ghz,core_area_um2,163409
 rgx_top_ghz,die_area_um2,163409
 rgx_top_ghz,excepted_endpoints,336
 rgx_top_ghz,exceptions,8
-rgx_top_ghz,hold_slack_ns,0.007153
-rgx_top_ghz,max_delays_ns,16.281
+rgx_top_ghz,hold_slack_ns,0.002633
+rgx_top_ghz,max_delays_ns,16.3001
 rgx_top_ghz,period_ns,1
-rgx_top_ghz,power_mw,647.108
-rgx_top_ghz,setup_slack_ns,0.010693
+rgx_top_ghz,power_mw,354.147
+rgx_top_ghz,setup_slack_ns,0.011456
 rgx_top_ghz,synth_cells,20919
-rgx_top_ghz,timed_endpoints,40182
-rgx_top_ghz,wire_length_um,403014
+rgx_top_ghz,timed_endpoints,40178
+rgx_top_ghz,wire_length_um,403564
