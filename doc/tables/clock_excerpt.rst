@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from excerpt.tsv; regenerate, do not edit.
 
-.. list-table:: clk at u_lane0's clock pin and macro clock pins, flat, late arrivals (run r23)
+.. list-table:: clk at u_lane0's clock pin and macro clock pins, flat, late arrivals (run r25)
    :header-rows: 1
 
    * - pin
@@ -9,97 +9,97 @@
      - lead SS (ps)
      - lead FF (ps)
    * - ``u_lane0/clk``
-     - 279.6
-     - 192.9
+     - 249.1
+     - 168.5
      - \-
      - \-
    * - ``u_lane0/g_bank[0].u_history.u_macro/rclk``
-     - 422.1
-     - 278.3
-     - 31.3
-     - 16.5
+     - 433.5
+     - 282.6
+     - 22.0
+     - 15.3
    * - ``u_lane0/g_bank[0].u_history.u_macro/wclk``
-     - 421.5
-     - 277.6
-     - 31.9
-     - 17.2
+     - 433.3
+     - 282.4
+     - 22.2
+     - 15.5
    * - ``u_lane0/g_bank[0].u_state.u_macro/rclk``
-     - 421.0
-     - 277.2
-     - 32.4
-     - 17.6
+     - 433.2
+     - 282.3
+     - 22.3
+     - 15.6
    * - ``u_lane0/g_bank[0].u_state.u_macro/wclk``
-     - 420.3
-     - 276.6
-     - 33.1
-     - 18.2
-   * - ``u_lane0/g_bank[1].u_history.u_macro/rclk``
-     - 435.1
-     - 281.1
-     - 18.3
-     - 13.7
-   * - ``u_lane0/g_bank[1].u_history.u_macro/wclk``
-     - 434.4
-     - 280.5
-     - 19.0
-     - 14.4
-   * - ``u_lane0/g_bank[1].u_state.u_macro/rclk``
-     - 432.9
-     - 278.9
-     - 20.5
-     - 15.9
-   * - ``u_lane0/g_bank[1].u_state.u_macro/wclk``
-     - 433.0
-     - 279.0
-     - 20.4
-     - 15.8
-   * - ``u_lane0/g_bank[2].u_history.u_macro/rclk``
-     - 434.3
-     - 280.3
-     - 19.1
-     - 14.5
-   * - ``u_lane0/g_bank[2].u_history.u_macro/wclk``
      - 433.7
-     - 279.6
-     - 19.7
-     - 15.2
-   * - ``u_lane0/g_bank[2].u_state.u_macro/rclk``
-     - 433.4
-     - 279.4
-     - 20.0
+     - 282.6
+     - 21.8
+     - 15.3
+   * - ``u_lane0/g_bank[1].u_history.u_macro/rclk``
+     - 432.6
+     - 280.4
+     - 22.9
+     - 17.5
+   * - ``u_lane0/g_bank[1].u_history.u_macro/wclk``
+     - 432.5
+     - 280.3
+     - 23.0
+     - 17.6
+   * - ``u_lane0/g_bank[1].u_state.u_macro/rclk``
+     - 432.6
+     - 280.3
+     - 22.9
+     - 17.6
+   * - ``u_lane0/g_bank[1].u_state.u_macro/wclk``
+     - 432.5
+     - 280.3
+     - 23.0
+     - 17.6
+   * - ``u_lane0/g_bank[2].u_history.u_macro/rclk``
+     - 431.9
+     - 282.5
+     - 23.6
      - 15.4
-   * - ``u_lane0/g_bank[2].u_state.u_macro/wclk``
-     - 432.7
-     - 278.7
-     - 20.7
-     - 16.1
-   * - ``u_lane0/g_bank[3].u_history.u_macro/rclk``
-     - 425.0
-     - 280.8
-     - 28.4
-     - 14.0
-   * - ``u_lane0/g_bank[3].u_history.u_macro/wclk``
-     - 424.4
-     - 280.2
-     - 29.1
-     - 14.7
-   * - ``u_lane0/g_bank[3].u_state.u_macro/rclk``
-     - 423.1
-     - 278.9
-     - 30.3
-     - 15.9
-   * - ``u_lane0/g_bank[3].u_state.u_macro/wclk``
-     - 423.2
-     - 279.1
-     - 30.2
+   * - ``u_lane0/g_bank[2].u_history.u_macro/wclk``
+     - 431.6
+     - 282.3
+     - 24.0
+     - 15.6
+   * - ``u_lane0/g_bank[2].u_state.u_macro/rclk``
+     - 431.4
+     - 282.1
+     - 24.1
      - 15.8
+   * - ``u_lane0/g_bank[2].u_state.u_macro/wclk``
+     - 435.4
+     - 283.6
+     - 20.2
+     - 14.3
+   * - ``u_lane0/g_bank[3].u_history.u_macro/rclk``
+     - 433.4
+     - 282.1
+     - 22.1
+     - 15.8
+   * - ``u_lane0/g_bank[3].u_history.u_macro/wclk``
+     - 433.4
+     - 282.1
+     - 22.1
+     - 15.8
+   * - ``u_lane0/g_bank[3].u_state.u_macro/rclk``
+     - 433.1
+     - 281.7
+     - 22.5
+     - 16.2
+   * - ``u_lane0/g_bank[3].u_state.u_macro/wclk``
+     - 433.2
+     - 281.8
+     - 22.4
+     - 16.1
    * - ``u_lane0/g_table[0].u_table.u_macro/clk``
-     - 436.3
-     - 277.0
-     - 17.1
-     - 17.8
+     - 433.0
+     - 281.6
+     - 22.6
+     - 16.3
    * - ``u_lane0/g_table[1].u_table.u_macro/clk``
-     - 436.7
-     - 277.4
-     - 16.7
-     - 17.4
+     - 434.1
+     - 282.3
+     - 21.5
+     - 15.6

@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from lanes.tsv; regenerate, do not edit.
 
-.. list-table:: clk at each lane, flat, late arrivals (run r23)
+.. list-table:: clk at each lane, flat, late arrivals (run r25)
    :header-rows: 1
 
    * - placement
@@ -11,58 +11,58 @@
      - macro lead SS (ps)
      - macro lead FF (ps)
    * - ``u_lane0``
-     - 279.6
-     - 192.9
-     - 438.5 to 463.8
-     - 283.1 to 301.6
-     - 16.7 to 33.1
-     - 13.7 to 18.2
+     - 249.1
+     - 168.5
+     - 439.5 to 465.0
+     - 286.0 to 304.2
+     - 20.2 to 24.1
+     - 14.3 to 17.6
    * - ``u_lane1``
-     - 279.5
-     - 192.8
-     - 438.4 to 463.6
-     - 283.0 to 301.5
-     - 16.7 to 33.1
-     - 13.7 to 18.2
+     - 249.1
+     - 168.5
+     - 439.6 to 465.1
+     - 286.0 to 304.2
+     - 20.2 to 24.1
+     - 14.3 to 17.6
    * - ``u_lane2``
-     - 279.2
-     - 192.6
-     - 438.2 to 463.5
-     - 282.9 to 301.5
-     - 16.7 to 33.0
-     - 13.6 to 18.2
+     - 249.7
+     - 169.1
+     - 440.3 to 465.8
+     - 286.6 to 304.8
+     - 20.2 to 24.1
+     - 14.3 to 17.6
    * - ``u_lane3``
-     - 278.8
-     - 192.3
-     - 437.8 to 463.0
-     - 282.5 to 301.0
-     - 16.7 to 33.0
-     - 13.7 to 18.2
+     - 249.8
+     - 169.2
+     - 440.3 to 465.9
+     - 286.7 to 304.9
+     - 20.2 to 24.1
+     - 14.3 to 17.6
    * - ``u_lane4``
-     - 287.1
-     - 200.4
-     - 445.6 to 470.9
-     - 290.7 to 309.2
-     - 16.8 to 33.2
-     - 13.7 to 18.2
+     - 247.4
+     - 166.2
+     - 443.7 to 469.2
+     - 287.1 to 305.3
+     - 20.2 to 24.1
+     - 14.3 to 17.7
    * - ``u_lane5``
-     - 286.8
-     - 200.1
-     - 445.2 to 470.6
-     - 290.3 to 308.9
-     - 16.8 to 33.2
-     - 13.7 to 18.2
+     - 244.3
+     - 163.0
+     - 439.6 to 465.1
+     - 283.1 to 301.3
+     - 20.2 to 24.1
+     - 14.3 to 17.6
    * - ``u_lane6``
-     - 288.0
-     - 201.4
-     - 446.6 to 471.9
-     - 291.7 to 310.2
-     - 16.8 to 33.2
-     - 13.6 to 18.2
+     - 247.3
+     - 167.1
+     - 438.4 to 463.9
+     - 284.7 to 302.9
+     - 20.2 to 24.1
+     - 14.3 to 17.6
    * - ``u_lane7``
-     - 287.8
-     - 201.2
-     - 446.4 to 471.7
-     - 291.5 to 310.1
-     - 16.8 to 33.2
-     - 13.6 to 18.2
+     - 247.4
+     - 167.1
+     - 438.4 to 463.9
+     - 284.7 to 302.9
+     - 20.2 to 24.1
+     - 14.3 to 17.6

@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from summary.tsv; regenerate, do not edit.
 
-.. list-table:: clk insertion and skew, flat, late arrivals (run r23)
+.. list-table:: clk insertion and skew, flat, late arrivals (run r25)
    :header-rows: 1
 
    * - clk figure (ps)
@@ -8,42 +8,42 @@
      - FF
      - plan
    * - lane clock pins
-     - 278.8 to 288.0
-     - 192.3 to 201.4
+     - 244.3 to 249.8
+     - 163.0 to 169.2
      - 280 or less at SS
    * - spread of the lane clock pins
-     - 9.2
-     - 9.1
+     - 5.5
+     - 6.2
      - 15 or less at SS
    * - deepest lane flop below its lane's pin
-     - 184.3
-     - 108.9
+     - 221.8
+     - 139.1
      - 220 or less at SS
    * - flop spread in one lane
-     - 25.3
-     - 18.6
+     - 25.5
+     - 18.2
      - 40 or less
    * - macro lead on the lane's mean flop
-     - 16.7 to 33.2
-     - 13.6 to 18.2
+     - 20.2 to 24.1
+     - 14.3 to 17.7
      - 20 to 30 at SS, 12 or more at FF
    * - top's own sinks
-     - 431.8 to 462.9
-     - 270.8 to 292.1
+     - 437.4 to 492.9
+     - 270.7 to 316.8
      - \-
    * - top's mean sink from the lanes' mean
-     - 10.5
-     - 18.6
+     - 3.9
+     - 14.0
      - 25 or less
    * - flat insertion, every flop and macro pin
-     - 419.6 to 471.9
-     - 270.8 to 310.2
+     - 430.3 to 492.9
+     - 270.7 to 316.8
      - plan 520, limit 595
    * - flat skew, with the macro pins
-     - 52.3
-     - 39.4
+     - 62.7
+     - 46.1
      - plan 80, limit 100
    * - flat skew over flops alone
-     - 40.1
-     - 39.4
+     - 55.5
+     - 46.1
      - \-

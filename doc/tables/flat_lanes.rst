@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from lanes.tsv; regenerate, do not edit.
 
-.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r23)
+.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r25)
    :header-rows: 1
 
    * - placement
@@ -11,58 +11,58 @@
      - hold FF (ps)
      - at pin
    * - ``u_lane0``
-     - 279.6
-     - 192.9
-     - 306.8
+     - 249.1
+     - 168.5
+     - 292.9
      - ``in_ready``
-     - 19.0
+     - 25.6
      - ``sts_page_done``
    * - ``u_lane1``
-     - 279.5
-     - 192.8
-     - 294.2
-     - ``rst_n``
-     - 23.2
+     - 249.1
+     - 168.5
+     - 393.7
+     - ``in_ready``
+     - 28.9
      - ``sts_page_done``
    * - ``u_lane2``
-     - 279.2
-     - 192.6
-     - 303.2
+     - 249.7
+     - 169.1
+     - 297.0
      - ``in_ready``
-     - 43.5
-     - ``in_data[44]``
+     - 41.0
+     - ``out_data[34]``
    * - ``u_lane3``
-     - 278.8
-     - 192.3
-     - 393.8
-     - ``out_valid``
-     - 31.1
-     - ``out_data[28]``
+     - 249.8
+     - 169.2
+     - 298.1
+     - ``in_ready``
+     - 29.5
+     - ``out_data[9]``
    * - ``u_lane4``
-     - 287.1
-     - 200.4
-     - 302.2
-     - ``rst_n``
-     - 52.2
-     - ``in_data[36]``
+     - 247.4
+     - 166.2
+     - 284.1
+     - ``in_ready``
+     - 48.5
+     - ``in_data[61]``
    * - ``u_lane5``
-     - 286.8
-     - 200.1
-     - 299.5
-     - ``rst_n``
-     - 53.1
-     - ``in_data[21]``
+     - 244.3
+     - 163.0
+     - 284.5
+     - ``in_ready``
+     - 56.5
+     - ``in_data[58]``
    * - ``u_lane6``
-     - 288.0
-     - 201.4
-     - 184.4
-     - ``in_ready``
-     - 43.5
-     - ``in_data[63]``
+     - 247.3
+     - 167.1
+     - 219.7
+     - ``rst_n``
+     - 48.9
+     - ``in_data[11]``
    * - ``u_lane7``
-     - 287.8
-     - 201.2
-     - 226.6
-     - ``in_ready``
-     - 40.0
+     - 247.4
+     - 167.1
+     - 216.8
+     - ``rst_n``
+     - 45.4
      - ``in_data[39]``

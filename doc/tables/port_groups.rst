@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from port_groups.tsv; regenerate, do not edit.
 
-.. list-table:: Worst path of each lane port group in all eight lanes, flat, functional mode (run r23)
+.. list-table:: Worst path of each lane port group in all eight lanes, flat, functional mode (run r25)
    :header-rows: 1
 
    * - group
@@ -12,127 +12,127 @@
      - lane's part (ps)
    * - in
      - setup SS
-     - 427.9
+     - 451.8
      - ``g_column[3].u_drop.g_channel[1].u_channel.link_valid``
-     - ``u_lane7/u_parser.slot[0][64]``
-     - 220.9
-     - 282.3
+     - ``u_lane7/u_parser.slot[0][1]``
+     - 225.7
+     - 229.8
    * - in
      - hold FF
-     - 40.0
-     - ``g_column[3].u_drop.g_channel[1].u_channel.link_data[39]``
-     - ``u_lane7/u_parser.slot[0][39]``
-     - 42.0
-     - 51.8
+     - 41.1
+     - ``g_column[0].u_drop.g_channel[0].u_channel.link_data[47]``
+     - ``u_lane0/u_parser.slot[1][47]``
+     - 42.6
+     - 50.5
    * - ``in_ready``
      - setup SS
-     - 184.4
+     - 265.4
      - ``u_lane6/u_parser.in_ready``
-     - ``g_column[3].u_drop.g_channel[0].u_channel.link_data[34]``
-     - 593.2
-     - 115.6
+     - ``g_column[3].u_drop.g_channel[0].u_channel.link_data[11]``
+     - 519.5
+     - 120.0
    * - ``in_ready``
      - hold FF
-     - 34.6
+     - 44.8
      - ``u_lane0/u_parser.in_ready``
      - ``u_return_path.g_lane[0].g_stage[0].held[3]``
-     - 18.9
-     - 48.4
+     - 21.2
+     - 50.6
    * - out
      - setup SS
-     - 259.2
-     - ``u_lane7/u_reporter.out_valid``
-     - ``g_link[7].g_relay[3].u_relay.out_data[6]``
-     - 507.0
-     - 129.8
+     - 332.2
+     - ``u_lane5/u_reporter.out_valid``
+     - ``g_link[5].g_relay[2].u_relay.out_data[13]``
+     - 445.1
+     - 122.7
    * - out
      - hold FF
-     - 30.3
-     - ``u_lane1/u_reporter.out_data[20]``
-     - ``g_link[1].g_relay[0].u_relay.skid_data[20]``
-     - 15.2
-     - 48.3
+     - 29.5
+     - ``u_lane3/u_reporter.out_data[9]``
+     - ``g_link[3].g_relay[1].u_relay.skid_data[9]``
+     - 13.2
+     - 45.6
    * - ``out_ready``
      - setup SS
-     - 228.4
+     - 247.5
      - ``g_link[6].g_relay[3].u_relay.in_ready``
-     - ``u_lane6/u_replay.credit[3]``
-     - 300.0
-     - 378.0
+     - ``u_lane6/u_replay.credit[2]``
+     - 277.8
+     - 366.1
    * - ``out_ready``
      - hold FF
-     - 68.4
+     - 50.9
      - ``g_link[3].g_relay[1].u_relay.in_ready``
      - ``u_lane3/u_reporter.page_error``
-     - 51.2
-     - 69.3
+     - 49.8
+     - 52.7
    * - tbl
      - setup SS
-     - 426.0
+     - 366.6
      - ``u_table_broadcast.tbl_valid[2]``
-     - ``u_lane5/u_dfa.tbl_data_q[19]``
-     - 220.9
-     - 262.8
+     - ``u_lane5/u_dfa.tbl_addr_q[2]``
+     - 336.7
+     - 201.2
    * - tbl
      - hold FF
-     - 48.1
-     - ``u_table_broadcast.tbl_data[100]``
-     - ``u_lane6/u_dfa.tbl_data_q[4]``
-     - 48.4
-     - 53.7
+     - 49.7
+     - ``u_table_broadcast.tbl_addr[45]``
+     - ``u_lane6/u_dfa.tbl_addr_q[6]``
+     - 46.5
+     - 49.4
    * - sts
      - setup SS
-     - 299.3
-     - ``u_lane7/sts_idle``
-     - ``u_return_path.g_lane[7].g_stage[3].held[2]``
-     - 475.9
-     - 114.1
+     - 395.4
+     - ``u_lane6/u_reporter.page_error``
+     - ``u_return_path.g_lane[6].g_stage[3].held[0]``
+     - 339.7
+     - 152.7
    * - sts
      - hold FF
-     - 19.0
+     - 25.6
      - ``u_lane0/u_reporter.page_done``
      - ``u_return_path.g_lane[0].g_stage[0].held[1]``
-     - 1.0
-     - 50.5
+     - 0.7
+     - 53.3
    * - ``scan_in``
      - setup SS
-     - 215.9
-     - ``scan_in_stage[12]``
-     - ``u_lane6/spare_15_flop``
-     - 523.2
-     - 166.5
+     - 316.5
+     - ``scan_in_stage[15]``
+     - ``u_lane7/spare_17_flop``
+     - 458.3
+     - 133.2
    * - ``scan_in``
-     - hold FF
-     - 56.9
-     - ``scan_in_stage[3]``
-     - ``u_lane1/spare_27_flop``
-     - 47.0
-     - 62.9
-   * - ``scan_out``
-     - setup SS
-     - 288.3
-     - ``u_lane7/u_dfa.tbl_data_q[22]``
-     - ``scan_out_stage[14]``
-     - 425.8
-     - 164.1
-   * - ``scan_out``
      - hold FF
      - 45.7
-     - ``u_lane0/u_reporter.page_error``
-     - ``scan_out_stage[1]``
-     - 27.3
-     - 47.4
+     - ``scan_in_stage[3]``
+     - ``u_lane1/spare_17_flop``
+     - 45.2
+     - 56.1
+   * - ``scan_out``
+     - setup SS
+     - 242.5
+     - ``u_lane7/u_dfa.tbl_data_q[22]``
+     - ``scan_out_stage[14]``
+     - 492.5
+     - 157.8
+   * - ``scan_out``
+     - hold FF
+     - 57.2
+     - ``u_lane1/u_reporter.out_data[54]``
+     - ``scan_out_stage[3]``
+     - 24.6
+     - 56.2
    * - ``rst_n``
      - setup SS
-     - 229.5
+     - 216.8
      - ``u_reset_stage3.held``
-     - ``u_lane7/u_replay.copy_left[8]``
-     - 400.3
-     - 285.0
+     - ``u_lane7/u_parser.produced[8]``
+     - 405.7
+     - 283.3
    * - ``rst_n``
      - hold FF
-     - 121.5
-     - ``u_reset_stage1.held``
-     - ``u_lane2/u_replay.copy_source[2]``
-     - 102.9
-     - 67.7
+     - 103.2
+     - ``u_reset_stage0.held``
+     - ``u_lane0/u_parser.literal_count[12]``
+     - 87.2
+     - 61.9
