@@ -451,11 +451,11 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - medium
      - The edge count is the test of the gate enables. Surviving enable mutants of the command's draw are listed with it.
      - ``bench-macro-clocks``, ``bench-macro-clocks-bad``
-     - see run r24
+     - no enable mutant survived the command's draws. It set aside the top's mutant 13 (a lane table gate's test enable inverted, which holds the gate open and changes only power), the kind that the table-gate broken copy shows failing the edge count. It also set aside the lane's mutant 7 (``~scan_en`` held at 1 in a table's ``ce_in``), which enables the table during scan shift only; no run shifts against the arrays, and this is listed in the README
    * - R69
      - The lane's clock pin took 20.3 fF, most of it the lane's port net to three root buffers and the macros' branch buffer, and each column tap at the top drove two such pins. The latest lane pin read 288.0 ps in flat timing in 2.0 against the 280 ps budget, and fastest-first taps alone gained 1.4 ps.
      - medium
-     - A ``BUFx12f`` at the lane's clock pin drives the whole lane tree, so the pin takes 3.4 fF, and the lane's depth below its pin stays within its 220 ps (Specification, Release 2.1).
+     - A ``BUFx12f`` at the lane's clock pin drives the whole lane tree, so the pin takes 3.4 fF. The lane's depth below its pin grows by the buffer, to 221.8 ps against its own 220 ps on the signed layouts, while the pins arrive 38 ps earlier (Specification, Release 2.1).
      - the flat clock report's lane pin and depth figures
      - see run r24
    * - R70

@@ -96,18 +96,18 @@ Release 2.1 has the function, registers, ports, outline, floorplan and power gri
      - 2.1, 850 MHz
    * - one lane
      - 79.4
-     - POWER_LANE_GHZ
+     - 42.8
      - 71.2
-     - POWER_LANE_850
+     - 40.0
    * - block
      - 647.1
-     - POWER_TOP_GHZ
+     - 354.2
      - 579.4
-     - POWER_TOP_850
+     - 330.3
 
 The figures are estimates. The block's figure takes each lane at its own sign-off figure from the lane's workload run and adds the top's own cells from the top's workload run. The SRAM macros have a typical view only, their clock pins' energy comes from that view, and their other power is the fixed figure of the limits (2.0 mW for each 128x64 and 3.5 mW for each 256x128 macro). The drop analysis uses the same figures.
 
-Each lane's clock pin now sees one buffer (3.4 fF in the SS view, where the 2.0 pin took 20.3 fF), so the block's clock reaches the lane pins about 13 ps earlier and the lanes' own insertion grows by about as much. During scan shift the SRAM clock gates are open and the macros stay disabled, as in 2.0.
+A scan load takes 1,818 shift cycles, one more than in 2.0, because each lane has two more registers. Each lane's clock pin now sees one buffer (3.4 fF in the SS view, where the 2.0 pin took 20.3 fF), so the block's clock reaches the lane pins about 13 ps earlier and the lanes' own insertion grows by about as much. During scan shift the SRAM clock gates are open and the macros stay disabled, as in 2.0.
 
 Clocks and resets
 -----------------
@@ -329,7 +329,7 @@ The static drop is held to 3% of the supply on each rail from the bumps inward. 
 Scan and modes
 --------------
 
-The block has 23 scan chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. Chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1), chains 16 to 18 and 20 to 22 hold the top's ``clk`` registers, and chain 19 holds the ``apb_clk`` registers. Every chain is clocked by one domain. Each lane chain enters and leaves the top through a stage register beside its scan pins, so in functional mode no scan port reaches across the die. No chain is longer than a lane chain with its two stage registers (1,817 flops with the lane's spare flops), so one load takes 1,817 shift cycles (release 2.0).
+The block has 23 scan chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. Chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1), chains 16 to 18 and 20 to 22 hold the top's ``clk`` registers, and chain 19 holds the ``apb_clk`` registers. Every chain is clocked by one domain. Each lane chain enters and leaves the top through a stage register beside its scan pins, so in functional mode no scan port reaches across the die. No chain is longer than a lane chain with its two stage registers (1,818 flops with the lane's spare flops and the two table-choice registers of release 2.1), so one load takes 1,818 shift cycles (1,817 in release 2.0).
 
 .. list-table::
    :header-rows: 1

@@ -581,7 +581,7 @@ Every flop is a scan flop. Chains are stitched by location after a first placeme
    * - 0 to 15
      - ``clk``
      - lane k owns chains 2k and 2k+1, each with a stage register of the top at either end
-     - 1,817 (1,800, the lane's 30 spare flops, two stage registers)
+     - 1,818 and 1,817 (the lane's 3,602 flops and 29 spare flops on two chains, and two stage registers)
    * - 16 to 18, 20 to 22
      - ``clk``
      - the top's ``clk`` registers, feedthrough stations included
@@ -1032,7 +1032,7 @@ The gated pins then take 2.69 pJ x (2 x 59.51% + 2 x 97.38% + 133.85%) = 12.05 p
      - 332
      - 409
 
-Copy steps take 46.7% of the cycles in this run, which is why the table split saves only 1.07 mW of the tables' 4.66 mW. The goals stand as ``[[goal]]`` entries on ``power_mw`` in the four sign-off configurations.
+Copy steps take 46.7% of the cycles in this run, which is why the table split saves only 1.07 mW of the tables' 4.66 mW. The sign-off runs read 12.07 mW on the gated pins at 1 GHz and 10.26 mW at 850 MHz, and 42.8 mW and 40.0 mW for the lane (runs r24 and r25). The goals stand as ``[[goal]]`` entries on ``power_mw`` in the four sign-off configurations.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -1046,7 +1046,7 @@ The gates stand where release 2.0 had one buffer a macro. Each gate is taken off
 
 At the top the latest lane clock pin must arrive within 280 ps at SS. In release 2.0 it read 288.0 ps in flat timing with the 5% late derate, which is 275.7 ps without it. Each column tap drove two lane clock pins of 20.3 fF each, most of it the lane's own port net, which ran 130 um of wire to three root buffers of the lane's tree and to the macros' branch buffer. A ``BUFx12f`` at the lane's clock pin now drives those four, so the pin takes 3.4 fF and the tap drives two such pins and its wire. The buffer adds about 18 ps inside the lane, and the lane pins arrive about 14 ps earlier. The column taps also take their fastest size first, and the other columns are brought to the latest of them. A larger trunk buffer does not help, since ``BUFx24`` is slower than ``BUFx16f`` below about 65 fF of load, and the trunk's stages drive 15 to 50 fF.
 
-The lane's depth below its pin grows by the buffer and stays within the Clock section's 220 ps.
+The lane's depth below its pin grows by the buffer, to 216.7 and 221.8 ps on the last two trial tops against the Clock section's 220 ps, while the pins gain more than that (run r24). The two levels together stay inside the 500 ps of both budgets.
 
 The top's sinks are now aimed at the lanes' mean sink arrival, where they led it by 10 ps. The lead served the far lanes' scan inputs, which the stage registers of release 2.0 took over, and it placed the top's port reference 10 to 13 ps before the flat one. The feedthrough inputs, which pass three to five hold cells at the top, then met setup at the top and missed it by up to 8 ps in flat timing (run r24).
 

@@ -270,3 +270,25 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0
      - 3,113 (lane), 5,267 (top)
      - release 2.0
+   * - r24
+     - both
+     - 09caf86
+     - trial layouts of release 2.1: macro clock gates, the lane clock pin buffer, the top's sinks at the lanes' mean, hold cells off thin setup
+     - +37.2 (lane), +7.1 (top), +7.68 flat
+     - 0
+     - +7.3 (lane), +4.1 (top), +4.10 flat
+     - 0
+     - 0
+     - 3,181 (lane), 5,354 (top)
+     - lane power 42.80 mW against 43.1 predicted
+   * - r25
+     - all
+     - a710c23
+     - sign-off of release 2.1 in one ``make signoff`` from a clean checkout: SIGNOFF PASS on the lane and the top at 1 GHz and at 850 MHz with the power goals, own checks at 1 GHz and flat timing at 850 MHz, DEFs equal to the trial's
+     - +40.8 (lane), +25.1 (top, 1 GHz), +201.6 (top, 850 MHz), +20.05 flat
+     - 0
+     - +7.2 (lane), +2.8 (top), +3.14 flat
+     - 0
+     - 0
+     - 3,181 (lane), 5,296 (top)
+     - release 2.1
