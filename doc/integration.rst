@@ -107,7 +107,7 @@ Release 2.1 has the function, registers, ports, outline, floorplan and power gri
 
 The figures are estimates. The block's figure takes each lane at its own sign-off figure from the lane's workload run and adds the top's own cells from the top's workload run. The SRAM macros have a typical view only, their clock pins' energy comes from that view, and their other power is the fixed figure of the limits (2.0 mW for each 128x64 and 3.5 mW for each 256x128 macro). The drop analysis uses the same figures.
 
-A scan load takes 1,818 shift cycles, one more than in 2.0, because each lane has two more registers. Each lane's clock pin now sees one buffer (3.4 fF in the SS view, where the 2.0 pin took 20.3 fF), so the block's clock reaches the lane pins about 13 ps earlier and the lanes' own insertion grows by about as much. During scan shift the SRAM clock gates are open and the macros stay disabled, as in 2.0.
+A scan load takes 1,818 shift cycles, one more than in 2.0, because each lane has two more registers. Each lane's clock pin now sees one buffer (3.4 fF in the SS view, where the 2.0 pin took 20.3 fF), so the block's clock reaches the lane pins about 38 ps earlier (249.8 ps at the latest, flat at SS) and the lanes' own insertion grows by about as much (221.8 ps below the pin). During scan shift the SRAM clock gates are open and the macros stay disabled, as in 2.0.
 
 Clocks and resets
 -----------------

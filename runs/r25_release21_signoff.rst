@@ -82,5 +82,7 @@ The lane's power by group at 1 GHz against 2.0: SRAM clock pins 12.07 mW (48.44;
 
 The own checks on the same build: flat timing at 1 GHz +20.05 ps setup at SS (``u_ft_station0.u_data.q[108]``) and +3.14 ps hold at FF (``scan_out[2]``), at 850 MHz +196.55 ps and +3.14 ps. Clock report: lane pins 244.3 to 249.8 ps at SS (280), lane depth 221.8 ps (220, missed by 1.8 ps), macro clock lead 20.2 to 24.1 ps at SS and 14.3 to 17.7 ps at FF, top sinks 3.9 ps ahead of the lanes' mean, flat insertion 430.3 to 492.9 ps and skew 62.7 ps. Hold cells 5.18% (lane) and 4.17% (top), SLVT 5.46% and 0.05%, spares 1.78% and 3.01% (revision 0x04), scan shift through 23 chains in 1,818 cycles a load. ``make handoff`` wrote the views of both levels from the same build folder.
 
+CI: ``make test`` ran alone in a clean clone of 5800445 with an empty home folder, 35 steps, 0 failed, in 17 min 3 s.
+
 What was not run: the command's DRC outside its default draw of 340 of the top's 1,700 windows, and any shift-mode run against the SRAM arrays.
 
