@@ -1052,6 +1052,106 @@ The top's sinks are now aimed at the lanes' mean sink arrival, where they led it
 
 The ECO stage used to take hold cells off the paths that missed setup only. It now takes them off every path within 20 ps of setup and repairs hold again on the extracted wires, since the earlier stages repair hold with an 8 ps margin on estimated wires and the aim stage moves the top's sinks after them.
 
+Release 3.0
+-----------
+
+Release 3.0 is a compact derivative of release 2.1 for a chip with less room: the same design on a smaller lane and a smaller die, laid out and signed off at 850 MHz. The RTL, function, ``ID`` (0x52475804), ports, modes, macros, locked benches and limits are those of 2.1, and ``ID`` does not tell the derivative from 2.1. Release 2.1's layouts stay in the project as they are, so the project builds two outlines of one design: ``rgx_lane`` and ``rgx_top`` (2.1, built at 1 GHz, signed off at 1 GHz and 850 MHz) and ``rgx_lane_compact`` and ``rgx_top_compact`` (3.0, built and signed off at 850 MHz). The derivative's levels keep the module names ``rgx_lane`` and ``rgx_top``; the level names are those of their build folders, settings and sign-off configurations.
+
+.. list-table:: Targets of release 3.0
+   :header-rows: 1
+
+   * - figure
+     - 2.1 (run r25)
+     - 3.0 goal
+   * - lane outline
+     - 14,781 um2
+     - 12,000 um2 or less
+   * - die
+     - 163,400 um2
+     - 139,000 um2 or less (15% less)
+   * - die aspect, width over height
+     - 1.48
+     - 1.4 to 1.6
+   * - lane power, workload at 850 MHz
+     - 40.03 mW
+     - 40.8 mW or less
+   * - top power, workload at 850 MHz
+     - 330.33 mW
+     - 337 mW or less
+
+Everything else holds as in 2.1 at 850 MHz: the floorplan rules (clock at the middle of the west edge, the top's ports on the west edge, the feedthrough through its three stations, channels of 12 um or less, one lane placed eight times, lanes on M1 to M6, the top on M1 to M7, M8 and M9 for power), the whole table of the Clock section, hold at FF across both levels, hold cells under 10%, SLVT at most 28%, the static drop at 1.0% in the lane and 2.0% at the top, spare groups of about 2% within 20 um (lane) and 40 um (top) with the revision reading 0x04, every flop on a chain, at least 6.8 GB/s and at most 8 cycles of literal latency.
+
+Netlist
+~~~~~~~
+
+The derivative lays out release 2.1's netlists (``build/rgx_lane/synth``, ``build/rgx_top/synth``), synthesised against the 1 GHz constraints, and does not synthesise again at 850 MHz. One netlist for both outlines keeps the equivalence proofs, the scan structure, the mutant runs and the early sign-off of 2.1 valid for 3.0 unchanged, and the 1 GHz netlist leaves about 175 ps at 850 MHz for the longer detours of a denser lane. The cost is the area and leakage of cells sized for 1 GHz: a netlist synthesised at 850 MHz would have come out a few percent smaller, which the outline below does not need. The placement, tree and repairs of the derivative work against the 850 MHz constraints (``constraints/rgx_lane.func.sdc``, ``constraints/rgx_top.func.sdc``), so they add no cells for 1 GHz.
+
+Outline arithmetic
+~~~~~~~~~~~~~~~~~~
+
+The lane's cells take 2,759 um2 after the scan swap and 3,181 um2 on the routed 2.1 lane, 162 um2 of it hold cells; its ten macros take 5,056 um2. Each macro keeps a halo of 1.08 um, and each keeps a soft strip in front of its pins for hold cells, 3.19 um wide at a bank (33.6 um tall) and 1.24 um at a table (84 um), 1,066 um2 in all.
+
+A die of 1.5 to 1 with 2.1's west region (37.15 um), spine (36.18 um), channels (11.66 um) and edge bands (5.40 um south and north, at least 5 um east) has a width of 37.15 + 3 x (w + 11.66) + w + 5 and a height of 10.8 + 2h + 36.18 for a lane of w x h. At 139,000 um2 and 1.5 to 1 this gives a lane of about 95 x 129 um; a lane 134.4 um tall or more, as four stacked banks need, forces the die's aspect under 1.33 at 139,000 um2. The lane is therefore 95.04 x 125.28 um (55 sites by 29 row pairs, 11,907 um2): its cells after the scan swap and its macros fill 65.6% of it, and the routed 2.1 lane's cells and macros would fill 69.2%. The cells' own room is the outline less the macros, halos and strips, about 5,600 um2, of which the routed cells take about 57%.
+
+.. list-table:: Release 3.0 top
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - um
+   * - west region, four lane columns at a pitch of 106.70 (channels of 11.66), east band rounded to the site grid
+     - 37.15 + 3 x 106.70 + 95.04 + 5.18 = 457.49
+   * - south band, south lane row, spine, north lane row, north band
+     - 5.40 + 125.28 + 36.18 + 125.28 + 5.40 = 297.54
+
+The die is 457.49 x 297.54 um (136,120 um2, 16.7% under 2.1's, 1.54 to 1). The lanes take 95,250 um2 of it (70%), and 40,870 um2 is left for the west region, spine, channels and bands (2.1: 45,150), where the top's 5,296 um2 of routed cells then take 13.0% (2.1: 11.7%).
+
+Banks and tables
+~~~~~~~~~~~~~~~~
+
+The replay unit reads a history bank and its state bank together, and the copy datapath between them takes both words. The DFA core's next state runs from the tables' clock through the table read and the class and resync selects back to the tables' address pins, inside one cycle (Clock, DFA loop). Every macro's pins are on one vertical edge, so each macro faces its logic with that edge.
+
+* History banks 0 to 2 stand on the west edge (mirrored, pins east) and state banks 0 to 2 face them across the copy datapath (pins west), each pair at the same height, from the south edge up: 100.8 um of the 125.28.
+* T0 stands back to back with the state banks (mirrored, pins east) and T1 on the east edge (pins west), both from the south edge, so the tables flank the DFA core as in 2.1. The copy datapath is 22.46 um wide (2.1: 25.92) and the core 21.55 um (2.1: 26.74).
+* History bank 3 stands on T0 and state bank 3 on T1, a halo above them, each with its pin edge on its table's pin edge, so the pair faces across the north end of the DFA core at the same height, 21.55 um apart as the tables are.
+
+Bank 3's words reach the copy datapath about 35 um further than the other banks' do. At 850 MHz the 2.1 netlist's bank read paths keep well over 100 ps at SS, and the placement of the trial reads them (run r26). The north band above the west columns (about 23 um) and the core's north end hold the port registers. The floorplan check holds the arrangement: each history bank level with its state bank and facing it across logic, three pairs west of the tables, one pair on the tables with their pin edges, the tables facing across the core, and the copy datapath and core centres between their macros.
+
+Port edge
+~~~~~~~~~
+
+The lane's 190 signal pins stay on its north edge, now 95.04 um long (2.1: 103.68), on M5 at a least distance of 0.192 um, which would take 36.5 um at the least; the placer spreads them along the edge over their logic. The clock pin stands at the middle of the edge (47.52 um). The supply pins stay on M6.
+
+Top
+~~~
+
+The west region and the spine are sized from their logic and their wires, not from the outline, and keep 2.1's sizes. The spine carries 774 signal wires at its west end on M4 and M6, 59% of its 1,312 tracks across 36 um (Spine and channels), and it gets 26 um shorter. The west region holds the dispatcher input register, the merger, the APB bridge and the resets as in 2.1, and its 340 pins (on M4 and M6, 0.128 um apart at least) take under 25 um of the 297.5 um west edge. The feedthrough channel between columns 2 and 3 is centred at x = 351.43 um and keeps its 40 um pin spread and its stations (``u_ft_station0`` and ``u_ft_station2`` within 60 um of their pins, ``u_ft_station1`` in the spine). The column pitch falls from 115.34 to 106.70 um. The clock enters at the middle of the west edge (y = 148.77 um, the spine's centre line); the trunk's first split is about 245 um from the port (2.1: 262), the second splits 107 um (115) and the column taps 53 um (58) beyond.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+Both grids are 2.1's: rails, M5 and M6 straps at a 5.4 um pitch in the lane, M7 straps and the M8 and M9 mesh at a 10 um pitch at the top. The bump sites follow the die and the mesh at a 40 um pitch (``scripts/bump_sources.py`` with the derivative's die): 77 VDD and 77 VSS bumps, against 96 and 96. The power stays about the same on 16.7% less area, so each bump carries about 25% more current and each um2 about 20% more. The top's drop at 850 MHz was 0.66% in 2.1 and the lane's 0.65%; scaled by the current density they come to about 0.8% each, against 2.0% and 1.0%. The lane's limit is the closer one.
+
+Clock
+~~~~~
+
+The Clock section's table holds as it stands. The lane's tree is built by the tree builder under the same settings as 2.1's, with the macro gates on their own branch and the aim stage after routing. The lane is smaller, so its tree should be no deeper than 2.1's (flops 196.5 to 222.0 ps at SS below the pin on the routed lane, 221.8 in flat timing, 1.8 ps over the table's 220). The 2.1 miss was not mended there, so the derivative needs a margin of its own; the trial reads it first (run r26). The lane pins gain from the shorter trunk: about 8 um less wire a column, a few ps.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+Spare groups are placed as in 2.1 (lane reach 16 um, every logic cell within 20 um, about 2% of the cells; top reach 33 um and 37 um over empty rows, within 40 um), and the denser lane leaves fewer empty rows, so its groups sit closer to the logic. The chains are stitched by location as in 2.1: two lane chains and the top's seven.
+
+Power
+~~~~~
+
+The macros' clock pins and stated power are the same in both outlines. The derivative's shorter wires and its repairs at 850 MHz should take the standard cells' share a little under 2.1's 850 MHz figure, so the lane's power is predicted at 39.5 to 40.0 mW and the top's at 327 to 331 mW (goals 40.8 and 337).
+
+Checks and continuous integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/rgx_lane_compact.toml`` and ``signoff/rgx_top_compact.toml`` include their locked limits and hold the outline and power goals as ``[[goal]]`` entries. The floorplan check holds the derivative's own targets (``--level``): the lane's outline at most 12,000 um2 and its macro arrangement; the die at most 139,000 um2, its aspect 1.4 to 1.6 and channels of 12 um or less. The own checks run on both outlines, the derivative's at 850 MHz, and its clock report fails on any miss of the Clock section's table. CI takes the derivative through placement, with its floorplan check and early sign-off.
+
 Sizes
 -----
 
