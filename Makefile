@@ -12,6 +12,7 @@ include tests/directed/macro_clocks.mk
 include flow/synth.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/compact.mk
 include scripts/checks.mk
 
 SIGNOFF ?= signoff
@@ -93,13 +94,21 @@ placement-gate-bad: build/rgx_lane/global_place/global_place.odb
 # stale or when a point misses the M9 straps of its net in the placed layout.
 BUMP_DEF ?= build/rgx_top/detail_place/detail_place.def
 
+# Release 3.0's die is the derivative top's outline (Specification, Release 3.0).
+CBUMP_DEF ?= build/rgx_top_compact/detail_place/detail_place.def
+CBUMP_ARGS := --settings flow/rgx_top_compact_settings.tcl --die 457.488 297.54
+
 bump-sources:
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top.toml --write
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_ghz.toml --write
+	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_compact.toml --write $(CBUMP_ARGS)
 
 bump-sources-check:
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top.toml --check --def $(BUMP_DEF)
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_ghz.toml --check --def $(BUMP_DEF)
+
+bump-sources-check-compact:
+	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_compact.toml --check $(CBUMP_ARGS) --def $(CBUMP_DEF)
 
 # A block written for a mesh moved by 1 um must fail both parts of the check.
 bump-sources-check-bad:
@@ -113,7 +122,7 @@ bump-sources-check-bad:
 	grep -q "is not what" build/bump-sources-bad/check.log
 	grep -q "is on no VDD strap" build/bump-sources-bad/check.log
 
-.PHONY: bump-sources bump-sources-check bump-sources-check-bad
+.PHONY: bump-sources bump-sources-check bump-sources-check-bad bump-sources-check-compact
 
 # EARLY SIGN-OFF
 # Constraints and taps of each placed level, in every mode and corner.

@@ -1,8 +1,11 @@
 # SETTINGS
 set design $::env(DESIGN)
+# A layout of the design: its own name, or a derivative outline's, whose flow/<layout>_*.tcl files hold
+# its settings.
+set layout [expr {[info exists ::env(LAYOUT)] ? $::env(LAYOUT) : $design}]
 set build_dir $::env(BUILD_DIR)
 source flow/platform.tcl
-source flow/${design}_settings.tcl
+source flow/${layout}_settings.tcl
 set_thread_count $::env(THREADS)
 
 proc liberty_files {corner} {

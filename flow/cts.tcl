@@ -78,11 +78,45 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts "cts: [llength $sram_gates] macro clock gates taken off the clock"
 
+# FUNCTIONAL CLOCK GATES
+# A level's settings may size the design's own clock gates by the registers
+# each drives (functional_gate_sizes: fanout limit, cell, ...; the last cell
+# takes the rest), so that a gate drives its registers without a buffer of the
+# tree behind it. The macro gates are off the clock by now and keep theirs.
+if {[info exists functional_gate_sizes]} {
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match $sram_gate_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [$inst findITerm GCLK]
+    if {[[$inst findITerm CLK] getNet] == "NULL" || [$out getNet] == "NULL"} {
+      continue
+    }
+    set fanout [expr {[llength [[$out getNet] getITerms]] - 1}]
+    set cell [lindex $functional_gate_sizes end]
+    foreach {limit size} [lrange $functional_gate_sizes 0 end-1] {
+      if {$fanout <= $limit} {
+        set cell $size
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] != $cell} {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      incr resized
+    }
+  }
+  detailed_placement
+  puts "cts: $resized functional clock gates sized by fanout"
+}
+
 # TREE
 if {$clock_trunk} {
   source flow/clock_trunk.tcl
 } else {
-  clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+  # A level's settings may add options of the tree builder (clock_tree_options).
+  clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none \
+    {*}[expr {[info exists clock_tree_options] ? $clock_tree_options : {}}]
   report_cts -out_file $build_dir/cts/cts.rpt
   estimate_parasitics -placement
 }

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/${design}_floorplan.tcl
+source flow/${layout}_floorplan.tcl
 
 # NETLIST
 read_kit $corner_slow

@@ -15,10 +15,28 @@ VIEW_CORNERS   := SS TT FF
 PICTURE_RUN    ?= openroad -no_init -no_splash -exit
 FLOW_COMMON    := flow/common.tcl flow/platform.tcl
 
+# LEVELS
+# A level is one layout of a design: rgx_lane and rgx_top are release 2.1's outlines, and
+# rgx_lane_compact and rgx_top_compact the derivative's (Specification, Release 3.0), which
+# lays out the same netlists on smaller outlines at 850 MHz. Each level has a folder under
+# build/, its settings and the constraint file its stages time against.
+DESIGN_rgx_lane          := rgx_lane
+DESIGN_rgx_top           := rgx_top
+DESIGN_rgx_lane_compact  := rgx_lane
+DESIGN_rgx_top_compact   := rgx_top
+LAYOUT_SDC_rgx_lane         := constraints/rgx_lane.ghz.func.sdc
+LAYOUT_SDC_rgx_top          := constraints/rgx_top.ghz.func.sdc
+LAYOUT_SDC_rgx_lane_compact := constraints/rgx_lane.func.sdc
+LAYOUT_SDC_rgx_top_compact  := constraints/rgx_top.func.sdc
+# The derivative's floorplan, grid and route settings source release 2.1's and change what differs.
+LEVEL_BASE_rgx_lane_compact := rgx_lane
+LEVEL_BASE_rgx_top_compact  := rgx_top
+level_files = flow/$(1)_$(2).tcl $(if $(LEVEL_BASE_$(1)),flow/$(LEVEL_BASE_$(1))_$(2).tcl)
+
 # Scripts a stage sources besides its own, by level.
-STAGE_INPUTS_floorplan    = flow/$(1)_floorplan.tcl
-STAGE_INPUTS_global_place = flow/$(1)_floorplan.tcl
-STAGE_INPUTS_power_grid   = flow/$(1)_grid.tcl
+STAGE_INPUTS_floorplan    = $(call level_files,$(1),floorplan)
+STAGE_INPUTS_global_place = $(call level_files,$(1),floorplan)
+STAGE_INPUTS_power_grid   = $(call level_files,$(1),grid)
 STAGE_INPUTS_scan_stitch  = flow/buffer_tree.tcl flow/spare_cells.tcl
 
 .PHONY: layout layout-lane layout-top lane-views layout-pictures floorplan-check FORCE
@@ -36,11 +54,11 @@ $(1)-$(2): build/$(1)/$(2)/$(2).odb
 build/$(1)/$(2)/inputs.sha: $(3) $(4) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(FLOW_COMMON) flow/$(1)_settings.tcl flow/$(2).tcl $$(call STAGE_INPUTS_$(2),$(1)) \
-	  constraints/$(1).*.sdc $(3) $(4) | sha256sum > $$@.new
+	  constraints/$(DESIGN_$(1)).*.sdc $(3) $(4) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 
 build/$(1)/$(2)/$(2).odb: build/$(1)/$(2)/inputs.sha
-	DESIGN=$(1) BUILD_DIR=build/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=constraints/$(1).ghz.func.sdc \
+	DESIGN=$(DESIGN_$(1)) LAYOUT=$(1) BUILD_DIR=build/$(1) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(LAYOUT_SDC_$(1)) \
 	  THREADS=$(THREADS) $(PNR_RUN) flow/$(2).tcl > build/$(1)/$(2)/$(2).log 2>&1 \
 	  || (tail -20 build/$(1)/$(2)/$(2).log; exit 1)
 	@grep -h "^$(2):" build/$(1)/$(2)/timing.rpt 2>/dev/null || true

@@ -114,7 +114,7 @@ if {[llength $skipped]} {
   puts "ports with too many registers to hold: $skipped"
 }
 
-source flow/${design}_floorplan.tcl
+source flow/${layout}_floorplan.tcl
 set keepouts {}
 if {[llength [info procs placement_keepouts]]} {
   set dbu [$block getDbUnitsPerMicron]

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/${design}_route_settings.tcl
+source flow/${layout}_route_settings.tcl
 set view $::env(VIEW)
 
 # ABSTRACT

@@ -8,7 +8,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GRID
-source flow/${design}_grid.tcl
+source flow/${layout}_grid.tcl
 pdngen
 
 # Rails that reach the die edge come out as supply pins too. Only the strap

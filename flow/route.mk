@@ -11,8 +11,10 @@ KIT_DIR         := $(FLOW_HOME)/platforms/asap7
 PYTHON_RUN      ?= $(PYTHON_EXE)
 VIEW_CORNERS    := SS TT FF
 LANE_ROUTED_VIEWS := $(LANE_VIEWS)/routed.sha
-ROUTE_SDC_rgx_lane ?= constraints/rgx_lane.ghz.func.sdc
-ROUTE_SDC_rgx_top  ?= constraints/rgx_top.ghz.func.sdc
+ROUTE_SDC_rgx_lane ?= $(LAYOUT_SDC_rgx_lane)
+ROUTE_SDC_rgx_top  ?= $(LAYOUT_SDC_rgx_top)
+ROUTE_SDC_rgx_lane_compact ?= $(LAYOUT_SDC_rgx_lane_compact)
+ROUTE_SDC_rgx_top_compact  ?= $(LAYOUT_SDC_rgx_top_compact)
 
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x128.lef \
@@ -36,12 +38,12 @@ $(1)-$(2): build/$(1)/$(2)/$(2).odb
 
 build/$(1)/$(2)/inputs.sha: $(4) $(5) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(ROUTE_COMMON) flow/$(1)_settings.tcl flow/$(1)_route_settings.tcl flow/$(3).tcl \
-	  constraints/$(1).*.sdc $(4) $(5) | sha256sum > $$@.new
+	@sha256sum $(ROUTE_COMMON) flow/$(1)_settings.tcl $(call level_files,$(1),route_settings) flow/$(3).tcl \
+	  constraints/$(DESIGN_$(1)).*.sdc $(4) $(5) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 
 build/$(1)/$(2)/$(2).odb: build/$(1)/$(2)/inputs.sha
-	DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$(ROUTE_SDC_$(1)) THREADS=$$(THREADS) \
+	DESIGN=$(DESIGN_$(1)) LAYOUT=$(1) BUILD_DIR=build/$(1) SDC_FILE=$$(ROUTE_SDC_$(1)) THREADS=$$(THREADS) \
 	  $$(PNR_RUN) flow/$(3).tcl > build/$(1)/$(2)/$(2).log 2>&1 \
 	  || (tail -20 build/$(1)/$(2)/$(2).log; exit 1)
 	@grep -h "^$(2)" build/$(1)/$(2)/timing.rpt | head -1
@@ -103,12 +105,13 @@ $(TOP_LAYOUT)/eco/eco.gds: $(TOP_LAYOUT)/eco/eco.odb $(LANE_LAYOUT)/eco/eco.gds 
 # VIEWS
 # The abstract and one timing view a corner, each in a session of its own,
 # from the database after the ECO stage and its extracted parasitics.
+# $(1) is the level's folder, build/<level>.
 define routed_views
-$(2): $(1)/eco/eco.odb flow/handoff.tcl flow/$(3)_route_settings.tcl
+$(2): $(1)/eco/eco.odb flow/handoff.tcl $(call level_files,$(notdir $(1)),route_settings)
 	@mkdir -p $(1)/views
-	DESIGN=$(3) BUILD_DIR=$(1) SDC_FILE=constraints/$(3).ghz.func.sdc VIEW=lef THREADS=$$(THREADS) \
+	DESIGN=$(3) LAYOUT=$(notdir $(1)) BUILD_DIR=$(1) SDC_FILE=$(LAYOUT_SDC_$(notdir $(1))) VIEW=lef THREADS=$$(THREADS) \
 	  $(PNR_RUN) flow/handoff.tcl > $(1)/views/handoff_lef.log 2>&1 || (tail -20 $(1)/views/handoff_lef.log; exit 1)
-	$(foreach corner,$(VIEW_CORNERS),DESIGN=$(3) BUILD_DIR=$(1) SDC_FILE=constraints/$(3).ghz.func.sdc VIEW=$(corner) THREADS=$$(THREADS) \
+	$(foreach corner,$(VIEW_CORNERS),DESIGN=$(3) LAYOUT=$(notdir $(1)) BUILD_DIR=$(1) SDC_FILE=$(LAYOUT_SDC_$(notdir $(1))) VIEW=$(corner) THREADS=$$(THREADS) \
 	  $(PNR_RUN) flow/handoff.tcl > $(1)/views/handoff_$(corner).log 2>&1 \
 	  || (tail -20 $(1)/views/handoff_$(corner).log; exit 1);)
 	sha256sum $(1)/views/$(3).lef $(foreach corner,$(VIEW_CORNERS),$(1)/views/$(3)_$(corner).lib) > $$@
@@ -131,7 +134,7 @@ VIEW_MODES := ghz.func func shift
 define mode_view
 $(1)/views/$(2)_$(3).sdc: $(1)/eco/eco.odb flow/handoff.tcl constraints/$(2).common.sdc constraints/$(2).$(3).sdc
 	@mkdir -p $(1)/views
-	DESIGN=$(2) BUILD_DIR=$(1) SDC_FILE=constraints/$(2).$(3).sdc VIEW=$(3) THREADS=$$(THREADS) \
+	DESIGN=$(2) LAYOUT=$(notdir $(1)) BUILD_DIR=$(1) SDC_FILE=constraints/$(2).$(3).sdc VIEW=$(3) THREADS=$$(THREADS) \
 	  $(PNR_RUN) flow/handoff.tcl > $(1)/views/handoff_$(3).log 2>&1 || (tail -20 $(1)/views/handoff_$(3).log; exit 1)
 endef
 

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/${design}_route_settings.tcl
+source flow/${layout}_route_settings.tcl
 
 # CORNERS
 # Setup is repaired at the slow corner and hold at the fast one, so the stages

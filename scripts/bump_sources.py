@@ -6,7 +6,7 @@ import tomllib
 from pathlib import Path
 
 # BUMPS
-DIE = (492.05, 332.10)       # um, width and height
+DIE = (492.05, 332.10)       # um, width and height of release 2.1's die; --die gives another
 BUMP_PITCH = 40.0            # um, between bumps of one rail
 PAD = 16.0                   # um, side of a bump pad
 EDGE = 5.0                   # um, band along each die edge that pads keep clear of
@@ -131,6 +131,20 @@ def split_config(text, path):
 
 
 # LANDING
+def def_die(path):
+    """Width and height of a DEF's die, in um."""
+    units = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = re.match(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match and units:
+                x0, y0, x1, y1 = (int(value) for value in match.groups())
+                return (x1 - x0) / units, (y1 - y0) / units
+    raise InputError(f"{path}: no DIEAREA")
+
+
 def def_straps(path):
     """M9 supply shapes by net from a DEF's SPECIALNETS, as boxes in um."""
     shapes = {net: [] for net in NETS}
@@ -195,11 +209,16 @@ def main():
     action.add_argument("--write", action="store_true", help="write the block into the configuration")
     action.add_argument("--check", action="store_true", help="fail if the block differs from a fresh one")
     parser.add_argument("--def", dest="def_file", help="also check that every point lands on a strap of its net")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="um, the die the bumps cover (release 2.1's by default); --def must have it")
     args = parser.parse_args()
 
     try:
         mesh = read_mesh(args.settings)
-        fresh = block(mesh, SETTINGS)
+        global DIE
+        if args.die:
+            DIE = tuple(args.die)
+        fresh = block(mesh, args.settings)
         text = Path(args.config).read_text()
         head, old, tail = split_config(text, args.config)
         if args.write:
@@ -217,6 +236,11 @@ def main():
         else:
             print(f"bump sources: the block in {args.config} matches {args.settings}")
         if args.def_file:
+            die = def_die(args.def_file)
+            if any(abs(a - b) > 0.01 for a, b in zip(die, DIE)):
+                print(f"bump sources: the die of {args.def_file} is {die[0]:.3f} x {die[1]:.3f} um, "
+                      f"the bumps cover {DIE[0]:.3f} x {DIE[1]:.3f}")
+                ok = False
             ok = check_landing(args.config, args.def_file) and ok
         return 0 if ok else 1
     except (InputError, OSError, tomllib.TOMLDecodeError) as error:

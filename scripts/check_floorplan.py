@@ -26,6 +26,29 @@ TARGETS = {
         "max_channel": 12.0,
         "feedthrough_channel": 2,
     },
+    # Release 3.0's outlines (Specification, Release 3.0): the same rules on a smaller lane and die.
+    "rgx_lane_compact": {
+        "design": "rgx_lane",
+        "max_routing_layer": "M6",
+        "max_supply_layer": "M6",
+        "utilisation": 0.656,
+        "port_edge": "north",
+        "chains": {"clk": 2},
+        "max_area": 12000.0,
+        "bank_tiers": 3,
+    },
+    "rgx_top_compact": {
+        "design": "rgx_top",
+        "max_routing_layer": "M7",
+        "max_supply_layer": "M9",
+        "port_edge": "west",
+        "chains": {"clk": 6, "apb_clk": 1},
+        "lanes": 8,
+        "max_channel": 12.0,
+        "feedthrough_channel": 2,
+        "max_area": 139000.0,
+        "aspect": (1.4, 1.6),
+    },
 }
 CHAIN_SPREAD = 0.10          # longest and shortest chain of a domain
 UTILISATION_BAND = (0.02, 0.06)  # below and above the target, for repair buffers
@@ -525,6 +548,109 @@ def check_lane_macros(layout, masters, settings, boxes, report):
                      f"({inner:.1f} to {outer:.1f})")
 
 
+def check_lane_tiers(layout, masters, settings, boxes, targets, report):
+    """Release 3.0's lane: bank pairs stacked in two west columns, the last pair on the tables."""
+    tables = sorted(name for name in boxes if layout["components"][name]["master"] == settings["table_master"])
+    banks = sorted(name for name in boxes if layout["components"][name]["master"] == settings["bank_master"])
+    report.check(len(tables) == 2 and len(banks) == 8, f"{len(tables)} table macros and {len(banks)} banks")
+    if len(tables) != 2 or len(banks) != 8:
+        return
+    halo = float(settings["macro_halo"])
+    missing = []
+    for name in tables + banks:
+        component = layout["components"][name]
+        edge = pin_edge(masters[component["master"]], component["orient"])
+        box = boxes[name]
+        found = False
+        for blockage in layout["blockages"]:
+            rect = blockage["rect"]
+            near = abs(rect[2] - (box[0] - halo)) < 0.01 if edge == "west" else \
+                abs(rect[0] - (box[2] + halo)) < 0.01
+            if blockage["soft"] and near and rect[1] <= box[1] + 0.01 and rect[3] >= box[3] - 0.01:
+                found = True
+        if not found:
+            missing.append(name)
+    report.check(not missing, "a reserved strip lies in front of every macro's pins"
+                 + (f" (missing at {missing[0]})" if missing else ""))
+
+    edges = {name: pin_edge(masters[layout["components"][name]["master"]], layout["components"][name]["orient"])
+             for name in tables + banks}
+    west, east = sorted(tables, key=lambda name: boxes[name][0])
+    report.check(edges[west] == "east" and edges[east] == "west",
+                 f"table pins face each other ({west} {edges[west]}, {east} {edges[east]})")
+    report.check(mirrored(layout["components"][west]["orient"]) != mirrored(layout["components"][east]["orient"]),
+                 "exactly one table macro is mirrored")
+    core = [name for name in layout["components"] if re.search(settings["dfa_core_regexp"], name)]
+    report.check(bool(core), f"cells of the DFA core match {settings['dfa_core_regexp']}")
+    if core:
+        x, _ = centroid(core, layout, masters)
+        report.check(boxes[west][2] < x < boxes[east][0],
+                     f"DFA core centre x {x:.1f} um lies between the tables "
+                     f"({boxes[west][2]:.1f} to {boxes[east][0]:.1f})")
+
+    # Each history bank faces its own state bank, level with it, with room for logic between.
+    history = [name for name in banks if re.search(settings["history_bank_regexp"], name)]
+    report.check(len(history) == 4, f"{len(history)} history banks")
+    pairs = {}
+    for name in banks:
+        index = re.search(r"\[(\d+)\\?\]", name)
+        if index:
+            pairs.setdefault(int(index.group(1)), {})["history" if name in history else "state"] = name
+    wrong = []
+    for index, pair in sorted(pairs.items()):
+        first, second = pair.get("history"), pair.get("state")
+        if first is None or second is None:
+            wrong.append(f"bank {index} incomplete")
+            continue
+        level = abs(boxes[first][1] - boxes[second][1]) < 0.01
+        facing = edges[first] == "east" and edges[second] == "west" and \
+            boxes[second][0] - boxes[first][2] > 2 * halo
+        if not (level and facing):
+            wrong.append(f"bank {index}")
+    report.check(len(pairs) == 4 and not wrong,
+                 "each history bank faces its state bank at the same height across logic"
+                 + (f" ({wrong[0]} does not)" if wrong else ""))
+
+    # The west columns hold the tiers, and the copy datapath lies between them.
+    tiers = int(targets["bank_tiers"])
+    western = [name for name in banks if boxes[name][2] <= boxes[west][0] + 1e-3]
+    report.check(len(western) == 2 * tiers,
+                 f"{len(western)} banks west of the tables, target {2 * tiers}")
+    on_tables = [name for name in banks if name not in western]
+    resting = [name for name in on_tables
+               if any(-0.01 < boxes[name][1] - boxes[table][3] < 2 * halo and boxes[table][0] - 1e-3 <= boxes[name][0]
+                      and boxes[name][2] <= boxes[table][2] + 1e-3 and edges[name] == edges[table]
+                      for table in tables)]
+    report.check(len(resting) == len(on_tables) == 8 - 2 * tiers,
+                 f"{len(resting)} banks stand on a table with their pins on its pin edge, "
+                 f"target {8 - 2 * tiers}")
+    if western:
+        inner = max(boxes[name][2] for name in western if name in history) if \
+            any(name in history for name in western) else 0.0
+        outer = min(boxes[name][0] for name in western if name not in history) if \
+            any(name not in history for name in western) else 0.0
+        copy = [name for name in layout["components"] if re.search(settings["copy_datapath_regexp"], name)]
+        report.check(bool(copy), f"cells of the copy datapath match {settings['copy_datapath_regexp']}")
+        if copy:
+            x, _ = centroid(copy, layout, masters)
+            report.check(inner < x < outer, f"copy datapath centre x {x:.1f} um lies between the west bank "
+                         f"columns ({inner:.1f} to {outer:.1f})")
+
+
+def check_outline(layout, targets, report):
+    die = layout["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    if "max_area" in targets:
+        report.check(width * height <= targets["max_area"] + 1e-6,
+                     f"outline {width:.3f} x {height:.3f} um, {width * height:.0f} um2, "
+                     f"at most {targets['max_area']:.0f}")
+    if "aspect" in targets:
+        low, high = targets["aspect"]
+        report.check(low <= width / height <= high,
+                     f"aspect, width over height, {width / height:.3f}, target {low} to {high}")
+
+
 def check_lane_pins(layout, settings, report):
     die = layout["die"]
     signals = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -828,6 +954,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", default="flow/platform.tcl")
     parser.add_argument("--block-lef", action="append", default=[])
+    parser.add_argument("--level", help="the targets to hold, the DEF's design by default")
     arguments = parser.parse_args()
 
     report = Report()
@@ -839,9 +966,12 @@ def main():
             read_lef(path, masters)
         layout = read_def(arguments.def_file)
         design = layout["design"]
-        if design not in TARGETS:
-            raise InputError(f"no targets for design {design}")
-        targets = TARGETS[design]
+        level = arguments.level or design
+        if level not in TARGETS:
+            raise InputError(f"no targets for {level}")
+        targets = TARGETS[level]
+        if targets.get("design", level) != design:
+            raise InputError(f"{level} holds design {targets.get('design', level)}, the DEF holds {design}")
         unknown = {component["master"] for component in layout["components"].values()} - set(masters)
         if unknown:
             raise InputError(f"no LEF for {sorted(unknown)[:3]}")
@@ -850,13 +980,17 @@ def main():
         if unplaced:
             raise InputError("unplaced components")
 
-        print(f"{design}: {arguments.def_file}")
+        print(f"{level}: {arguments.def_file}")
         chains = check_settings(settings, targets, report)
         check_layers(layout, settings, targets, report)
         macros, boxes = check_keepouts(layout, masters, settings, report)
+        check_outline(layout, targets, report)
         if design == "rgx_lane":
             check_utilisation(layout, masters, targets, report)
-            check_lane_macros(layout, masters, settings, boxes, report)
+            if "bank_tiers" in targets:
+                check_lane_tiers(layout, masters, settings, boxes, targets, report)
+            else:
+                check_lane_macros(layout, masters, settings, boxes, report)
             check_lane_pins(layout, settings, report)
         else:
             check_top_floorplan(layout, masters, settings, boxes, targets, report)
