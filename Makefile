@@ -27,7 +27,10 @@ help:
 	@echo "make layout      both levels through detailed placement"
 	@echo "make route       both levels to GDS, with the ECO stage and the lane's routed views"
 	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels"
-	@echo "make signoff     both levels from RTL to GDS at 1 GHz, the sign-off command at 1 GHz and at 850 MHz, then the own checks"
+	@echo "make signoff     both levels from RTL to GDS at 1 GHz, the sign-off command at 1 GHz and at 850 MHz, then the own checks,"
+	@echo "                 and release 3.0's levels from the same netlists at 850 MHz with theirs"
+	@echo "make layout-compact, route-compact, handoff-compact"
+	@echo "                 release 3.0's levels through detailed placement, to GDS, and their hand-off views"
 
 # Each step runs even when an earlier one fails, and the last line counts them.
 test:
@@ -110,6 +113,13 @@ bump-sources-check:
 bump-sources-check-compact:
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_compact.toml --check $(CBUMP_ARGS) --def $(CBUMP_DEF)
 
+# The derivative's block checked against release 2.1's placed top must fail on the die.
+bump-sources-check-compact-bad:
+	! $(PYTHON) scripts/bump_sources.py signoff/rgx_top_compact.toml --check $(CBUMP_ARGS) --def $(BUMP_DEF) \
+	  > build/bump-sources-compact-bad.log
+	cat build/bump-sources-compact-bad.log
+	grep -q "the die of" build/bump-sources-compact-bad.log
+
 # A block written for a mesh moved by 1 um must fail both parts of the check.
 bump-sources-check-bad:
 	mkdir -p build/bump-sources-bad
@@ -122,15 +132,15 @@ bump-sources-check-bad:
 	grep -q "is not what" build/bump-sources-bad/check.log
 	grep -q "is on no VDD strap" build/bump-sources-bad/check.log
 
-.PHONY: bump-sources bump-sources-check bump-sources-check-bad bump-sources-check-compact
+.PHONY: bump-sources bump-sources-check bump-sources-check-bad bump-sources-check-compact bump-sources-check-compact-bad layouts
 
 # EARLY SIGN-OFF
 # Constraints and taps of each placed level, in every mode and corner.
 # The four configurations run side by side.
-EARLY_CONFIGS := rgx_lane_ghz rgx_top_ghz rgx_lane rgx_top
+EARLY_CONFIGS := rgx_lane_ghz rgx_top_ghz rgx_lane rgx_top rgx_lane_compact rgx_top_compact
 
-early-placed: layout
-	$(MAKE) --no-print-directory -j 4 $(addprefix early-placed-,$(EARLY_CONFIGS))
+early-placed: layout layout-compact
+	$(MAKE) --no-print-directory -j 6 $(addprefix early-placed-,$(EARLY_CONFIGS))
 
 early-placed-%:
 	$(SIGNOFF) run signoff/$*.toml --early build/$(patsubst %_ghz,%,$*)/detail_place/detail_place.def \
@@ -142,8 +152,15 @@ CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane fun
             bench-id-old bench-bad-rtl bench-cut-bad bench-resync bench-resync-mutant \
             bench-clocks-free bench-clocks-free-bad bench-macro-clocks bench-macro-clocks-bad macro-activity \
             bench-reset-probe bench-reset-probe-bad bench-reset-hold bench-reset-hold-bad \
-            layout placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
-            equiv-lane-placed equiv-top-placed early-placed floorplan-check floorplan-check-bad spares-placed spares-bad
+            layouts placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
+            bump-sources-check-compact bump-sources-check-compact-bad \
+            equiv-lane-placed equiv-top-placed equiv-compact-lane-placed equiv-compact-top-placed early-placed \
+            floorplan-check floorplan-check-bad floorplan-check-compact floorplan-check-compact-bad \
+            spares-placed spares-bad spares-placed-compact
+
+# Both outlines' placed levels, side by side.
+layouts:
+	$(MAKE) --no-print-directory -j 2 layout layout-compact
 
 ci: test
 
@@ -156,14 +173,34 @@ spares-placed: layout
 spares-bad: layout
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks-spares-bad CHECK_STAGE=detail_place
 
+.PHONY: spares-placed-compact
+spares-placed-compact: layout-compact
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks-spares CHECKS_DIR=build/checks/compact-placed \
+	  CHECK_LANE_DEF=build/rgx_lane_compact/detail_place/detail_place.def \
+	  CHECK_TOP_DEF=build/rgx_top_compact/detail_place/detail_place.def CHECK_LANE_LEF=build/rgx_lane_compact/views/rgx_lane.lef
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, then the own checks.
 .PHONY: signoff signoff-lane signoff-top signoff-lane-ghz signoff-top-ghz
 # The layouts are built at 1 GHz and signed off at both grades, the two grades side by side.
-signoff: route-lane route-top
-	$(MAKE) --no-print-directory -j 2 signoff-lane-ghz signoff-top-ghz signoff-lane signoff-top
+# Release 3.0's levels are built and signed off beside them at 850 MHz, with their own checks.
+signoff:
+	$(MAKE) --no-print-directory -j 2 route-all
+	$(MAKE) --no-print-directory -j 3 signoff-lane-ghz signoff-top-ghz signoff-lane signoff-top \
+	  signoff-lane-compact signoff-top-compact
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-850
+	$(MAKE) --no-print-directory checks-compact
+	$(MAKE) --no-print-directory checks-compact-clock-bad
+
+.PHONY: route-all signoff-lane-compact signoff-top-compact
+route-all: route-lane route-top route-compact
+
+signoff-lane-compact: route-compact-lane
+	$(SIGNOFF) run signoff/rgx_lane_compact.toml -j $(SIGNOFF_JOBS)
+
+signoff-top-compact: route-compact-top signoff-lane-compact
+	$(SIGNOFF) run signoff/rgx_top_compact.toml -j $(SIGNOFF_JOBS)
 
 signoff-lane-ghz: route-lane
 	$(SIGNOFF) run signoff/rgx_lane_ghz.toml -j $(SIGNOFF_JOBS)

@@ -453,6 +453,31 @@ dict for {key chain} $chains {
   set trunk_cells [concat $trunk_cells [dict get $chain cells]]
 }
 
+# The legaliser keeps other cells out of a group's region. On the derivative's
+# die the trunk's east split and the taps of columns 2 and 3 stand in
+# feedthrough station 1's region, and legalising moved the split 18 um off the
+# spine and the column 3 tap 50 um west, which put the lane pins 18 ps apart
+# (run r26). A level may have trunk cells that stand in a region join its group.
+if {[info exists trunk_join_regions] && $trunk_join_regions} {
+  set joined 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region == "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      foreach inst $trunk_cells {
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  puts "clock trunk: $joined trunk cells join the group of the region they stand in"
+}
+
 # The repairs keep their hands off the trunk and the chains.
 set_dont_touch [lmap inst $trunk_cells {get_cells [$inst getName]}]
 detailed_placement

@@ -100,6 +100,22 @@ floorplan-check-compact: $(CLANE_LAYOUT)/detail_place/detail_place.odb $(CTOP_LA
 	python3 scripts/check_floorplan.py --level rgx_top_compact --settings flow/rgx_top_compact_settings.tcl \
 	  --def $(CTOP_LAYOUT)/detail_place/detail_place.def --block-lef $(CLANE_VIEWS)/rgx_lane.lef
 
+# A copy of the placed lane with state bank 3 mirrored and a copy of the placed top 30 um wider must
+# fail: the bank no longer faces its history bank, and the die breaks its aspect and area.
+.PHONY: floorplan-check-compact-bad
+floorplan-check-compact-bad: $(CLANE_LAYOUT)/detail_place/detail_place.odb $(CTOP_LAYOUT)/detail_place/detail_place.odb
+	sed -e '/g_bank\\\[3\\\]\.u_state\.u_macro fakeregfile_128x64/s/\(FIXED ( [0-9-]* [0-9-]* )\) N ;/\1 FN ;/' \
+	  $(CLANE_LAYOUT)/detail_place/detail_place.def > $(CLANE_LAYOUT)/detail_place/bad.def
+	! python3 scripts/check_floorplan.py --level rgx_lane_compact --settings flow/rgx_lane_compact_settings.tcl \
+	  --def $(CLANE_LAYOUT)/detail_place/bad.def > $(CLANE_LAYOUT)/detail_place/bad.txt
+	grep "FAIL  each history bank faces its state bank" $(CLANE_LAYOUT)/detail_place/bad.txt
+	awk '/^DIEAREA/ { $$7 = $$7 + 30000 } { print }' $(CTOP_LAYOUT)/detail_place/detail_place.def \
+	  > $(CTOP_LAYOUT)/detail_place/bad.def
+	! python3 scripts/check_floorplan.py --level rgx_top_compact --settings flow/rgx_top_compact_settings.tcl \
+	  --def $(CTOP_LAYOUT)/detail_place/bad.def --block-lef $(CLANE_VIEWS)/rgx_lane.lef > $(CTOP_LAYOUT)/detail_place/bad.txt
+	grep "FAIL  aspect" $(CTOP_LAYOUT)/detail_place/bad.txt
+	grep "FAIL  outline" $(CTOP_LAYOUT)/detail_place/bad.txt
+
 # PICTURES
 pictures-compact: $(CLANE_LAYOUT)/eco/rgx_lane.png $(CTOP_LAYOUT)/eco/rgx_top.png $(CLANE_LAYOUT)/detail_place/rgx_lane.png
 

@@ -14,9 +14,15 @@ source flow/rgx_lane_route_settings.tcl
 # stage (run r26).
 set functional_gate_sizes {8 ICGx2_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L}
 set clock_tree_options {-sink_clustering_size 24}
-# With both, the routed lane's deepest flop still read 220.6 ps. Release
-# 2.1's buffer at the lane's clock pin adds about 18 ps inside the lane to save
-# about 14 ps at the lane pins (Specification, Release 2.1), and the smaller
-# die leaves the lane pins room that the lane's depth does not have, so the
-# derivative lane's roots hang from its pin again.
+# With both, the routed lane's deepest flop still read 220.6 ps. Release 2.1's
+# buffer at the lane's clock pin adds about 18 ps inside the lane to save about
+# 14 ps at the lane pins (Specification, Release 2.1); the smaller die leaves
+# the lane pins the room that the lane's depth lacks, so the derivative lane's
+# roots hang from its pin again. Flat timing then read the deepest flop 193.7 ps
+# below its pin (run r26).
 set clock_port_buffer {}
+# The top's taps drive the lane pins with other edges than the constraints'
+# driving cell, which took up to 0.7 ps off the macro leads in flat timing with
+# the taps in place, so the lane aims 2 ps inside the window.
+set sram_lead_slow {22.0 28.0}        ;# ps ahead of the flops' mean at SS
+set sram_lead_fast 14.0               ;# ps ahead at FF, at least

@@ -81,4 +81,4 @@ set spare_kinds {
   flop SDFHx1_ASAP7_75t_L
 }
 set spare_bin 2.0                     ;# um
-set spare_reach 16.0                  ;# um, 20 less what legalising and the group's width take
+set spare_reach 13.5                  ;# 3.0: um; the first derivative lane had 23 groups at 16 um (1.44% of its cells, under the 1.5% that the spare report wants), run r26

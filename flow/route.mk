@@ -144,6 +144,6 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call mode_view,$(TOP_LAYOUT),rgx_top,$(mod
 # HAND-OFF
 # GDS, abstract, timing views, netlist, parasitics and constraints of each
 # level, from the database after the ECO stage (build/<level>/eco/eco.*).
-handoff: handoff-lane handoff-top
+handoff: handoff-lane handoff-top handoff-compact
 handoff-lane: $(LANE_LAYOUT)/eco/eco.gds $(LANE_ROUTED_VIEWS) $(foreach mode,$(VIEW_MODES),$(LANE_LAYOUT)/views/rgx_lane_$(mode).sdc)
 handoff-top: $(TOP_LAYOUT)/eco/eco.gds $(TOP_LAYOUT)/views/routed.sha $(foreach mode,$(VIEW_MODES),$(TOP_LAYOUT)/views/rgx_top_$(mode).sdc)

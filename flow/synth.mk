@@ -67,16 +67,28 @@ equiv-top: $(TOP_SYNTH)/synth.v
 # held at 0, and the scan outputs come off both designs.
 LANE_PLACED_NETLIST ?= build/rgx_lane/detail_place/detail_place.v
 TOP_PLACED_NETLIST  ?= build/rgx_top/detail_place/detail_place.v
+LANE_EQUIV_JOB      ?= build/rgx_lane/equiv_placed/job
+TOP_EQUIV_JOB       ?= build/rgx_top/equiv_placed/job
 
 equiv-lane-placed: $(LANE_PLACED_NETLIST)
 	$(EQUIV_SCRIPT) --top rgx_lane --files $(LANE_SYNTH)/files.f --netlist $< \
-	  --hints $(LANE_SYNTH)/stages --job build/rgx_lane/equiv_placed/job --clock clk --threads $(THREADS) \
+	  --hints $(LANE_SYNTH)/stages --job $(LANE_EQUIV_JOB) --clock clk --threads $(THREADS) \
 	  $(EQUIV_SCAN_HELD) --drop-output scan_out
 
 equiv-top-placed: $(TOP_PLACED_NETLIST)
 	$(EQUIV_SCRIPT) --top rgx_top --files $(TOP_SYNTH)/files.f --netlist $< \
-	  --hints $(TOP_SYNTH)/stages --job build/rgx_top/equiv_placed/job --clock clk --clock apb_clk \
+	  --hints $(TOP_SYNTH)/stages --job $(TOP_EQUIV_JOB) --clock clk --clock apb_clk \
 	  --threads $(THREADS) $(EQUIV_TWO_CLOCKS) $(EQUIV_SCAN_HELD) --drop-output scan_out -- --blackbox rgx_lane
+
+# Release 3.0's placed netlists against the same RTL.
+.PHONY: equiv-compact-lane-placed equiv-compact-top-placed
+equiv-compact-lane-placed:
+	$(MAKE) --no-print-directory equiv-lane-placed LANE_PLACED_NETLIST=build/rgx_lane_compact/detail_place/detail_place.v \
+	  LANE_EQUIV_JOB=build/rgx_lane_compact/equiv_placed/job
+
+equiv-compact-top-placed:
+	$(MAKE) --no-print-directory equiv-top-placed TOP_PLACED_NETLIST=build/rgx_top_compact/detail_place/detail_place.v \
+	  TOP_EQUIV_JOB=build/rgx_top_compact/equiv_placed/job
 
 # CONSTRAINT CHECKS
 # Both modes of each level's constraints against the synthesised netlist, with ideal clocks.

@@ -59,8 +59,10 @@ checks-flat-%:
 # Functional mode only: in shift mode the timer passes no edge through a clock gate held open.
 CLOCK_CORNERS := SS FF
 
+CLOCK_PLAN ?=
+
 checks-clock: $(addprefix checks-clock-,$(CLOCK_CORNERS))
-	python3 scripts/clock_report.py --table $(CHECKS_DIR)/clock/clock_insertion.csv \
+	python3 scripts/clock_report.py $(CLOCK_PLAN) --table $(CHECKS_DIR)/clock/clock_insertion.csv \
 	  --lane-table $(CHECKS_DIR)/clock/lanes.tsv --summary-table $(CHECKS_DIR)/clock/summary.tsv \
 	  --excerpt $(CHECKS_DIR)/clock/excerpt.tsv \
 	  $(addprefix $(CHECKS_DIR)/clock/,$(CLOCK_CORNERS)) > $(CHECKS_DIR)/clock/summary.txt; \
@@ -69,7 +71,7 @@ checks-clock: $(addprefix checks-clock-,$(CLOCK_CORNERS))
 checks-clock-%:
 	rm -rf $(CHECKS_DIR)/clock/$*
 	mkdir -p $(CHECKS_DIR)/clock/$*
-	CHECK_MODE=func CHECK_CORNER=$* CHECK_OUT=$(CHECKS_DIR)/clock/$* CHECK_CLOCKS=propagated \
+	CHECK_MODE=func CHECK_CORNER=$* CHECK_OUT=$(CHECKS_DIR)/clock/$* CHECK_CLOCKS=propagated CHECK_GRADE=$(CHECK_GRADE) \
 	  TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	  TOP_SPEF=$(CHECK_TOP_SPEF) LANE_SPEF=$(CHECK_LANE_SPEF) \
 	  $(PNR_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$*.log 2>&1 \
@@ -146,6 +148,30 @@ checks-scan-%:
 	python3 scripts/scan_shift.py judge --top $* --out $(CHECKS_DIR)/scan_shift/$* $(SCAN_STAGES) \
 	  --log $(CHECKS_DIR)/scan_shift/$*/shift.log > $(CHECKS_DIR)/scan_shift/$*/summary.txt; \
 	  status=$$?; cat $(CHECKS_DIR)/scan_shift/$*/summary.txt; exit $$status
+
+# RELEASE 3.0
+# The same checks on the derivative's layouts, at 850 MHz, with the Clock section's table held as
+# limits (Specification, Release 3.0).
+COMPACT_VARIABLES = CHECK_GRADE=850 CHECKS_DIR=build/checks/compact CLOCK_PLAN=--hold-plan \
+  CHECK_LANE_NETLIST=build/rgx_lane_compact/eco/eco.v CHECK_TOP_NETLIST=build/rgx_top_compact/eco/eco.v \
+  CHECK_LANE_SPEF=build/rgx_lane_compact/eco/eco.spef CHECK_TOP_SPEF=build/rgx_top_compact/eco/eco.spef \
+  CHECK_LANE_DEF=build/rgx_lane_compact/eco/eco.def CHECK_TOP_DEF=build/rgx_top_compact/eco/eco.def \
+  CHECK_LANE_LEF=build/rgx_lane_compact/views/rgx_lane.lef
+
+.PHONY: checks-compact checks-compact-clock-bad
+checks-compact:
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks $(COMPACT_VARIABLES)
+
+# The derivative's clock runs with 30 ps added to one lane's flops must fail the table's lane depth.
+checks-compact-clock-bad:
+	rm -rf build/checks/compact-bad/clock
+	mkdir -p build/checks/compact-bad/clock
+	for corner in $(CLOCK_CORNERS); do cp -r build/checks/compact/clock/$$corner build/checks/compact-bad/clock/; \
+	  awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "flop" && $$2 == "u_lane3" { $$5 += 30 } { print }' \
+	    build/checks/compact/clock/$$corner/clock_pins.tsv > build/checks/compact-bad/clock/$$corner/clock_pins.tsv; done
+	! python3 scripts/clock_report.py --hold-plan --table build/checks/compact-bad/clock/clock_insertion.csv \
+	  $(addprefix build/checks/compact-bad/clock/,$(CLOCK_CORNERS)) > build/checks/compact-bad/clock/summary.txt
+	grep "FAIL  SS lanes depth" build/checks/compact-bad/clock/summary.txt
 
 # TRIAL BEFORE ROUTING
 # The same checks on the placed levels, with parasitics estimated from placement and, for flat

@@ -154,6 +154,8 @@ def main():
     parser.add_argument("--lane-table", type=Path, help="each lane's pin, flop range and macro lead")
     parser.add_argument("--summary-table", type=Path, help="level and flat figures against the plan")
     parser.add_argument("--excerpt", type=Path, help="the first lane's rows of the hand-off table")
+    parser.add_argument("--hold-plan", action="store_true",
+                        help="fail on a miss of the Clock section's table as well (release 3.0's outlines)")
     args = parser.parse_args()
 
     failures = []
@@ -170,7 +172,7 @@ def main():
         if corner not in by_corner:
             failures.append(f"no run for {corner}")
 
-    # Figures the plan budgets, shown beside its targets; they fail nothing here.
+    # Figures the plan budgets, shown beside their targets; they fail only with --hold-plan.
     targets = {
         ("lane pins", "latest"): "280 or less at SS",
         ("lane pins", "spread"): "15 or less at SS",
@@ -186,6 +188,27 @@ def main():
             if (corner, group, name) in plan:
                 figure = f"{group} {name}"
                 lines.append(f"  {figure:24s} {corner}  {plan[(corner, group, name)]:9.1f}  {target}")
+
+    # The Clock section's table as limits: corner, figure, bound, least or most.
+    if args.hold_plan:
+        bounds = [
+            ("SS", "lane pins", "latest", 280.0, "most"),
+            ("SS", "lane pins", "spread", 15.0, "most"),
+            ("SS", "lanes", "depth", 220.0, "most"),
+            ("SS", "lanes", "spread", 40.0, "most"),
+            ("SS", "sram", "least advance", 20.0, "least"),
+            ("SS", "sram", "most advance", 30.0, "most"),
+            ("FF", "sram", "least advance", 12.0, "least"),
+            ("SS", "top", "offset", 25.0, "most"),
+        ]
+        for corner, group, name, bound, kind in bounds:
+            if corner not in args.expect:
+                continue
+            value = plan.get((corner, group, name))
+            if value is None:
+                failures.append(f"{corner} {group} {name}: not measured")
+            elif (kind == "most" and value > bound) or (kind == "least" and value < bound):
+                failures.append(f"{corner} {group} {name}: {value:.1f} ps, Clock section's table {kind} {bound:g}")
 
     # Hand-off table: every lane and macro clock pin, with each macro pin's lead on its lane's mean
     # flop, then each level's flops and the flat figures, at every corner

@@ -1,5 +1,5 @@
 include = "signoff/rgx_lane_compact.limits.toml"
-design = "designs/rgx_lane.json"
+design = "designs/rgx_lane_compact.json"
 patience = 3
 
 # RELEASE 3.0 LANE
