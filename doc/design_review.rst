@@ -1,7 +1,7 @@
 Oranmore-RGX Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Their tests and the 1.3 ECO stage's checks are make targets of release 1.3's own commit, ff0c3bd. R45 to R48 came from the trial layouts of release 2.0 at 1 GHz (run r22), and R49 to R58 from a review of the release 2.0 plan (Specification, Release 2.0) against the requirements, made on the trial layouts. R59 came from the sign-off runs of the trial layouts. R60 to R63 came from the trial layouts of release 2.1 (run r24), R64 to R68 from a review of the release 2.1 plan (Specification, Release 2.1) against the requirements, made on the first trial lane, and R69 to R71 from the later trial layouts. Every row names the testbench run or the layout run that covers it.
+The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Their tests and the 1.3 ECO stage's checks are make targets of release 1.3's own commit, ff0c3bd. R45 to R48 came from the trial layouts of release 2.0 at 1 GHz (run r22), and R49 to R58 from a review of the release 2.0 plan (Specification, Release 2.0) against the requirements, made on the trial layouts. R59 came from the sign-off runs of the trial layouts. R60 to R63 came from the trial layouts of release 2.1 (run r24), R64 to R68 from a review of the release 2.1 plan (Specification, Release 2.1) against the requirements, made on the first trial lane, and R69 to R71 from the later trial layouts. R72 to R77 came from a review of the release 3.0 plan (Specification, Release 3.0) against the requirements, made on the trial layouts, and R78 to R82 from the trial layouts themselves (run r26). Every row names the testbench run or the layout run that covers it.
 
 The 1.3 review also looked for these cases and found none:
 
@@ -28,6 +28,15 @@ The 2.1 review worked these cases through the RTL and the trial lane and found t
 - Stale words. The select stage merges only the bank that was read, the merge's other half feeds only windows, which read both banks, and only the selected table's row is used. A read and a write of one word in one cycle give X in both models and the forwarding window covers them, and the two clocks of a macro differ by at most 0.3 ps.
 - Resets, shift and ``test_mode``. Every enable comes from a reset register, ``scan_en`` opens every gate while the ports stay off, and ``test_mode`` only holds the resets inactive.
 - Hold at FF on the trial lane: 31.5 ps or more at the macro inputs and 75 ps or more at the gate enables. Setup at SS: 408 ps or more at the write gates, 474 ps at the table gates, 95.5 ps into ``step_tables`` and 124 ps to the table address.
+
+The 3.0 review recomputed the plan's figures and worked these cases through the trial layouts and found them sound:
+
+- The outlines: a lane of 11,907 um2, a die of 457.49 x 297.54 um (136,120 um2, 16.7% under 2.1's, 1.538 to 1), the lanes taking 70% of it, and the copy datapath and DFA core widths.
+- The DFA loop: the tables still flank the core, with their read data's loads 26.6 and 29.0 um away on average (2.1: 26.2 and 30.1).
+- The north edge: 189 pins on M5 from x = 0.73 to 73.88 um, at least 0.192 um apart, five of them over history bank 3, every port register within 11.7 um of its pin.
+- The spine (the same 774 wires on the same 36 um, 59% of the tracks), the west edge (pins from 0.7 to 296.8 um, 490 um2 of cells in 10,779 um2 of rows) and the feedthrough pins (37.1 um of spread).
+- The bump sites (77 and 77) and the drop estimate, where the lane's current density rises 24% and its drop to about 0.81%.
+- Spare reach (farthest logic cell 18.0 um from a group), hold at FF in the lane (6.8 ps) and at the top (7.6 ps), and the top's sinks against their aim.
 - The power arithmetic of the plan (12.04 pJ a cycle on the gated pins, 43.1 mW predicted for the lane at 1 GHz) and the literal latency, which stays at 6 cycles.
 
 The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_lane_tb``, selected by ``+test=``, and the timing runs on the routed design.
@@ -470,5 +479,71 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - The port registers sit out that pass.
      - ``floorplan-check``
      - passes on the lane and the top
+   * - R72
+     - The plan gave the derivative lane's cells about 5,600 um2 of room. The floorplan's rows come to 5,740 um2, the soft strips in front of the macro pins cover 1,055 um2 of them and two pockets under 14 um get no rows, which leaves 4,685 um2 (2.1: 7,989). The routed cells fill 67.5% of that, not 57%, and global routing's tightest area lies over history bank 3.
+     - medium
+     - The plan's figure is corrected. The lane is routed with 0 violations, and its global route figures stand beside 2.1's.
+     - global and detailed routing of the lane
+     - see run r26
+   * - R73
+     - On the trial top the lane clock pins of columns 2 and 3 arrived 12 to 18 ps after columns 0 and 1, against 15 ps in the Clock section. The trunk's east split and the column 3 tap stand in feedthrough station 1's region, which the legaliser keeps other cells out of, so it moved them 18.6 um and 50 um.
+     - medium
+     - Trunk cells that stand in a region join its group. The flat clock report holds the table as limits on the derivative.
+     - ``checks-compact`` (clock report with the table as limits), ``checks-compact-clock-bad``
+     - lane pins within 12.7 ps, see run r26
+   * - R74
+     - The plan's margin of about 175 ps at 850 MHz does not reach the lane's port paths, whose inside budgets (500, 400 and 240 ps) stay the same at both grades. The trial lane's worst path, ``out_ready`` into ``u_replay.credit[3]``, kept 26.1 ps at SS.
+     - low
+     - The plan says so. The sign-off's slack check holds the port paths at both outlines.
+     - sign-off ``slack`` on ``rgx_lane_compact``
+     - see run r27
+   * - R75
+     - Bank 3's read data travel about 64 um further than the other banks' on average, not about 35 um, and the plan cited no report of the bank read paths.
+     - low
+     - The reads through every bank's ``rdata_out`` are timed on the routed lane at SS: the history reads keep 203.9 ps (bank 3) to 227.9 ps, against 286.4 to 306.9 ps on 2.1's lane at 850 MHz.
+     - timing through the banks' read pins
+     - see run r26
+   * - R76
+     - Arithmetic slips: a lane 134.4 um tall gives an aspect of 1.39 at 139,000 um2, not under 1.33; 95.04 um is 55 steps of 1.728 um, not 55 sites; the spine gets 34.6 um shorter, not 26; each lane pin has about 30 um less trunk wire, not 8.
+     - low
+     - Corrected in the plan.
+     - none needed
+     - corrected
+   * - R77
+     - The trial lane had 23 spare groups, 1.7% of its placed logic cells, where 2.1's had 29 and 2.1%, and 1.44% of its routed logic cells, under the spare report's 1.5%.
+     - low
+     - The derivative lane places its groups within 13.5 um, which gives 26 groups.
+     - the spare report (``checks-compact``, ``spares-placed-compact``)
+     - passes, see run r27
+   * - R78
+     - Bank 3 abutting its table left two M4 spacing faults beside the joint.
+     - medium
+     - Bank 3 stands a halo above its table.
+     - detailed routing, sign-off ``drc`` and ``routing``
+     - 0 violations
+   * - R79
+     - The derivative lane's tree came out one level deeper than 2.1's, and its deepest flop 232.7 ps below the pin against 220 ps. The deepest flops sat behind the design's ``ICGx1`` gates on loaded leaves.
+     - high
+     - The tree stage sizes the design's gates by fanout and builds clusters of 24, and the lane hangs its roots from its clock pin without 2.1's buffer, since the smaller die leaves the lane pins room.
+     - the flat clock report with the table as limits
+     - 197.4 ps on the last trial, see runs r26 and r27
+   * - R80
+     - A lane without the clock pin buffer loads the top's taps more, and on the trial top lanes 6 and 7 led their macros by 18.3 ps at SS and 10.6 ps at FF, out of the window.
+     - medium
+     - With the taps in place the leads fall by up to 0.7 ps from the lane to flat timing, so the lane aims 2 ps inside the window.
+     - the flat clock report with the table as limits
+     - 22.8 to 25.2 ps at SS, 16.4 at FF or more, see run r26
+   * - R81
+     - The derivative shares scripts with release 2.1, and a change to them could move 2.1's layouts.
+     - medium
+     - Every change that only the derivative needs is a setting that 2.1's levels do not set. Release 2.1's layouts are built again with the final scripts and compared byte for byte.
+     - a rebuild of 2.1's lane and top
+     - see run r27
+   * - R82
+     - The derivative's die changes the bump sites, and a top configuration with 2.1's block would feed the drop analysis from points off the derivative's straps.
+     - medium
+     - The bump sites are generated for the derivative's die and checked to land on its M9 straps; the check fails on 2.1's placed top.
+     - ``bump-sources-check-compact``, ``bump-sources-check-compact-bad``
+     - passes, and the broken case fails
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.

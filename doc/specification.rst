@@ -1084,14 +1084,14 @@ Everything else holds as in 2.1 at 850 MHz: the floorplan rules (clock at the mi
 Netlist
 ~~~~~~~
 
-The derivative lays out release 2.1's netlists (``build/rgx_lane/synth``, ``build/rgx_top/synth``), synthesised against the 1 GHz constraints, and does not synthesise again at 850 MHz. One netlist for both outlines keeps the equivalence proofs, the scan structure, the mutant runs and the early sign-off of 2.1 valid for 3.0 unchanged, and the 1 GHz netlist leaves about 175 ps at 850 MHz for the longer detours of a denser lane. The cost is the area and leakage of cells sized for 1 GHz: a netlist synthesised at 850 MHz would have come out a few percent smaller, which the outline below does not need. The placement, tree and repairs of the derivative work against the 850 MHz constraints (``constraints/rgx_lane.func.sdc``, ``constraints/rgx_top.func.sdc``), so they add no cells for 1 GHz.
+The derivative lays out release 2.1's netlists (``build/rgx_lane/synth``, ``build/rgx_top/synth``), synthesised against the 1 GHz constraints, and does not synthesise again at 850 MHz. One netlist for both outlines keeps the equivalence proofs, the scan structure, the mutant runs and the early sign-off of 2.1 valid for 3.0 unchanged, and the 1 GHz netlist leaves about 175 ps at 850 MHz on its register-to-register paths for the longer detours of a denser lane. The lane's port paths do not gain it, since the inside budgets of the lane ports (500, 400 and 240 ps) are the same at both grades. The cost is the area and leakage of cells sized for 1 GHz: a netlist synthesised at 850 MHz would have come out a few percent smaller, which the outline below does not need. The placement, tree and repairs of the derivative work against the 850 MHz constraints (``constraints/rgx_lane.func.sdc``, ``constraints/rgx_top.func.sdc``), so they add no cells for 1 GHz.
 
 Outline arithmetic
 ~~~~~~~~~~~~~~~~~~
 
 The lane's cells take 2,759 um2 after the scan swap and 3,181 um2 on the routed 2.1 lane, 162 um2 of it hold cells; its ten macros take 5,056 um2. Each macro keeps a halo of 1.08 um, and each keeps a soft strip in front of its pins for hold cells, 3.19 um wide at a bank (33.6 um tall) and 1.24 um at a table (84 um), 1,066 um2 in all.
 
-A die of 1.5 to 1 with 2.1's west region (37.15 um), spine (36.18 um), channels (11.66 um) and edge bands (5.40 um south and north, at least 5 um east) has a width of 37.15 + 3 x (w + 11.66) + w + 5 and a height of 10.8 + 2h + 36.18 for a lane of w x h. At 139,000 um2 and 1.5 to 1 this gives a lane of about 95 x 129 um; a lane 134.4 um tall or more, as four stacked banks need, forces the die's aspect under 1.33 at 139,000 um2. The lane is therefore 95.04 x 125.28 um (55 sites by 29 row pairs, 11,907 um2): its cells after the scan swap and its macros fill 65.6% of it, and the routed 2.1 lane's cells and macros would fill 69.2%. The cells' own room is the outline less the macros, halos and strips, about 5,600 um2, of which the routed cells take about 57%.
+A die of 1.5 to 1 with 2.1's west region (37.15 um), spine (36.18 um), channels (11.66 um) and edge bands (5.40 um south and north, at least 5 um east) has a width of 37.15 + 3 x (w + 11.66) + w + 5 and a height of 10.8 + 2h + 36.18 for a lane of w x h. At 139,000 um2 and 1.5 to 1 this gives a lane of about 95 x 129 um. A lane 134.4 um tall or more, as four stacked banks need, makes the die 315.8 um tall, and at 139,000 um2 its aspect is 1.39, under the 1.4 to 1.6 asked. The lane is therefore 95.04 x 125.28 um (55 steps of 1.728 um by 29 row pairs, 11,907 um2): its cells after the scan swap and its macros fill 65.6% of it, and the routed 2.1 lane's cells and macros would fill 69.2%. The rows come to 5,740 um2, and the strips take 1,055 um2 of them, so the cells have 4,685 um2 outside the strips (2.1: 7,989). The routed trial lane's cells take 67.5% of that (run r26).
 
 .. list-table:: Release 3.0 top
    :header-rows: 1
@@ -1115,7 +1115,7 @@ The replay unit reads a history bank and its state bank together, and the copy d
 * T0 stands back to back with the state banks (mirrored, pins east) and T1 on the east edge (pins west), both from the south edge, so the tables flank the DFA core as in 2.1. The copy datapath is 22.46 um wide (2.1: 25.92) and the core 21.55 um (2.1: 26.74).
 * History bank 3 stands on T0 and state bank 3 on T1, a halo above them, each with its pin edge on its table's pin edge, so the pair faces across the north end of the DFA core at the same height, 21.55 um apart as the tables are.
 
-Bank 3's words reach the copy datapath about 35 um further than the other banks' do. At 850 MHz the 2.1 netlist's bank read paths keep well over 100 ps at SS, and the placement of the trial reads them (run r26). The north band above the west columns (about 23 um) and the core's north end hold the port registers. The floorplan check holds the arrangement: each history bank level with its state bank and facing it across logic, three pairs west of the tables, one pair on the tables with their pin edges, the tables facing across the core, and the copy datapath and core centres between their macros.
+Bank 3's read data travel about 64 um further than the other banks' on average. On the routed trial lane at 850 MHz the history bank reads keep 203.9 ps (bank 3) to 227.9 ps at SS, about 80 ps less than on 2.1's lane, and the table reads 318.2 ps or more (run r26). The north band above the west columns (about 23 um) and the core's north end hold the port registers. The floorplan check holds the arrangement: each history bank level with its state bank and facing it across logic, three pairs west of the tables, one pair on the tables with their pin edges, the tables facing across the core, and the copy datapath and core centres between their macros.
 
 Port edge
 ~~~~~~~~~
@@ -1125,7 +1125,7 @@ The lane's 190 signal pins stay on its north edge, now 95.04 um long (2.1: 103.6
 Top
 ~~~
 
-The west region and the spine are sized from their logic and their wires, not from the outline, and keep 2.1's sizes. The spine carries 774 signal wires at its west end on M4 and M6, 59% of its 1,312 tracks across 36 um (Spine and channels), and it gets 26 um shorter. The west region holds the dispatcher input register, the merger, the APB bridge and the resets as in 2.1, and its 340 pins (on M4 and M6, 0.128 um apart at least) take under 25 um of the 297.5 um west edge. The feedthrough channel between columns 2 and 3 is centred at x = 351.43 um and keeps its 40 um pin spread and its stations (``u_ft_station0`` and ``u_ft_station2`` within 60 um of their pins, ``u_ft_station1`` in the spine). The column pitch falls from 115.34 to 106.70 um. The clock enters at the middle of the west edge (y = 148.77 um, the spine's centre line); the trunk's first split is about 245 um from the port (2.1: 262), the second splits 107 um (115) and the column taps 53 um (58) beyond.
+The west region and the spine are sized from their logic and their wires, not from the outline, and keep 2.1's sizes. The spine carries 774 signal wires at its west end on M4 and M6, 59% of its 1,312 tracks across 36 um (Spine and channels), and it gets 34.6 um shorter. The west region holds the dispatcher input register, the merger, the APB bridge and the resets as in 2.1, and its 340 pins (on M4 and M6, 0.128 um apart at least) take under 25 um of the 297.5 um west edge. The feedthrough channel between columns 2 and 3 is centred at x = 351.43 um and keeps its 40 um pin spread and its stations (``u_ft_station0`` and ``u_ft_station2`` within 60 um of their pins, ``u_ft_station1`` in the spine). The column pitch falls from 115.34 to 106.70 um, and the spine gets 34.6 um shorter. The clock enters at the middle of the west edge (y = 148.77 um, the spine's centre line). The trunk's first split is about 245 um from the port (2.1: 262), the second splits 107 um (115) and the column taps 53 um (58) beyond, so each lane pin has about 30 um less trunk wire. The east split and the taps of columns 2 and 3 stand in feedthrough station 1's region in the spine, and they join its group so that legalising keeps them in the region (run r26).
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -1135,12 +1135,18 @@ Both grids are 2.1's: rails, M5 and M6 straps at a 5.4 um pitch in the lane, M7 
 Clock
 ~~~~~
 
-The Clock section's table holds as it stands. The lane's tree is built by the tree builder under the same settings as 2.1's, with the macro gates on their own branch and the aim stage after routing. The lane is smaller, so its tree should be no deeper than 2.1's (flops 196.5 to 222.0 ps at SS below the pin on the routed lane, 221.8 in flat timing, 1.8 ps over the table's 220). The 2.1 miss was not mended there, so the derivative needs a margin of its own; the trial reads it first (run r26). The lane pins gain from the shorter trunk: about 8 um less wire a column, a few ps.
+The Clock section's table holds as it stands, and the derivative's own clock report fails on any miss of it. 2.1's lane missed its depth by 1.8 ps, and the first derivative lane came out one tree level deeper, with its deepest flop 232.7 ps below its pin (run r26). The deepest flops sat behind the design's own clock gates (``ICGx1`` on loaded leaves, each driving a buffer of the tree), so the derivative lane's tree differs from 2.1's in three ways:
+
+* The tree stage sizes each of the design's 89 clock gates by the registers it drives before the tree is built: ``ICGx2`` up to 8, ``ICGx4`` up to 16 and ``ICGx6p67DC`` above. The macro gates keep their own sizing.
+* The tree builder makes leaf clusters of at most 24 registers.
+* The lane's roots hang from its clock pin, without 2.1's buffer there. That buffer adds about 18 ps inside the lane and saves about 14 ps at the lane pins (Release 2.1). On the derivative's die the trunk is about 30 um shorter, so the lane pins have room that the lane's depth lacks.
+
+The lane pin then loads the top's taps more, and the edges they give move the macro leads by up to 0.7 ps from the lane's own figures, so the lane aims its macro gates 2 ps inside the window (22 to 28 ps at SS, at least 14 ps at FF). On the last trial the deepest lane flop lay 197.4 ps below its pin, the lane pins arrived at 258.3 to 271.0 ps within 12.7 ps, and the macros led by 22.8 to 25.2 ps at SS and 16.4 ps or more at FF, all in flat timing (run r26).
 
 Spares and scan
 ~~~~~~~~~~~~~~~
 
-Spare groups are placed as in 2.1 (lane reach 16 um, every logic cell within 20 um, about 2% of the cells; top reach 33 um and 37 um over empty rows, within 40 um), and the denser lane leaves fewer empty rows, so its groups sit closer to the logic. The chains are stitched by location as in 2.1: two lane chains and the top's seven.
+Spare groups are placed as in 2.1 (every logic cell within 20 um of a group in the lane and 40 um at the top), and the chains are stitched by location: two in each lane, and at the top the lanes' 16 and 7 of its own. The groups cover the logic within a reach, and the denser lane needs fewer of them to do it: at 2.1's reach of 16 um the trial lane had 23 groups, 1.44% of its logic cells, under the 1.5% that the spare report asks. The derivative lane's reach is 13.5 um, which gives 26 groups (run r26).
 
 Power
 ~~~~~
