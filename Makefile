@@ -241,7 +241,7 @@ build/rgx_lane/eco/gates.png: build/rgx_lane/eco/eco.odb scripts/spare_picture.p
 # PICTURES OF THE ROUTED LEVELS
 # doc/images/rgx_top_routed.png and rgx_lane_routed.png are copied from here.
 .PHONY: pictures
-pictures: build/rgx_lane/eco/rgx_lane.png build/rgx_top/eco/rgx_top.png gate-picture
+pictures: build/rgx_lane/eco/rgx_lane.png build/rgx_top/eco/rgx_top.png gate-picture pictures-compact
 
 build/rgx_lane/eco/rgx_lane.png: build/rgx_lane/eco/eco.odb flow/picture.tcl
 	DEF_FILE=$(<D)/eco.def IMAGE_FILE=$@ RESOLUTION=0.1 BLOCK_LEFS= QT_QPA_PLATFORM=offscreen \

@@ -117,7 +117,7 @@ floorplan-check-compact-bad: $(CLANE_LAYOUT)/detail_place/detail_place.odb $(CTO
 	grep "FAIL  outline" $(CTOP_LAYOUT)/detail_place/bad.txt
 
 # PICTURES
-pictures-compact: $(CLANE_LAYOUT)/eco/rgx_lane.png $(CTOP_LAYOUT)/eco/rgx_top.png $(CLANE_LAYOUT)/detail_place/rgx_lane.png
+pictures-compact: $(CLANE_LAYOUT)/eco/rgx_lane.png $(CTOP_LAYOUT)/eco/rgx_top.png
 
 $(CLANE_LAYOUT)/detail_place/rgx_lane.png: $(CLANE_LAYOUT)/detail_place/detail_place.odb flow/picture.tcl
 	DEF_FILE=$(<D)/detail_place.def IMAGE_FILE=$@ RESOLUTION=0.1 BLOCK_LEFS= QT_QPA_PLATFORM=offscreen \
