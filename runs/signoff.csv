@@ -12,6 +12,19 @@ rgx_lane,setup_slack_ns,0.04079
 rgx_lane,synth_cells,16692
 rgx_lane,timed_endpoints,17324
 rgx_lane,wire_length_um,186214
+rgx_lane_compact,bench_match_latency,6
+rgx_lane_compact,cell_area_um2,3163.52
+rgx_lane_compact,core_area_um2,11906.6
+rgx_lane_compact,die_area_um2,11906.6
+rgx_lane_compact,excepted_endpoints,0
+rgx_lane_compact,exceptions,2
+rgx_lane_compact,hold_slack_ns,0.004696
+rgx_lane_compact,period_ns,1.1765
+rgx_lane_compact,power_mw,40.3643
+rgx_lane_compact,setup_slack_ns,0.055617
+rgx_lane_compact,synth_cells,16692
+rgx_lane_compact,timed_endpoints,17318
+rgx_lane_compact,wire_length_um,204186
 rgx_lane_ghz,bench_match_latency,6
 rgx_lane_ghz,cell_area_um2,3181.06
 rgx_lane_ghz,core_area_um2,14780.6
@@ -40,6 +53,21 @@ rgx_top,setup_slack_ns,0.187956
 rgx_top,synth_cells,20919
 rgx_top,timed_endpoints,40178
 rgx_top,wire_length_um,403564
+rgx_top_compact,bench_cycles,5686
+rgx_top_compact,bench_text_gbps,9.801
+rgx_top_compact,cell_area_um2,5328.12
+rgx_top_compact,core_area_um2,136121
+rgx_top_compact,die_area_um2,136121
+rgx_top_compact,excepted_endpoints,336
+rgx_top_compact,exceptions,8
+rgx_top_compact,hold_slack_ns,0.007068
+rgx_top_compact,max_delays_ns,16.449
+rgx_top_compact,period_ns,1.1765
+rgx_top_compact,power_mw,332.855
+rgx_top_compact,setup_slack_ns,0.061064
+rgx_top_compact,synth_cells,20919
+rgx_top_compact,timed_endpoints,40174
+rgx_top_compact,wire_length_um,369309
 rgx_top_eco1,bench_cycles,5686
 rgx_top_eco1,bench_text_gbps,9.801
 rgx_top_eco1,cell_area_um2,5171.74
