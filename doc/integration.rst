@@ -1,7 +1,7 @@
 Oranmore-RGX Integration Notes
 ==============================
 
-Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.1 runs at 1 GHz, and the same GDS is signed off at 850 MHz as well. Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
+Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.1 runs at 1 GHz, and the same GDS is signed off at 850 MHz as well. Release 3.0 is a compact derivative of 457.49 x 297.54 um for 850 MHz, with the same function (Release 3.0 below). Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
 
 Hand-off views
 --------------
@@ -108,6 +108,106 @@ Release 2.1 has the function, registers, ports, outline, floorplan and power gri
 The figures are estimates. The block's figure takes each lane at its own sign-off figure from the lane's workload run and adds the top's own cells from the top's workload run. The SRAM macros have a typical view only, their clock pins' energy comes from that view, and their other power is the fixed figure of the limits (2.0 mW for each 128x64 and 3.5 mW for each 256x128 macro). The drop analysis uses the same figures.
 
 A scan load takes 1,818 shift cycles, one more than in 2.0, because each lane has two more registers. Each lane's clock pin now sees one buffer (3.4 fF in the SS view, where the 2.0 pin took 20.3 fF), so the block's clock reaches the lane pins about 38 ps earlier (249.8 ps at the latest, flat at SS) and the lanes' own insertion grows by about as much (221.8 ps below the pin). During scan shift the SRAM clock gates are open and the macros stay disabled, as in 2.0.
+
+Release 3.0
+-----------
+
+Release 3.0 is a compact derivative of 2.1: the same netlists, function, registers, ports, modes and macros on a smaller lane and a smaller die, laid out and signed off at 850 MHz only (Oranmore-RGX Specification, Release 3.0). ``ID`` reads ``0x52475804`` as in 2.1 and 2.0, so software cannot tell the derivative from 2.1. Its masks are all new. Its views are written by ``make handoff`` beside 2.1's, from ``build/rgx_lane_compact`` and ``build/rgx_top_compact``, with the same file names inside them. Its functional SDC is the 850 MHz one (``<level>_func.sdc``); there is no 1 GHz view.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - level
+     - 2.1
+     - 3.0
+   * - ``rgx_lane``
+     - 103.68 x 142.56 um (14,781 um2)
+     - 95.04 x 125.28 um (11,907 um2)
+   * - ``rgx_top``
+     - 492.05 x 332.10 um (163,400 um2, 1.48 to 1)
+     - 457.49 x 297.54 um (136,120 um2, 1.54 to 1)
+
+The pins stand on the same edges as in 2.1 and in the same order, at other positions. The table gives where each group lies on the derivative's routed top (commit of run r27); the LEF has every pin.
+
+.. list-table:: Pin positions of the release 3.0 top
+   :header-rows: 1
+
+   * - ports
+     - edge and layers
+     - position (um)
+   * - ``clk``
+     - west, M4
+     - y = 148.76, the middle of the edge
+   * - ``page_*`` (141)
+     - west, M4 and M6
+     - y = 137.55 to 160.46
+   * - ``match_*`` (66)
+     - west, M4 and M6
+     - y = 145.02 to 158.41
+   * - ``apb_*``, ``apb_clk``, ``apb_rst_n`` (83)
+     - west, M4 and M6
+     - y = 120.40 to 141.71
+   * - ``rst_n``, ``scan_en``, ``test_mode``
+     - west, M4 and M6
+     - y = 137.68, 149.97, 147.32
+   * - ``scan_in``, ``scan_out`` (23 each)
+     - west, M4 and M6
+     - y = 0.73 to 296.80
+   * - ``ft_in_valid``, ``ft_in_data`` (257)
+     - south, M7
+     - x = 334.29 to 367.70
+   * - ``ft_out_valid``, ``ft_out_data`` (257)
+     - north, M7
+     - x = 336.59 to 371.41
+
+The lane's signal pins stay on its north edge on M5, between x = 0.73 and 73.88 um, with ``clk`` at x = 47.52 um, the middle of the edge. The derivative lane has no buffer at its clock pin, so the pin takes 15.5 fF in the SS view (2.1: 3.3 fF), and the top's taps drive it. This concerns only the top's own tree.
+
+The bump sites follow the derivative's die and the same M8 and M9 mesh at a 40 um pitch: 77 VDD and 77 VSS sites, listed in ``signoff/rgx_top_compact.toml``. The chip must supply every one of them. Each site carries about a quarter more current than in 2.1.
+
+.. list-table:: Workload power at 850 MHz, typical corner (mW)
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - 3.0
+   * - one lane
+     - 40.03
+     - 40.36
+   * - block
+     - 330.33
+     - 332.85
+
+The figures rest on the same estimates as 2.1's (Release 2.1 above). The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-compact``, run r27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flat at SS
+     - 2.1
+     - 3.0
+     - table
+   * - lane clock pins
+     - 244.3 to 249.8 ps
+     - 258.3 to 271.0 ps, within 12.7 ps
+     - at most 280, within 15
+   * - deepest lane flop below its pin
+     - 221.8 ps
+     - 197.4 ps
+     - at most 220
+   * - macro leads on the lane's mean flop, SS and FF
+     - 20.2 to 24.1 ps, 14.3 to 17.7 ps
+     - 22.8 to 25.2 ps, 16.4 to 19.5 ps
+     - 20 to 30 at SS, at least 12 at FF
+   * - top sinks from the lanes' mean
+     - 3.9 ps ahead
+     - 3.5 ps ahead
+     - within 25
+   * - flat insertion and skew
+     - 430.3 to 492.9 ps, 62.7 ps
+     - 416.1 to 468.4 ps, 52.3 ps
+     - at most 595 and 100
+
+The port budgets, resets, modes and scan are those of 2.1 at 850 MHz; a scan load takes 1,816 shift cycles.
 
 Clocks and resets
 -----------------

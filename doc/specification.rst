@@ -1151,7 +1151,7 @@ Spare groups are placed as in 2.1 (every logic cell within 20 um of a group in t
 Power
 ~~~~~
 
-The macros' clock pins and stated power are the same in both outlines. The derivative's shorter wires and its repairs at 850 MHz should take the standard cells' share a little under 2.1's 850 MHz figure, so the lane's power is predicted at 39.5 to 40.0 mW and the top's at 327 to 331 mW (goals 40.8 and 337).
+The macros' clock pins and stated power are the same in both outlines. The derivative's shorter wires and its repairs at 850 MHz should take the standard cells' share a little under 2.1's 850 MHz figure, so the lane's power is predicted at 39.5 to 40.0 mW and the top's at 327 to 331 mW (goals 40.8 and 337). The sign-off runs read 40.36 mW for the lane and 332.85 mW for the top, above that prediction: the sized clock gates, the tree's smaller leaf clusters and 9.7% more wire cost the lane 0.33 mW against 2.1 (run r27).
 
 Checks and continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -292,3 +292,25 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0
      - 3,181 (lane), 5,296 (top)
      - release 2.1
+   * - r26
+     - both, release 3.0
+     - 65654d1
+     - trial layouts of release 3.0 on the derivative outlines at 850 MHz: bank 3's pair on the tables, the lane tree with sized clock gates and no clock pin buffer, trunk cells joining station 1's group, spares within 13.5 um
+     - +44.2 (lane), +58.0 (top), +53.70 flat
+     - 0
+     - +7.5 (lane), +8.0 (top), +7.52 flat
+     - 71 (lane), 166 (top) gcell edges after global routing
+     - 0
+     - 3,164 (lane), 5,328 (top)
+     - lane depth 232.7 ps on the first lane, 197.4 ps flat on the last
+   * - r27
+     - all
+     - 0a525cf
+     - sign-off of release 3.0 beside 2.1 in one ``make signoff`` from a clean checkout: SIGNOFF PASS on all six configurations with the derivative's outline and power goals, own checks on both outlines
+     - +55.6 (lane), +61.1 (top), +53.70 flat, at 850 MHz
+     - 0
+     - +4.7 (lane), +7.1 (top), +7.52 flat
+     - 0
+     - 0
+     - 3,164 (lane), 5,328 (top)
+     - release 3.0
