@@ -29,6 +29,8 @@ Clean run
 
 All four DEFs are byte for byte those of the trial build (2.1's also those of run r25), so every record row was met. The own checks then passed on 2.1 at 1 GHz, flat timing passed on 2.1 at 850 MHz, and the own checks passed on the derivative at 850 MHz with the Clock section's table as limits (``checks-compact``). The broken copy of the derivative's clock runs, 30 ps added to lane 3's flops, failed the table's lane depth as it should (227.2 ps). ``make handoff`` then wrote every view of both outlines.
 
+CI (``make test``) ran alone in a clean clone of 2815617 with an empty home folder: 42 steps, 0 failed, 16 min 59 s. It builds both outlines' levels through placement side by side and runs early sign-off on all six configurations.
+
 The top's sign-off DRC ran on the command's default draw of windows, as in 2.1; windows outside the draw were not checked.
 
 Derivative against 2.1
