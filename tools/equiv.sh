@@ -7,6 +7,8 @@ renamed=()
 threads=4
 extra_keys=()
 ref_options=()
+defines=()
+macros=()
 while (($#)); do
   case $1 in
     --top) top=$2; shift 2 ;;
@@ -19,6 +21,8 @@ while (($#)); do
     --key) extra_keys+=("$2"); shift 2 ;;
     --drop-output) dropped+=("$2"); shift 2 ;;
     --rename) renamed+=("$2"); shift 2 ;;
+    --define) defines+=("$2"); shift 2 ;;
+    --macro) macros+=("$2"); shift 2 ;;
     --) shift; ref_options=("$@"); break ;;
     *) echo "equiv.sh: unknown option $1" >&2; exit 5 ;;
   esac
@@ -38,7 +42,12 @@ for flavour in LVT SLVT; do
     libraries+=("$(ls $platform/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*)")
   done
 done
-libraries+=("$platform/fakeregfile_128x64.lib" "$platform/fakeram_256x128.lib")
+if ((${#macros[@]} == 0)); then
+  macros=(fakeregfile_128x64 fakeram_256x128)
+fi
+for macro in "${macros[@]}"; do
+  libraries+=("$platform/$macro.lib")
+done
 
 # REFERENCE
 lib_options=()
@@ -47,6 +56,9 @@ for library in "${libraries[@]}"; do
 done
 for port in "${dropped[@]}"; do
   ref_options+=(--remove-port "$port")
+done
+for define in "${defines[@]}"; do
+  ref_options+=(-D "$define")
 done
 mapfile -t sources < "$file_list"
 gatesyn ref --top "$top" "${lib_options[@]}" -o "$job_dir/ref.v" --findings "$job_dir/ref.findings" \

@@ -1,4 +1,4 @@
-set options [dict merge {-blackbox {} -resets {} -threads 4} $argv]
+set options [dict merge {-blackbox {} -resets {} -threads 4 -defines {} -macros {fakeregfile_128x64 fakeram_256x128}} $argv]
 set top [dict get $options -top]
 set out [dict get $options -out]
 file mkdir $out
@@ -12,13 +12,19 @@ set corner SS
 foreach flavour {LVT SLVT} {
   read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${flavour}_${corner}_nldm_*.lib*]
 }
-read_liberty [list $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram_256x128.lib]
+set macros [dict get $options -macros]
+set macro_libs {}
+set macro_lefs {}
+foreach macro $macros {
+  lappend macro_libs $platform/lib/NLDM/$macro.lib
+  lappend macro_lefs $platform/lef/$macro.lef
+}
+read_liberty $macro_libs
 
 read_lef [list $platform/lef/asap7_tech_1x_201209.lef \
                $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-               $platform/lef/fakeregfile_128x64.lef \
-               $platform/lef/fakeram_256x128.lef]
+               {*}$macro_lefs]
 flow_source $platform/setRC.tcl
 
 # CELLS
@@ -32,11 +38,14 @@ unset_dont_use ICGx1_ASAP7_75t_L
 set file_list [open [dict get $options -files]]
 set sources [split [string trim [read $file_list]] "\n"]
 close $file_list
-set box_options {}
+set rtl_options {}
 foreach box [dict get $options -blackbox] {
-  lappend box_options -blackbox $box
+  lappend rtl_options -blackbox $box
 }
-read_rtl -top $top {*}$box_options {*}$sources
+foreach define [dict get $options -defines] {
+  lappend rtl_options -define $define
+}
+read_rtl -top $top {*}$rtl_options {*}$sources
 if {[llength [dict get $options -resets]]} {
   set_reset_inputs [dict get $options -resets]
 }
