@@ -1158,6 +1158,120 @@ Checks and continuous integration
 
 ``signoff/rgx_lane_compact.toml`` and ``signoff/rgx_top_compact.toml`` include their locked limits and hold the outline and power goals as ``[[goal]]`` entries. The floorplan check holds the derivative's own targets (``--level``): the lane's outline at most 12,000 um2 and its macro arrangement; the die at most 139,000 um2, its aspect 1.4 to 1.6 and channels of 12 um or less. The own checks run on both outlines, the derivative's at 850 MHz, and its clock report fails on any miss of the Clock section's table. CI takes the derivative through placement, with its floorplan check and early sign-off.
 
+Release 4.0
+-----------
+
+Release 4.0 is a memory derivative of release 3.0 for a chip whose memories offer the 256x256 single-port instance (``fakeram7_256x256``, 33.25 x 84 um) and not the 256x128. Each lane's transition table becomes one such macro in place of T0 and T1, so a lane has nine macros and the die 72. The function, ports, registers, ``ID`` (0x52475804), modes and locked benches are 3.0's, and ``ID`` does not tell 4.0 from 3.0 or 2.1. The levels are ``rgx_lane_table256`` and ``rgx_top_table256``, with the module names ``rgx_lane`` and ``rgx_top``, laid out and signed off at 850 MHz beside the 2.1 and 3.0 layouts.
+
+.. list-table:: Targets of release 4.0
+   :header-rows: 1
+
+   * - figure
+     - 3.0 (run r27)
+     - 4.0 goal
+   * - lane outline
+     - 11,907 um2
+     - 12,000 um2 or less
+   * - die
+     - 136,121 um2
+     - 139,000 um2 or less
+   * - die aspect, width over height
+     - 1.54
+     - 1.4 to 1.6
+   * - lane power, workload at 850 MHz
+     - 40.36 mW
+     - 40.8 mW or less
+   * - top power, workload at 850 MHz
+     - 332.85 mW
+     - 337 mW or less
+   * - SRAM macros
+     - 80
+     - 72
+
+Everything else holds as in 3.0 at 850 MHz, including the whole table of the Clock section with the macro lead window on the new macro's clock pin, and a static drop of 1.0% in the lane with 7.0 mW entering its grid at the table.
+
+Memory set
+~~~~~~~~~~
+
+The memory set is chosen at elaboration. The define ``RGX_TABLE256`` selects the one-macro table in ``rgx_table_ram``, ``rgx_dfa_engine`` and ``rgx_lane``; without it the sources elaborate to 2.1's design, and the default synthesis gives 2.1's lane netlist byte for byte. The derivative's design files (``designs/rgx_lane_table256.json``, ``designs/rgx_top_table256.json``) set the define for the sign-off command's RTL and bench runs, and ``make synth-lane-table256`` synthesises the derivative lane with it, against the same 1 GHz constraints as 2.1's lane. The top sees the lane as a black box, so its netlist is 2.1's for every memory set.
+
+Row and class select
+~~~~~~~~~~~~~~~~~~~~
+
+One macro row holds all 32 classes of a state: word ``8s + w`` of the Interface's table map sits in bits ``[32w+31:32w]`` of row s. Every step reads one row, and the class select takes byte ``c_class`` of the 256 bits (a 32-way select for each of the 8 state bits). 3.0 first chose T0 or T1 by the class's top bit and then selected among 16, so the select logic is the same depth. The table is enabled for every step, a stage ahead from the registered ``step_read``; 3.0 chose the table at issue and enabled both for a copy step.
+
+Half-row store
+~~~~~~~~~~~~~~
+
+The macro has no write mask, and a driver may still write one half of a state's row alone (words 0 to 3 or 4 to 7, Interface, Table memory). A half-row store is therefore a read, a merge and a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - cycle
+     - action
+   * - A
+     - the half's fourth word stands in the lane's table port registers (``row_write``): the macro reads row s, and the word, the half and s are copied into ``store_word``, ``store_half`` and ``store_state``
+   * - B
+     - ``store_write``: the wrapper writes row s with the staged 128 bits (the three staging words and ``store_word``) in the named half and the read row's other half, and the next-state select holds ``store_state`` on the address pins
+
+The store clocks the macro twice (A and B) where 3.0 clocked one table once. The next word may stand in the port registers already in cycle B, so everything the write needs is held outside them: the staging registers take a new word only at the end of B, when the macro has sampled them. The lane therefore takes ``tbl_`` words in every cycle, as its locked bench sends them, and the register file's row rule keeps two fourth words at least four words apart, so two stores never overlap. Outside a write the kept half is held at 0, so a step's read data does not toggle the write-data pins.
+
+At the top the words are further apart. Each ``TBL_DATA`` write crosses the bridge by a four-phase request and acknowledge through two-flop synchronisers in each direction, and the register file decides at most one access per handshake; the broadcast then delays every word by the same number of cycles. The least spacing between two words at a lane and between the last word and the first step after ``CTRL.enable`` are measured by ``make table256-spacing`` (run r28), both far above the two cycles a store takes.
+
+A main reset between the read and the write must not leave a taken row half written, because the locked bench's reset run expects a row whose fourth word the register file took to land whole. The broadcast has no reset, and ``store_write`` has none either, so the write of cycle B follows a read of cycle A whatever the reset does. ``store_write`` is known from the second cycle of a reset, when the port register's reset has reached it. A refused write never reaches the lane, and the row rule's tracking is the register file's, as in 3.0.
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The macro's 525 signal pins stand on its west edge on M4, 0.144 um apart (every third M4 track, whose pitch is 0.048 um), from the south: 256 read-data pins over 36.8 um, 256 write-data pins from 39.7 to 76.5 um, then the address, enables and clock up to 83.7 um. 3.0's tables had 269 pins each at 0.288 um over the same heights. The DFA core lies in front of the wall.
+
+* The table stands on the east edge from the south edge, pins west, where T1 stood. The DFA core takes the room between the state banks and the wall (21.74 um, 3.0: 21.55 between the tables), so the class select and the next-state register sit in front of the read-data pins and the merge gates in front of the write-data pins.
+* The bank columns and the copy datapath are 3.0's (22.46 um between them).
+* Bank pair 3 stands on the table a halo above it, history bank 3 on its west end (mirrored, pins east) and state bank 3 on its east end (pins west), facing each other across 15.9 um. State bank 3 stands 0.648 um in from the east edge, because at the edge its pin column would fall under an M5 strap, which then gets no via to the bank's supply bars.
+* The wall keeps a soft strip for hold cells in front of it, sized as for every macro from its 267 inputs: 2.32 um (3.0: 1.24 um at each table). With the halo that leaves 70 M5 and 94 M3 tracks across 3.4 um in front of the pins. Each pin's own wire leaves the wall on its own M4 track, with two free M4 tracks between neighbours.
+
+Outline arithmetic
+~~~~~~~~~~~~~~~~~~
+
+The derivative lane's cells take 2,757 um2 after the scan swap (3.0: 2,759), since the 41 store registers roughly offset the class choice they replace. Its nine macros take 5,040 um2 (3.0: 5,056), the table 2,793 um2 against 2 x 1,404. The strips take 857 um2 at the banks and 195 um2 at the table (3.0: 208 at the tables). Every term is within 16 um2 of 3.0's, so the lane keeps 3.0's outline, 95.04 x 125.28 um (11,907 um2), at 65.5% (3.0: 65.6%), and the die keeps 3.0's 457.49 x 297.54 um with its floorplan, grid, bumps and port positions. No loss of outline is expected.
+
+Next-state loop
+~~~~~~~~~~~~~~~
+
+The loop is 3.0's: from the table's clock through the read, the 32-way select and the hold select back to the address pins (DFA loop). The read-data pins span 36.8 um and the address pins stand 43 um above the last of them, as on 3.0's tables. One wall in place of two puts all 256 read bits on one side of the core, so the farthest bit lies 36.8 um along the wall from the nearest and the core's select gathers from one wall. The merge adds a load on every read-data pin, an AND gate's input. The 1 GHz netlist leaves about 175 ps at 850 MHz on register paths, and the loop is not the lane's worst path.
+
+Macro clock gate
+~~~~~~~~~~~~~~~~
+
+The table has one gate (``u_table.u_gate``) where 3.0 had two, and the lane's macro feed takes it as its own group (``^u_table``). The lead window is the Clock section's: 20 to 30 ps ahead of the lane's flops at SS, aimed at 22 to 28 ps, and at least 12 ps at FF, aimed at 14. The store's holding registers have a gate of their own (``u_dfa.u_store_gate``, enabled by ``row_write``).
+
+Power grid
+~~~~~~~~~~
+
+The lane's grid is 3.0's. Its M5 straps at a 5.4 um pitch cross the table's M4 supply bars six times, and 7.0 mW enters at one site where 3.0 had 3.5 mW at each of two. The table is on the east edge with the M6 straps over it; 3.0's lane drop was 0.38% at 850 MHz, and the single site's current through the same straps should keep the drop under 0.6% against 1.0%.
+
+Spares, scan and test
+~~~~~~~~~~~~~~~~~~~~~
+
+Spares follow 3.0's reach (13.5 um in the lane, 33 um at the top), and every flop, the 41 new ones included, is on a chain stitched by location. During scan shift ``scan_en`` opens the table's gate as in 3.0, and ``ce_in`` is ``enable`` and not ``scan_en``, so the array is never touched while shifting.
+
+Power
+~~~~~
+
+The macros' views price a clock edge the same for every macro size (1.345 a rising edge in each), so the power figure gives a 256-bit read at a 128-bit read's cost. A literal step clocks one table in both releases, a copy step clocks one macro in 4.0 where it clocked two in 3.0, and a store clocks it twice. The derivative's power figure rests on that view, and we claim no power saving for the wider macro. The lane's figure is predicted within 0.3 mW of 3.0's.
+
+Clock depth
+~~~~~~~~~~~
+
+The lane's depth limit is 220 ps from its pin. 3.0's lane reached 197.4 ps in flat timing, 22.6 ps inside, with about 6 ps of the tree builder's sensitivity to small changes of its inputs. The derivative's tree is built by 3.0's settings on a lane with one macro gate less and 41 more flops, and its margin is taken from its own flat timing (run r28).
+
+Checks and continuous integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/rgx_lane_table256.toml`` and ``signoff/rgx_top_table256.toml`` include their locked limits, whose lane limits state 7.0 mW for the 256x256 macro, and hold 3.0's outline and power goals. The directed tests of the derivative (``make table256-...``) hold the half-row store, its macro clock edges and the store at the least word spacing, each with broken copies that must fail. The own checks run on the derivative at 850 MHz with the Clock section's table as limits, and CI takes it through placement with early sign-off.
+
 Sizes
 -----
 
