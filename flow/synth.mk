@@ -90,6 +90,39 @@ equiv-compact-top-placed:
 	$(MAKE) --no-print-directory equiv-top-placed TOP_PLACED_NETLIST=build/rgx_top_compact/detail_place/detail_place.v \
 	  TOP_EQUIV_JOB=build/rgx_top_compact/equiv_placed/job
 
+# RELEASE 4.0 LANE
+# The same sources with the whole transition table in one 256x256 macro (Specification, Release 4.0).
+# The top netlist is the same for every memory set, since the lane is a black box there.
+TABLE256_DEFINES := RGX_TABLE256
+TABLE256_MACROS  := fakeregfile_128x64 fakeram7_256x256
+LANE256_SYNTH    := build/rgx_lane_table256/synth
+
+.PHONY: synth-lane-table256 equiv-lane-table256 equiv-table256-lane-placed
+synth-lane-table256: $(LANE256_SYNTH)/synth.v
+
+$(LANE256_SYNTH)/files.f: $(LANE_SOURCES)
+	rm -rf $(@D)/source
+	mkdir -p $(@D)/source
+	cp --parents $(LANE_SOURCES) $(@D)/source/
+	printf '%s\n' $(addprefix $(@D)/source/,$(LANE_SOURCES)) > $@
+
+$(LANE256_SYNTH)/synth.v: $(LANE256_SYNTH)/files.f $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl
+	$(SYNTH_SCRIPT) -top rgx_lane -resets rst_n -files $< -sdc constraints/rgx_lane.ghz.func.sdc -out $(@D) \
+	  -defines "$(TABLE256_DEFINES)" -macros "$(TABLE256_MACROS)" \
+	  -threads $(THREADS) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	cat $(@D)/counts.txt
+
+equiv-lane-table256: $(LANE256_SYNTH)/synth.v
+	$(EQUIV_SCRIPT) --top rgx_lane --files $(LANE256_SYNTH)/files.f --netlist $< \
+	  --hints $(LANE256_SYNTH)/stages --job $(LANE256_SYNTH)/equiv --clock clk --threads $(THREADS) \
+	  $(addprefix --define ,$(TABLE256_DEFINES)) $(addprefix --macro ,$(TABLE256_MACROS))
+
+equiv-table256-lane-placed: build/rgx_lane_table256/detail_place/detail_place.v $(LANE256_SYNTH)/synth.v
+	$(EQUIV_SCRIPT) --top rgx_lane --files $(LANE256_SYNTH)/files.f --netlist $< \
+	  --hints $(LANE256_SYNTH)/stages --job build/rgx_lane_table256/equiv_placed/job --clock clk --threads $(THREADS) \
+	  $(addprefix --define ,$(TABLE256_DEFINES)) $(addprefix --macro ,$(TABLE256_MACROS)) \
+	  $(EQUIV_SCAN_HELD) --drop-output scan_out
+
 # CONSTRAINT CHECKS
 # Both modes of each level's constraints against the synthesised netlist, with ideal clocks.
 early-lane: $(LANE_SYNTH)/synth.v

@@ -31,12 +31,23 @@ module rgx_dfa_engine (
   input  logic              load_valid,
   input  logic [7:0]        load_state,
 
+`ifdef RGX_TABLE256
+  // TABLE MACRO
+  // Release 4.0: one 256x256 macro holds the whole row of a state.
+  output logic              table_enable,
+  output logic              table_write,
+  output logic              table_half,
+  output logic [7:0]        table_address,
+  output logic [127:0]      table_write_data,
+  input  logic [255:0]      table_read_data,
+`else
   // TABLE MACROS
   output logic [1:0]        table_enable,
   output logic [1:0]        table_write,
   output logic [7:0]        table_address,
   output logic [127:0]      table_write_data,
   input  logic [1:0][127:0] table_read_data,
+`endif
 
   // STEP STAGE
   output logic              c_valid,
@@ -156,6 +167,58 @@ module rgx_dfa_engine (
     assign staging[word] = held_word;
   end
 
+`ifdef RGX_TABLE256
+  // HALF-ROW STORE
+  // The macro has no write mask, so the fourth word of a half (words 0 to 3 or 4 to 7) starts a
+  // store of two macro cycles: the row is read in the cycle that the word leaves the port
+  // registers, and written back in the next with the staged half in place of the old one. The next
+  // word may already stand in the port registers in the write cycle, so the fourth word, the half
+  // and the row's state are held here. store_write has no reset, so that a main reset between the
+  // read and the write still lets a row that the register file took reach the macro whole.
+  logic        store_write;
+  logic        store_gclk;
+  logic [31:0] store_word;
+  logic        store_half;
+  logic [7:0]  store_state;
+
+  always_ff @(posedge clk) begin
+    store_write <= row_write;
+  end
+
+  rgx_clock_gate u_store_gate (
+    .clk     (clk),
+    .enable  (row_write),
+    .scan_en (scan_en),
+    .gclk    (store_gclk)
+  );
+
+  always_ff @(posedge store_gclk) begin
+    store_word  <= tbl_data_q;
+    store_half  <= tbl_addr_q[2];
+    store_state <= tbl_addr_q[10:3];
+  end
+
+  assign table_write_data = {store_word, staging[2], staging[1], staging[0]};
+  assign table_write      = store_write;
+  assign table_half       = store_half;
+
+  // TABLE ENABLE
+  // The macro is read in the cycle before a step uses the row, and twice clocked by a store: its read
+  // and its write. The step's read is registered a stage ahead, since the clock gate's enable must
+  // settle early.
+  logic step_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_read <= 1'b0;
+    end else begin
+      step_read <= issue_step;
+    end
+  end
+
+  assign table_enable = step_read | row_write | store_write;
+
+`else
   assign table_write_data = {tbl_data_q, staging[2], staging[1], staging[0]};
   assign table_write[0]   = row_write & ~tbl_addr_q[2];
   assign table_write[1]   = row_write & tbl_addr_q[2];
@@ -188,6 +251,8 @@ module rgx_dfa_engine (
 
   assign table_enable[0] = step_tables[0] | table_write[0];
   assign table_enable[1] = step_tables[1] | table_write[1];
+
+`endif
 
   // CLASS STAGE
   logic [4:0] c_class;
@@ -228,17 +293,32 @@ module rgx_dfa_engine (
   // This loop closes in one cycle: table read, class select, hold select and the macro's
   // address setup. Everything but the class select is settled from registers early.
   logic         c_step;
+`ifndef RGX_TABLE256
   logic [127:0] table_row;
+`endif
   logic [7:0]   stepped;
   logic [7:0]   held;
   logic [7:0]   next_state;
 
   assign c_step    = c_valid & (c_kind == K_STEP);
+`ifdef RGX_TABLE256
+  logic [255:0] table_row;
+
+  assign table_row = table_read_data;
+  assign stepped   = table_row[8*c_class +: 8];
+`else
   assign table_row = table_read_data[c_class[4]];
   assign stepped   = table_row[8*c_class[3:0] +: 8];
+`endif
 
   always_comb begin
+`ifdef RGX_TABLE256
+    if (store_write) begin
+      held = store_state;
+    end else if (row_write) begin
+`else
     if (row_write) begin
+`endif
       held = tbl_addr_q[10:3];
     end else if (c_valid && c_kind == K_START) begin
       held = 8'd0;

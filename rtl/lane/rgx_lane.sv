@@ -184,11 +184,20 @@ module rgx_lane #(
   // DFA ENGINE
   logic               load_valid;
   logic [7:0]         load_state;
+`ifdef RGX_TABLE256
+  logic               table_enable;
+  logic               table_write;
+  logic               table_half;
+  logic [7:0]         table_address;
+  logic [127:0]       table_write_data;
+  logic [255:0]       table_read_data;
+`else
   logic [1:0]         table_enable;
   logic [1:0]         table_write;
   logic [7:0]         table_address;
   logic [127:0]       table_write_data;
   logic [1:0][127:0]  table_read_data;
+`endif
   logic [255:0]       accept;
 
   rgx_dfa_engine u_dfa (
@@ -216,6 +225,9 @@ module rgx_lane #(
     .load_state       (load_state),
     .table_enable     (table_enable),
     .table_write      (table_write),
+`ifdef RGX_TABLE256
+    .table_half       (table_half),
+`endif
     .table_address    (table_address),
     .table_write_data (table_write_data),
     .table_read_data  (table_read_data),
@@ -232,6 +244,20 @@ module rgx_lane #(
     .accept           (accept)
   );
 
+`ifdef RGX_TABLE256
+  // Release 4.0: the whole transition table in one 256x256 macro.
+  rgx_table_ram u_table (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (table_enable),
+    .write_enable (table_write),
+    .write_half   (table_half),
+    .addr         (table_address),
+    .write_data   (table_write_data),
+    .read_data    (table_read_data)
+  );
+
+`else
   for (genvar half = 0; half < 2; half++) begin : g_table
     rgx_table_ram u_table (
       .clk          (clk),
@@ -243,6 +269,7 @@ module rgx_lane #(
       .read_data    (table_read_data[half])
     );
   end
+`endif
 
   // WRITE ALIGNER
   logic [3:0]        write_enable;
