@@ -411,3 +411,5 @@ Lane ports
 The first link beat of a page is the descriptor, in the same format as at the top in bits ``[63:0]``. Each data beat at the top becomes two link halves of 8 bytes, low half first. The drop derives ``in_last`` from ``page_last`` alone. On the ``page_last`` beat it drops the upper half when the compressed length shows it empty, and it always sends one half with ``in_last``. A descriptor-only page has ``in_last`` on the descriptor.
 
 ``out_ready`` drives the lane's output-register load enable directly, because the lane must know in the same cycle whether its record was taken.
+
+The lane takes a ``tbl_`` word in every cycle. In release 4.0, whose lane stores a half row by a read and a write of its one table macro, the fourth words of two rows must reach the lane at least two cycles apart. The register file's row rule puts them four words apart at least (Table memory).

@@ -248,3 +248,59 @@ $(BENCH_FREE)/lane.f: $(BENCH_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH)
 bench-clocks-free: $(BENCH_FREE)/top.f $(BENCH_FREE)/lane.f $(BENCH_CASES)
 	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_lane_tb,$(BENCH_FREE)/lane.f),$(LANE_RUNS),$(BENCH_FREE)/lane,$(BENCH_PERIOD_GHZ))
 	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_top_tb,$(BENCH_FREE)/top.f),$(TOP_RUNS),$(BENCH_FREE)/top,$(BENCH_PERIOD_GHZ))
+
+# RELEASE 4.0 TABLE
+# The derivative lane keeps the whole transition table in one 256x256 macro, chosen at
+# elaboration by RGX_TABLE256. Its lists take that macro's model in place of the 256x128 one
+# and run the unchanged benches.
+BENCH_T256        := $(BENCH_BUILD)/table256
+BENCH_T256_FREE   := $(BENCH_BUILD)/table256-clocks-free
+BENCH_T256_MODELS := $(patsubst tb/macros/fakeram_256x128.v,tb/macros/fakeram7_256x256.v,$(BENCH_MODELS))
+
+$(BENCH_T256)/top.f: $(BENCH_T256_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(call SIM_DEFINE,RGX_TABLE256) $(BENCH_T256_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH) > $@
+
+$(BENCH_T256)/lane.f: $(BENCH_T256_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(call SIM_DEFINE,RGX_TABLE256) $(BENCH_T256_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH) > $@
+
+$(BENCH_T256_FREE)/top.f: $(BENCH_T256_MODELS) $(BENCH_TOP_RTL) $(TOP_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(call SIM_DEFINE,RGX_TABLE256) $(call SIM_DEFINE,RGX_MACRO_CLOCKS_FREE) $(BENCH_T256_MODELS) \
+	  $(BENCH_TOP_RTL) $(TOP_BENCH) > $@
+
+$(BENCH_T256_FREE)/lane.f: $(BENCH_T256_MODELS) $(BENCH_LANE_RTL) $(LANE_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(call SIM_DEFINE,RGX_TABLE256) $(call SIM_DEFINE,RGX_MACRO_CLOCKS_FREE) $(BENCH_T256_MODELS) \
+	  $(BENCH_LANE_RTL) $(LANE_BENCH) > $@
+
+$(BENCH_T256)/top/rgx_top_tb: $(BENCH_T256)/top.f
+	$(call SIM_BUILD,rgx_top_tb,$<,$(@D))
+
+$(BENCH_T256)/lane/rgx_lane_tb: $(BENCH_T256)/lane.f
+	$(call SIM_BUILD,rgx_lane_tb,$<,$(@D))
+
+$(BENCH_T256_FREE)/top/rgx_top_tb: $(BENCH_T256_FREE)/top.f
+	$(call SIM_BUILD,rgx_top_tb,$<,$(@D))
+
+$(BENCH_T256_FREE)/lane/rgx_lane_tb: $(BENCH_T256_FREE)/lane.f
+	$(call SIM_BUILD,rgx_lane_tb,$<,$(@D))
+
+.PHONY: bench-table256 bench-table256-4state bench-table256-clocks-free
+
+bench-table256: $(BENCH_T256)/top/rgx_top_tb $(BENCH_T256)/lane/rgx_lane_tb $(BENCH_CASES)
+	$(call bench_judge,$(BENCH_T256)/top/rgx_top_tb,$(TOP_RUNS),$(BENCH_T256)/top/logs,$(BENCH_PERIOD))
+	$(call bench_judge,$(BENCH_T256)/lane/rgx_lane_tb,$(LANE_RUNS),$(BENCH_T256)/lane/logs,$(BENCH_PERIOD))
+
+bench-table256-4state: $(BENCH_T256)/top.f $(BENCH_T256)/lane.f $(BENCH_CASES)
+	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_top_tb,$(BENCH_T256)/top.f),$(TOP_RUNS),$(BENCH_T256)/top/logs4,$(BENCH_PERIOD))
+	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_lane_tb,$(BENCH_T256)/lane.f),$(LANE_RUNS),$(BENCH_T256)/lane/logs4,$(BENCH_PERIOD))
+
+# As bench-clocks-free, at 1 GHz and in both builds: a consumer of read data in a cycle after a
+# store's write or after no access meets the model's X.
+bench-table256-clocks-free: $(BENCH_T256_FREE)/top/rgx_top_tb $(BENCH_T256_FREE)/lane/rgx_lane_tb $(BENCH_CASES)
+	$(call bench_judge,$(BENCH_T256_FREE)/lane/rgx_lane_tb,$(LANE_RUNS),$(BENCH_T256_FREE)/lane/logs,$(BENCH_PERIOD_GHZ))
+	$(call bench_judge,$(BENCH_T256_FREE)/top/rgx_top_tb,$(TOP_RUNS),$(BENCH_T256_FREE)/top/logs,$(BENCH_PERIOD_GHZ))
+	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_lane_tb,$(BENCH_T256_FREE)/lane.f),$(LANE_RUNS),$(BENCH_T256_FREE)/lane/logs4,$(BENCH_PERIOD_GHZ))
+	$(call bench_judge,$(call SIM_FOUR_STATE,rgx_top_tb,$(BENCH_T256_FREE)/top.f),$(TOP_RUNS),$(BENCH_T256_FREE)/top/logs4,$(BENCH_PERIOD_GHZ))
