@@ -9,16 +9,19 @@ include tb/bench.mk
 include tests/directed/directed.mk
 include tests/directed/resets.mk
 include tests/directed/macro_clocks.mk
+include tests/directed/table256.mk
 include flow/synth.mk
 include flow/flow.mk
 include flow/route.mk
 include flow/compact.mk
+include flow/table256.mk
 include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help test ci cases-check function-lane function-top function-lane-ghz function-top-ghz early
+.PHONY: help test ci ci-group cases-check function-lane function-top function-lane-ghz function-top-ghz \
+        function-lane-table256 function-top-table256 early
 
 help:
 	@echo "make test        the checks that CI runs (model, benches, mutants, lane through global placement, equivalence, early sign-off, floorplan rules)"
@@ -28,20 +31,38 @@ help:
 	@echo "make route       both levels to GDS, with the ECO stage and the lane's routed views"
 	@echo "make handoff     GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels"
 	@echo "make signoff     both levels from RTL to GDS at 1 GHz, the sign-off command at 1 GHz and at 850 MHz, then the own checks,"
-	@echo "                 and release 3.0's levels from the same netlists at 850 MHz with theirs"
+	@echo "                 and release 3.0's and 4.0's levels at 850 MHz with theirs"
 	@echo "make layout-compact, route-compact, handoff-compact"
 	@echo "                 release 3.0's levels through detailed placement, to GDS, and their hand-off views"
+	@echo "make layout-table256, route-table256, handoff-table256"
+	@echo "                 release 4.0's levels, the lane with its table in one 256x256 macro, likewise"
 
-# Each step runs even when an earlier one fails, and the last line counts them.
+# Each step runs even when an earlier one fails, and the last line counts them. The sign-off command's
+# function runs take about half of the time, so they run as a group of their own beside the others,
+# and both groups' logs are printed once both have ended.
 test:
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_FUNCTION_STEPS)" > build/ci/function.log 2>&1 & group=$$!; \
+	$(MAKE) --no-print-directory ci-group CI_GROUP="$(CI_STEPS)" > build/ci/steps.log 2>&1; \
+	wait $$group; \
+	cat build/ci/function.log build/ci/steps.log; \
+	passed=0; failed=0; \
+	for log in build/ci/function.log build/ci/steps.log; do \
+	  counts=$$(sed -n 's/^group: \([0-9]*\) passed, \([0-9]*\) failed$$/\1 \2/p' $$log); \
+	  if [ -z "$$counts" ]; then echo "$$log has no count"; failed=$$((failed + 1)); continue; fi; \
+	  set -- $$counts; passed=$$((passed + $$1)); failed=$$((failed + $$2)); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_FUNCTION_STEPS) $(CI_STEPS))
+
+ci-group:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_GROUP); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "group: $$passed passed, $$failed failed"
 
 # MODEL AND CASES
 # The committed cases must be exactly what the model writes.
@@ -63,6 +84,15 @@ function-lane-ghz:
 
 function-top-ghz:
 	$(SIGNOFF) run signoff/rgx_top_ghz.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/rgx_top_ghz.function
+
+# Release 4.0's lane: its own RTL, so its own coverage and mutants. The top's bench on that RTL is
+# bench-table256.
+function-lane-table256:
+	$(SIGNOFF) run signoff/rgx_lane_table256.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/rgx_lane_table256.function
+
+function-top-table256:
+	$(SIGNOFF) run signoff/rgx_top_table256.toml --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/rgx_top_table256.function
 
 # PLACEMENT GATE
 # The placed level fails on a constraint that matches nothing, an unconstrained
@@ -105,6 +135,7 @@ bump-sources:
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top.toml --write
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_ghz.toml --write
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_compact.toml --write $(CBUMP_ARGS)
+	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_table256.toml --write $(TBUMP_ARGS)
 
 bump-sources-check:
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top.toml --check --def $(BUMP_DEF)
@@ -112,6 +143,13 @@ bump-sources-check:
 
 bump-sources-check-compact:
 	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_compact.toml --check $(CBUMP_ARGS) --def $(CBUMP_DEF)
+
+# Release 4.0's top keeps release 3.0's die, so its block is the same.
+TBUMP_DEF ?= build/rgx_top_table256/detail_place/detail_place.def
+TBUMP_ARGS := --settings flow/rgx_top_table256_settings.tcl --die 457.488 297.54
+
+bump-sources-check-table256:
+	$(PYTHON) scripts/bump_sources.py signoff/rgx_top_table256.toml --check $(TBUMP_ARGS) --def $(TBUMP_DEF)
 
 # The derivative's block checked against release 2.1's placed top must fail on the die.
 bump-sources-check-compact-bad:
@@ -132,15 +170,17 @@ bump-sources-check-bad:
 	grep -q "is not what" build/bump-sources-bad/check.log
 	grep -q "is on no VDD strap" build/bump-sources-bad/check.log
 
-.PHONY: bump-sources bump-sources-check bump-sources-check-bad bump-sources-check-compact bump-sources-check-compact-bad layouts
+.PHONY: bump-sources bump-sources-check bump-sources-check-bad bump-sources-check-compact bump-sources-check-compact-bad \
+        bump-sources-check-table256 layouts
 
 # EARLY SIGN-OFF
 # Constraints and taps of each placed level, in every mode and corner.
 # The four configurations run side by side.
-EARLY_CONFIGS := rgx_lane_ghz rgx_top_ghz rgx_lane rgx_top rgx_lane_compact rgx_top_compact
+EARLY_CONFIGS := rgx_lane_ghz rgx_top_ghz rgx_lane rgx_top rgx_lane_compact rgx_top_compact rgx_lane_table256 \
+                 rgx_top_table256
 
-early-placed: layout layout-compact
-	$(MAKE) --no-print-directory -j 6 $(addprefix early-placed-,$(EARLY_CONFIGS))
+early-placed: layout layout-compact layout-table256
+	$(MAKE) --no-print-directory -j 8 $(addprefix early-placed-,$(EARLY_CONFIGS))
 
 early-placed-%:
 	$(SIGNOFF) run signoff/$*.toml --early build/$(patsubst %_ghz,%,$*)/detail_place/detail_place.def \
@@ -148,19 +188,27 @@ early-placed-%:
 
 .PHONY: placement-gate-lane placement-gate-top placement-gate-bad early-placed
 
-CI_STEPS := model-test cases-check bench-reset bench-reset-bad function-lane function-top function-lane-ghz function-top-ghz \
+CI_FUNCTION_STEPS := function-lane function-top function-lane-ghz function-top-ghz function-lane-table256 \
+                     function-top-table256
+CI_STEPS := model-test cases-check bench-reset bench-reset-bad \
             bench-id-old bench-bad-rtl bench-cut-bad bench-resync bench-resync-mutant \
             bench-clocks-free bench-clocks-free-bad bench-macro-clocks bench-macro-clocks-bad macro-activity \
             bench-reset-probe bench-reset-probe-bad bench-reset-hold bench-reset-hold-bad \
+            bench-table256 bench-table256-4state bench-table256-clocks-free \
+            table256-halves table256-halves-bad table256-clocks table256-clocks-bad \
+            table256-spacing table256-spacing-bad table256-reset table256-reset-bad table256-reset-known \
+            table256-reset-known-bad \
             layouts placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
-            bump-sources-check-compact bump-sources-check-compact-bad \
-            equiv-lane-placed equiv-top-placed equiv-compact-lane-placed equiv-compact-top-placed early-placed \
+            bump-sources-check-compact bump-sources-check-compact-bad bump-sources-check-table256 \
+            equiv-lane-placed equiv-top-placed equiv-compact-lane-placed equiv-compact-top-placed \
+            equiv-table256-lane-placed equiv-table256-top-placed early-placed \
             floorplan-check floorplan-check-bad floorplan-check-compact floorplan-check-compact-bad \
-            spares-placed spares-bad spares-placed-compact
+            floorplan-check-table256 floorplan-check-table256-bad \
+            spares-placed spares-bad spares-placed-compact spares-placed-table256
 
-# Both outlines' placed levels, side by side.
+# The three builds' placed levels, side by side.
 layouts:
-	$(MAKE) --no-print-directory -j 2 layout layout-compact
+	$(MAKE) --no-print-directory -j 3 layout layout-compact layout-table256
 
 ci: test
 
@@ -179,6 +227,12 @@ spares-placed-compact: layout-compact
 	  CHECK_LANE_DEF=build/rgx_lane_compact/detail_place/detail_place.def \
 	  CHECK_TOP_DEF=build/rgx_top_compact/detail_place/detail_place.def CHECK_LANE_LEF=build/rgx_lane_compact/views/rgx_lane.lef
 
+.PHONY: spares-placed-table256
+spares-placed-table256: layout-table256
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks-spares CHECKS_DIR=build/checks/table256-placed \
+	  CHECK_LANE_DEF=build/rgx_lane_table256/detail_place/detail_place.def \
+	  CHECK_TOP_DEF=build/rgx_top_table256/detail_place/detail_place.def CHECK_LANE_LEF=build/rgx_lane_table256/views/rgx_lane.lef
+
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the sign-off command on each, then the own checks.
 .PHONY: signoff signoff-lane signoff-top signoff-lane-ghz signoff-top-ghz
@@ -187,14 +241,21 @@ spares-placed-compact: layout-compact
 signoff:
 	$(MAKE) --no-print-directory -j 2 route-all
 	$(MAKE) --no-print-directory -j 3 signoff-lane-ghz signoff-top-ghz signoff-lane signoff-top \
-	  signoff-lane-compact signoff-top-compact
+	  signoff-lane-compact signoff-top-compact signoff-lane-table256 signoff-top-table256
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-850
 	$(MAKE) --no-print-directory checks-compact
 	$(MAKE) --no-print-directory checks-compact-clock-bad
+	$(MAKE) --no-print-directory checks-table256
 
-.PHONY: route-all signoff-lane-compact signoff-top-compact
-route-all: route-lane route-top route-compact
+.PHONY: route-all signoff-lane-compact signoff-top-compact signoff-lane-table256 signoff-top-table256
+route-all: route-lane route-top route-compact route-table256
+
+signoff-lane-table256: route-table256-lane
+	$(SIGNOFF) run signoff/rgx_lane_table256.toml -j $(SIGNOFF_JOBS)
+
+signoff-top-table256: route-table256-top signoff-lane-table256
+	$(SIGNOFF) run signoff/rgx_top_table256.toml -j $(SIGNOFF_JOBS)
 
 signoff-lane-compact: route-compact-lane
 	$(SIGNOFF) run signoff/rgx_lane_compact.toml -j $(SIGNOFF_JOBS)
@@ -241,7 +302,7 @@ build/rgx_lane/eco/gates.png: build/rgx_lane/eco/eco.odb scripts/spare_picture.p
 # PICTURES OF THE ROUTED LEVELS
 # doc/images/rgx_top_routed.png and rgx_lane_routed.png are copied from here.
 .PHONY: pictures
-pictures: build/rgx_lane/eco/rgx_lane.png build/rgx_top/eco/rgx_top.png gate-picture pictures-compact
+pictures: build/rgx_lane/eco/rgx_lane.png build/rgx_top/eco/rgx_top.png gate-picture pictures-compact pictures-table256
 
 build/rgx_lane/eco/rgx_lane.png: build/rgx_lane/eco/eco.odb flow/picture.tcl
 	DEF_FILE=$(<D)/eco.def IMAGE_FILE=$@ RESOLUTION=0.1 BLOCK_LEFS= QT_QPA_PLATFORM=offscreen \

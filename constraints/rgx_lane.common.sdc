@@ -35,7 +35,7 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # The SRAM macros have a typical view only, so they take 10% in place of 5%.
-set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x128}]
+set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram*_256x*}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 

@@ -28,10 +28,19 @@ LAYOUT_SDC_rgx_lane         := constraints/rgx_lane.ghz.func.sdc
 LAYOUT_SDC_rgx_top          := constraints/rgx_top.ghz.func.sdc
 LAYOUT_SDC_rgx_lane_compact := constraints/rgx_lane.func.sdc
 LAYOUT_SDC_rgx_top_compact  := constraints/rgx_top.func.sdc
-# The derivative's floorplan, grid and route settings source release 2.1's and change what differs.
+# Release 4.0's levels (rgx_lane_table256, rgx_top_table256) lay out the lane synthesised with the
+# whole transition table in one 256x256 macro, and the same top netlist, on release 3.0's outlines.
+DESIGN_rgx_lane_table256 := rgx_lane
+DESIGN_rgx_top_table256  := rgx_top
+LAYOUT_SDC_rgx_lane_table256 := constraints/rgx_lane.func.sdc
+LAYOUT_SDC_rgx_top_table256  := constraints/rgx_top.func.sdc
+# A derivative's floorplan, grid and route settings source those of the levels it derives from, and
+# change what differs.
 LEVEL_BASE_rgx_lane_compact := rgx_lane
 LEVEL_BASE_rgx_top_compact  := rgx_top
-level_files = flow/$(1)_$(2).tcl $(if $(LEVEL_BASE_$(1)),flow/$(LEVEL_BASE_$(1))_$(2).tcl)
+LEVEL_BASE_rgx_lane_table256 := rgx_lane_compact rgx_lane
+LEVEL_BASE_rgx_top_table256  := rgx_top_compact rgx_top
+level_files = flow/$(1)_$(2).tcl $(foreach base,$(LEVEL_BASE_$(1)),flow/$(base)_$(2).tcl)
 
 # Scripts a stage sources besides its own, by level.
 STAGE_INPUTS_floorplan    = $(call level_files,$(1),floorplan)

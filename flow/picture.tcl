@@ -20,4 +20,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution $::env(RESOLUTION) $::env(IMAGE_FILE)
+# A picture of part of the layout names its corners in um.
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+  save_image -area $::env(AREA) -resolution $::env(RESOLUTION) $::env(IMAGE_FILE)
+} else {
+  save_image -resolution $::env(RESOLUTION) $::env(IMAGE_FILE)
+}

@@ -15,6 +15,8 @@ ROUTE_SDC_rgx_lane ?= $(LAYOUT_SDC_rgx_lane)
 ROUTE_SDC_rgx_top  ?= $(LAYOUT_SDC_rgx_top)
 ROUTE_SDC_rgx_lane_compact ?= $(LAYOUT_SDC_rgx_lane_compact)
 ROUTE_SDC_rgx_top_compact  ?= $(LAYOUT_SDC_rgx_top_compact)
+ROUTE_SDC_rgx_lane_table256 ?= $(LAYOUT_SDC_rgx_lane_table256)
+ROUTE_SDC_rgx_top_table256  ?= $(LAYOUT_SDC_rgx_top_table256)
 
 KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x128.lef \
@@ -144,6 +146,6 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call mode_view,$(TOP_LAYOUT),rgx_top,$(mod
 # HAND-OFF
 # GDS, abstract, timing views, netlist, parasitics and constraints of each
 # level, from the database after the ECO stage (build/<level>/eco/eco.*).
-handoff: handoff-lane handoff-top handoff-compact
+handoff: handoff-lane handoff-top handoff-compact handoff-table256
 handoff-lane: $(LANE_LAYOUT)/eco/eco.gds $(LANE_ROUTED_VIEWS) $(foreach mode,$(VIEW_MODES),$(LANE_LAYOUT)/views/rgx_lane_$(mode).sdc)
 handoff-top: $(TOP_LAYOUT)/eco/eco.gds $(TOP_LAYOUT)/views/routed.sha $(foreach mode,$(VIEW_MODES),$(TOP_LAYOUT)/views/rgx_top_$(mode).sdc)

@@ -97,7 +97,7 @@ TABLE256_DEFINES := RGX_TABLE256
 TABLE256_MACROS  := fakeregfile_128x64 fakeram7_256x256
 LANE256_SYNTH    := build/rgx_lane_table256/synth
 
-.PHONY: synth-lane-table256 equiv-lane-table256 equiv-table256-lane-placed
+.PHONY: synth-lane-table256 equiv-lane-table256 equiv-table256-lane-placed equiv-table256-top-placed
 synth-lane-table256: $(LANE256_SYNTH)/synth.v
 
 $(LANE256_SYNTH)/files.f: $(LANE_SOURCES)
@@ -122,6 +122,10 @@ equiv-table256-lane-placed: build/rgx_lane_table256/detail_place/detail_place.v 
 	  --hints $(LANE256_SYNTH)/stages --job build/rgx_lane_table256/equiv_placed/job --clock clk --threads $(THREADS) \
 	  $(addprefix --define ,$(TABLE256_DEFINES)) $(addprefix --macro ,$(TABLE256_MACROS)) \
 	  $(EQUIV_SCAN_HELD) --drop-output scan_out
+
+equiv-table256-top-placed:
+	$(MAKE) --no-print-directory equiv-top-placed TOP_PLACED_NETLIST=build/rgx_top_table256/detail_place/detail_place.v \
+	  TOP_EQUIV_JOB=build/rgx_top_table256/equiv_placed/job
 
 # CONSTRAINT CHECKS
 # Both modes of each level's constraints against the synthesised netlist, with ideal clocks.

@@ -10,6 +10,7 @@ KIT_LEFS = [
     "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
     "lef/asap7sc7p5t_28_R_1x_220121a.lef",
     "lef/fakeram_256x128.lef",
+    "lef/fakeram7_256x256.lef",
     "lef/fakeregfile_128x64.lef",
 ]
 # Classes that take no part in the logic: taps, fillers, end caps.

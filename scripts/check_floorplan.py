@@ -50,6 +50,9 @@ TARGETS = {
         "aspect": (1.4, 1.6),
     },
 }
+# Release 4.0 (Specification, Release 4.0): 3.0's targets with the transition table in one macro.
+TARGETS["rgx_lane_table256"] = dict(TARGETS["rgx_lane_compact"], tables=1)
+TARGETS["rgx_top_table256"] = dict(TARGETS["rgx_top_compact"])
 CHAIN_SPREAD = 0.10          # longest and shortest chain of a domain
 UTILISATION_BAND = (0.02, 0.06)  # below and above the target, for repair buffers
 EDGE_TOLERANCE = 0.1         # um, a pin touching the die edge
@@ -637,6 +640,109 @@ def check_lane_tiers(layout, masters, settings, boxes, targets, report):
                          f"columns ({inner:.1f} to {outer:.1f})")
 
 
+def check_lane_table(layout, masters, settings, boxes, targets, report):
+    """Release 4.0's lane: one table on the east edge, three bank tiers west of it, the last pair on it."""
+    tables = sorted(name for name in boxes if layout["components"][name]["master"] == settings["table_master"])
+    banks = sorted(name for name in boxes if layout["components"][name]["master"] == settings["bank_master"])
+    report.check(len(tables) == 1 and len(banks) == 8, f"{len(tables)} table macro and {len(banks)} banks")
+    if len(tables) != 1 or len(banks) != 8:
+        return
+    table = tables[0]
+    die = layout["die"]
+    halo = float(settings["macro_halo"])
+    edges = {name: pin_edge(masters[layout["components"][name]["master"]], layout["components"][name]["orient"])
+             for name in tables + banks}
+
+    # Soft strips in front of the pins
+    missing = []
+    for name in tables + banks:
+        box = boxes[name]
+        found = False
+        for blockage in layout["blockages"]:
+            rect = blockage["rect"]
+            near = abs(rect[2] - (box[0] - halo)) < 0.01 if edges[name] == "west" else \
+                abs(rect[0] - (box[2] + halo)) < 0.01
+            if blockage["soft"] and near and rect[1] <= box[1] + 0.01 and rect[3] >= box[3] - 0.01:
+                found = True
+        if not found:
+            missing.append(name)
+    report.check(not missing, "a reserved strip lies in front of every macro's pins"
+                 + (f" (missing at {missing[0]})" if missing else ""))
+
+    # Table on the east edge, pins toward the DFA core
+    box = boxes[table]
+    report.check(abs(box[2] - die[2]) < 0.01 and abs(box[1] - die[1]) < 0.01,
+                 f"the table stands on the east edge from the south edge ({box[0]:.3f}, {box[1]:.3f})")
+    orient = layout["components"][table]["orient"]
+    report.check(orient == "N" and edges[table] == "west",
+                 f"the table faces the DFA core unmirrored, pins west ({table} {orient}, pins {edges[table]})")
+    wall = box[0] if edges[table] == "west" else box[2]
+
+    # Bank pairs
+    history = [name for name in banks if re.search(settings["history_bank_regexp"], name)]
+    report.check(len(history) == 4, f"{len(history)} history banks")
+    pairs = {}
+    for name in banks:
+        index = re.search(r"\[(\d+)\\?\]", name)
+        if index:
+            pairs.setdefault(int(index.group(1)), {})["history" if name in history else "state"] = name
+    wrong = []
+    for index, pair in sorted(pairs.items()):
+        first, second = pair.get("history"), pair.get("state")
+        if first is None or second is None:
+            wrong.append(f"bank {index} incomplete")
+            continue
+        level = abs(boxes[first][1] - boxes[second][1]) < 0.01
+        facing = edges[first] == "east" and edges[second] == "west" and \
+            boxes[second][0] - boxes[first][2] > 2 * halo
+        if not (level and facing):
+            wrong.append(f"bank {index}")
+    report.check(len(pairs) == 4 and not wrong,
+                 "each history bank faces its state bank at the same height across logic"
+                 + (f" ({wrong[0]} does not)" if wrong else ""))
+
+    # West tiers
+    tiers = int(targets["bank_tiers"])
+    western = [name for name in banks if boxes[name][2] <= box[0] + 1e-3]
+    report.check(len(western) == 2 * tiers, f"{len(western)} banks west of the table, target {2 * tiers}")
+    west_history = [name for name in western if name in history]
+    west_state = [name for name in western if name not in history]
+    off_edge = [name for name in west_history if abs(boxes[name][0] - die[0]) >= 0.01
+                or not mirrored(layout["components"][name]["orient"])]
+    report.check(bool(west_history) and not off_edge, "the west history banks stand on the west edge, mirrored"
+                 + (f" ({off_edge[0]} does not)" if off_edge else ""))
+
+    # Last pair on the table
+    # The pair's height is rounded up onto the placement grid, so its gap may exceed the halo a little.
+    on_table = [name for name in banks if name not in western]
+    resting = [name for name in on_table
+               if halo - 0.01 <= boxes[name][1] - box[3] < 2 * halo
+               and boxes[name][2] > box[0] + 1e-3 and boxes[name][0] < box[2] - 1e-3]
+    expected = [pair[kind] for index, pair in sorted(pairs.items()) if index >= tiers
+                for kind in ("history", "state") if kind in pair]
+    report.check(sorted(resting) == sorted(on_table) == sorted(expected) and len(resting) == 8 - 2 * tiers,
+                 f"{len(resting)} banks stand on the table a halo above it, over its width, "
+                 f"target pair {', '.join(str(index) for index in sorted(pairs) if index >= tiers)}")
+
+    # Logic between the macros
+    state_edge = max((boxes[name][2] for name in west_state), default=0.0)
+    core = [name for name in layout["components"] if re.search(settings["dfa_core_regexp"], name)]
+    report.check(bool(core), f"cells of the DFA core match {settings['dfa_core_regexp']}")
+    if core:
+        x, _ = centroid(core, layout, masters)
+        report.check(state_edge < x < wall, f"DFA core centre x {x:.1f} um lies between the state banks and "
+                     f"the table's pins ({state_edge:.1f} to {wall:.1f})")
+    if western:
+        inner = max((boxes[name][2] for name in west_history), default=0.0)
+        outer = min((boxes[name][0] for name in west_state), default=0.0)
+        copy = [name for name in layout["components"] if re.search(settings["copy_datapath_regexp"], name)]
+        report.check(bool(copy), f"cells of the copy datapath match {settings['copy_datapath_regexp']}")
+        if copy:
+            x, _ = centroid(copy, layout, masters)
+            report.check(inner < x < outer, f"copy datapath centre x {x:.1f} um lies between the west bank "
+                         f"columns ({inner:.1f} to {outer:.1f})")
+
+
 def check_outline(layout, targets, report):
     die = layout["die"]
     width = die[2] - die[0]
@@ -987,7 +1093,9 @@ def main():
         check_outline(layout, targets, report)
         if design == "rgx_lane":
             check_utilisation(layout, masters, targets, report)
-            if "bank_tiers" in targets:
+            if targets.get("tables") == 1:
+                check_lane_table(layout, masters, settings, boxes, targets, report)
+            elif "bank_tiers" in targets:
                 check_lane_tiers(layout, masters, settings, boxes, targets, report)
             else:
                 check_lane_macros(layout, masters, settings, boxes, report)

@@ -15,6 +15,9 @@ CHECK_CLOCKS       ?= propagated
 CHECK_GRADE        ?= ghz
 CHECKS_DIR         ?= build/checks/$(CHECK_STAGE)$(if $(filter 850,$(CHECK_GRADE)),-850)
 CHECK_MACRO_MODELS ?= tb/macros/fakeram_256x128.v tb/macros/fakeregfile_128x64.v
+CHECK_MACROS       ?=
+CHECK_MACRO_COUNT  ?= 10
+CHECK_MACRO_PINS   ?= 18
 CHECK_TARGETS      := checks-flat-timing checks-clock checks-hold-share checks-slvt-share checks-spares \
                       checks-scan-shift
 
@@ -39,7 +42,7 @@ FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_TRIAL = $(if $(filter ideal,$(CHECK_CLOCKS)),--trial)
 
 checks-flat-timing: $(addprefix checks-flat-,$(FLAT_RUNS))
-	python3 scripts/flat_timing.py $(FLAT_TRIAL) --table $(CHECKS_DIR)/flat_timing/lane_ports.tsv \
+	python3 scripts/flat_timing.py $(FLAT_TRIAL) --macros $(CHECK_MACRO_COUNT) --table $(CHECKS_DIR)/flat_timing/lane_ports.tsv \
 	  --macro-table $(CHECKS_DIR)/flat_timing/macro_inputs.tsv --lane-table $(CHECKS_DIR)/flat_timing/lanes.tsv \
 	  --port-group-table $(CHECKS_DIR)/flat_timing/port_groups.tsv --hold-table $(CHECKS_DIR)/flat_timing/hold_groups.tsv \
 	  $(addprefix $(CHECKS_DIR)/flat_timing/,$(FLAT_RUNS)) > $(CHECKS_DIR)/flat_timing/summary.txt; \
@@ -50,6 +53,7 @@ checks-flat-%:
 	mkdir -p $(CHECKS_DIR)/flat_timing/$*
 	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) \
 	  CHECK_OUT=$(CHECKS_DIR)/flat_timing/$* CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_GRADE=$(CHECK_GRADE) \
+	  CHECK_MACROS="$(CHECK_MACROS)" \
 	  TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	  TOP_SPEF=$(CHECK_TOP_SPEF) LANE_SPEF=$(CHECK_LANE_SPEF) \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$*.log 2>&1 \
@@ -62,7 +66,7 @@ CLOCK_CORNERS := SS FF
 CLOCK_PLAN ?=
 
 checks-clock: $(addprefix checks-clock-,$(CLOCK_CORNERS))
-	python3 scripts/clock_report.py $(CLOCK_PLAN) --table $(CHECKS_DIR)/clock/clock_insertion.csv \
+	python3 scripts/clock_report.py $(CLOCK_PLAN) --macro-pins $(CHECK_MACRO_PINS) --table $(CHECKS_DIR)/clock/clock_insertion.csv \
 	  --lane-table $(CHECKS_DIR)/clock/lanes.tsv --summary-table $(CHECKS_DIR)/clock/summary.tsv \
 	  --excerpt $(CHECKS_DIR)/clock/excerpt.tsv \
 	  $(addprefix $(CHECKS_DIR)/clock/,$(CLOCK_CORNERS)) > $(CHECKS_DIR)/clock/summary.txt; \
@@ -72,6 +76,7 @@ checks-clock-%:
 	rm -rf $(CHECKS_DIR)/clock/$*
 	mkdir -p $(CHECKS_DIR)/clock/$*
 	CHECK_MODE=func CHECK_CORNER=$* CHECK_OUT=$(CHECKS_DIR)/clock/$* CHECK_CLOCKS=propagated CHECK_GRADE=$(CHECK_GRADE) \
+	  CHECK_MACROS="$(CHECK_MACROS)" \
 	  TOP_NETLIST=$(CHECK_TOP_NETLIST) LANE_NETLIST=$(CHECK_LANE_NETLIST) \
 	  TOP_SPEF=$(CHECK_TOP_SPEF) LANE_SPEF=$(CHECK_LANE_SPEF) \
 	  $(PNR_RUN) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/$*.log 2>&1 \
@@ -172,6 +177,21 @@ checks-compact-clock-bad:
 	! python3 scripts/clock_report.py --hold-plan --table build/checks/compact-bad/clock/clock_insertion.csv \
 	  $(addprefix build/checks/compact-bad/clock/,$(CLOCK_CORNERS)) > build/checks/compact-bad/clock/summary.txt
 	grep "FAIL  SS lanes depth" build/checks/compact-bad/clock/summary.txt
+
+# RELEASE 4.0
+# The same checks on the memory derivative's layouts at 850 MHz, with its own macros and the Clock
+# section's table held as limits (Specification, Release 4.0).
+TABLE256_VARIABLES = CHECK_GRADE=850 CHECKS_DIR=build/checks/table256 CLOCK_PLAN=--hold-plan \
+  CHECK_MACROS="fakeregfile_128x64 fakeram7_256x256" CHECK_MACRO_COUNT=9 CHECK_MACRO_PINS=17 \
+  CHECK_MACRO_MODELS="tb/macros/fakeram7_256x256.v tb/macros/fakeregfile_128x64.v" \
+  CHECK_LANE_NETLIST=build/rgx_lane_table256/eco/eco.v CHECK_TOP_NETLIST=build/rgx_top_table256/eco/eco.v \
+  CHECK_LANE_SPEF=build/rgx_lane_table256/eco/eco.spef CHECK_TOP_SPEF=build/rgx_top_table256/eco/eco.spef \
+  CHECK_LANE_DEF=build/rgx_lane_table256/eco/eco.def CHECK_TOP_DEF=build/rgx_top_table256/eco/eco.def \
+  CHECK_LANE_LEF=build/rgx_lane_table256/views/rgx_lane.lef
+
+.PHONY: checks-table256
+checks-table256:
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks $(TABLE256_VARIABLES)
 
 # TRIAL BEFORE ROUTING
 # The same checks on the placed levels, with parasitics estimated from placement and, for flat

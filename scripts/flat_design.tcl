@@ -30,6 +30,15 @@ file mkdir $out_dir
 # KIT
 # The lane is read as its netlist, never as its abstract, so both levels are timed as one design.
 source flow/platform.tcl
+# A memory set other than the kit's default one names its macros (release 4.0).
+if {[info exists ::env(CHECK_MACROS)] && $::env(CHECK_MACROS) ne ""} {
+  set macro_lefs {}
+  set macro_libs {}
+  foreach macro $::env(CHECK_MACROS) {
+    lappend macro_lefs $platform_dir/lef/$macro.lef
+    lappend macro_libs $lib_dir/$macro.lib
+  }
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef

@@ -1,0 +1,1 @@
+source flow/rgx_lane_compact_grid.tcl

@@ -1,0 +1,1 @@
+source flow/rgx_top_compact_route_settings.tcl
