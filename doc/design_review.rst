@@ -1,7 +1,7 @@
 Oranmore-RGX Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Their tests and the 1.3 ECO stage's checks are make targets of release 1.3's own commit, ff0c3bd. R45 to R48 came from the trial layouts of release 2.0 at 1 GHz (run r22), and R49 to R58 from a review of the release 2.0 plan (Specification, Release 2.0) against the requirements, made on the trial layouts. R59 came from the sign-off runs of the trial layouts. R60 to R63 came from the trial layouts of release 2.1 (run r24), R64 to R68 from a review of the release 2.1 plan (Specification, Release 2.1) against the requirements, made on the first trial lane, and R69 to R71 from the later trial layouts. R72 to R77 came from a review of the release 3.0 plan (Specification, Release 3.0) against the requirements, made on the trial layouts, and R78 to R82 from the trial layouts themselves (run r26). Every row names the testbench run or the layout run that covers it.
+The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Their tests and the 1.3 ECO stage's checks are make targets of release 1.3's own commit, ff0c3bd. R45 to R48 came from the trial layouts of release 2.0 at 1 GHz (run r22), and R49 to R58 from a review of the release 2.0 plan (Specification, Release 2.0) against the requirements, made on the trial layouts. R59 came from the sign-off runs of the trial layouts. R60 to R63 came from the trial layouts of release 2.1 (run r24), R64 to R68 from a review of the release 2.1 plan (Specification, Release 2.1) against the requirements, made on the first trial lane, and R69 to R71 from the later trial layouts. R72 to R77 came from a review of the release 3.0 plan (Specification, Release 3.0) against the requirements, made on the trial layouts, and R78 to R82 from the trial layouts themselves (run r26). R83 to R90 came from a review of the release 4.0 plan (Specification, Release 4.0) against the requirements, made on the first trial lane, and R91 to R94 from the directed tests and the trial layouts (run r28). Every row names the testbench run or the layout run that covers it.
 
 The 1.3 review also looked for these cases and found none:
 
@@ -38,6 +38,16 @@ The 3.0 review recomputed the plan's figures and worked these cases through the 
 - The bump sites (77 and 77) and the drop estimate, where the lane's current density rises 24% and its drop to about 0.81%.
 - Spare reach (farthest logic cell 18.0 um from a group), hold at FF in the lane (6.8 ps) and at the top (7.6 ps), and the top's sinks against their aim.
 - The power arithmetic of the plan (12.04 pJ a cycle on the gated pins, 43.1 mW predicted for the lane at 1 GHz) and the literal latency, which stays at 6 cycles.
+
+The 4.0 review worked these cases through the RTL and the first trial lane and found them sound:
+
+- Each half of a state written alone keeps the other half's old contents, in either order, and word w lands in bits ``[32w+31:32w]``.
+- A word in the port registers during a store's write cycle changes the staging only at the edge where the macro samples its write data. A refused write never reaches the broadcast, and the row rule's tracking ignores it.
+- A main reset between a store's read and its write: the last word decided before the reset reaches column c's lane a cycle before that lane's reset, and the unreset ``store_write`` writes the whole half.
+- A step against a store cannot happen, since the top takes table writes only with every lane idle and the first step comes at least 68 cycles after the last word.
+- The next-state loop keeps 443 ps at SS, and its worst address path does not start at the macro. The write-data pins keep 426 ps of setup, and at FF 26.8 ps of hold from flops and 163 ps from the macro's own read data.
+- The wall: no global-route overflow within 15 um of it, no routing violation, 68.6% utilisation (3.0: 69.0%).
+- The outline arithmetic, the table gate's lead (27.7 ps at SS, 18.1 ps at FF), the array left alone in shift, the lane clock pin's load (15.48 fF, 3.0: 15.53), the 41 new flops, stale read words and the macro view's pricing.
 
 The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_lane_tb``, selected by ``+test=``, and the timing runs on the routed design.
 
@@ -545,5 +555,78 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - The bump sites are generated for the derivative's die and checked to land on its M9 straps; the check fails on 2.1's placed top.
      - ``bump-sources-check-compact``, ``bump-sources-check-compact-bad``
      - passes, and the broken case fails
+
+   * - R83
+     - On the first trial lane bank pair 3 led the lane's flops by 14.8 to 18.6 ps at SS and 0.6 to 11.8 ps at FF, out of the Clock section's window. The pair stood 15.9 um apart on the table, and the macro aim after routing resized three of its gates and the placer moved one 16.5 um for want of room.
+     - high
+     - Bank pair 3 stands 18.9 um apart, history bank 3 reaching 3 um past the table's west edge. The derivative's flat clock report holds the table as limits.
+     - ``checks-table256`` (clock report with the table as limits)
+     - 22.5 to 26.2 ps at SS and 16.2 ps or more at FF, see run r28
+   * - R84
+     - The plan predicted the lane's power within 0.3 mW of 3.0's, but with release 2.1's activity the view clocks the one table in 88% of the cycles where 3.0 clocked two in 134%, 1.04 mW less, and charges one macro's leakage in place of two.
+     - medium
+     - The plan predicts about 1.2 mW under 3.0 for the lane and about 9 mW for the top, and says that the difference rests on the view and is not claimed as a saving.
+     - sign-off ``power`` on both derivative levels
+     - see runs r28 and r29
+   * - R85
+     - The plan cited a run for the least word spacings and the clock depth that did not exist. From the bridge, two taken writes are 6 APB cycles apart, 51 clk cycles at 850 MHz and 60 at 1 GHz, and the broadcast delays every word alike.
+     - low
+     - The plan gives the spacings, which a directed run measures.
+     - ``table256-spacing`` (its figures)
+     - 51 and 60 cycles between words, 68 and 77 to the first step, see run r28
+   * - R86
+     - ``store_write`` has no reset, so from power-up the table's enable, ``ce_in`` and ``we_in`` are known only from the third cycle of a reset, not from the first as Release 2.1 says of every gate, and four-state RTL runs hide it in the held select.
+     - low
+     - The plan says so. A write at power-up only changes tables that are undefined then.
+     - ``table256-reset-known`` (known from the third cycle, four states), ``table256-reset-known-bad`` (fails at the second)
+     - passes, and the early check fails
+   * - R87
+     - The lane now needs the fourth words of two rows at least two cycles apart, or the second store's read meets the first one's write, and the Interface's lane ports did not say so.
+     - low
+     - Interface, Lane ports, states it; the row rule keeps fourth words four words apart at the top.
+     - ``table256-spacing-bad`` (the store monitor fails on fourth words in consecutive cycles)
+     - the monitor fails as it should
+   * - R88
+     - The wall has 523 signal pins, not 525, which counted the supplies.
+     - low
+     - Corrected in the plan.
+     - none needed
+     - corrected
+   * - R89
+     - An M5 strap pair stands in the band in front of the wall, leaving about 62 M5 tracks there, not 70.
+     - low
+     - Corrected in the plan. The router leaves no overflow in front of the wall.
+     - global routing of the lane
+     - see run r28
+   * - R90
+     - The plan's drop figure at the table's corner was asserted, not run.
+     - medium
+     - The drop is read from the sign-off's static analysis with 7.0 mW at the table.
+     - sign-off ``ir`` on ``rgx_lane_table256``
+     - 0.36% on the first trial lane, see runs r28 and r29
+   * - R91
+     - In the derivative's netlist ``in_valid`` reaches its slot registers through three gates, so the floorplan check found no register for it within two and global placement did not pull it to the pin.
+     - medium
+     - The derivative lane's settings look three gates deep for port registers.
+     - ``floorplan-check-table256``
+     - every port registered within 20 um
+   * - R92
+     - With bank pair 3 at 3.0's 21.55 um, history bank 3 took the core's north end and the reporter's gates moved 23 um from the ``out_ready`` pin. The lane's worst path fell to +21.8 ps at SS.
+     - medium
+     - Bank pair 3 stands 18.9 um apart (R83).
+     - lane timing at SS
+     - +40.9 ps at SS, see run r28
+   * - R93
+     - The macro aim after routing resizes a gate out of its aim and lets the placer move it. At 19.9 um between bank pair 3 one gate's lead fell to 1.4 ps at SS, so the result moves with small changes of the floorplan.
+     - medium
+     - Open. The clock report with the table as limits fails any such miss.
+     - ``checks-table256``
+     - open, see run r28
+   * - R94
+     - In a store's write cycle the held address takes priority over a page start or a state load.
+     - low
+     - Open by design: at the lane's pins the first step read comes 8 cycles after the last word, and at the top 68.
+     - ``table256-spacing``
+     - figures as in R85
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.

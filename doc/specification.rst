@@ -1218,19 +1218,22 @@ The macro has no write mask, and a driver may still write one half of a state's 
 
 The store clocks the macro twice (A and B) where 3.0 clocked one table once. The next word may stand in the port registers already in cycle B, so everything the write needs is held outside them: the staging registers take a new word only at the end of B, when the macro has sampled them. The lane therefore takes ``tbl_`` words in every cycle, as its locked bench sends them, and the register file's row rule keeps two fourth words at least four words apart, so two stores never overlap. Outside a write the kept half is held at 0, so a step's read data does not toggle the write-data pins.
 
-At the top the words are further apart. Each ``TBL_DATA`` write crosses the bridge by a four-phase request and acknowledge through two-flop synchronisers in each direction, and the register file decides at most one access per handshake; the broadcast then delays every word by the same number of cycles. The least spacing between two words at a lane and between the last word and the first step after ``CTRL.enable`` are measured by ``make table256-spacing`` (run r28), both far above the two cycles a store takes.
+At the top the words are further apart. Each ``TBL_DATA`` write crosses the bridge by a four-phase request and acknowledge through two-flop synchronisers in each direction, and the register file decides at most one access per handshake; the broadcast then delays every word by the same number of cycles. With ``apb_clk`` at 100 MHz, as every bench runs it, two words reach a lane at least 51 cycles apart at 850 MHz and 60 at 1 GHz, and the first step read after ``CTRL.enable`` comes at least 68 cycles after the last word (77 at 1 GHz). At the lane's own pins a page started in the cycle after the last word reaches its first step read 8 cycles later. A store needs 2 (``make table256-spacing``).
 
-A main reset between the read and the write must not leave a taken row half written, because the locked bench's reset run expects a row whose fourth word the register file took to land whole. The broadcast has no reset, and ``store_write`` has none either, so the write of cycle B follows a read of cycle A whatever the reset does. ``store_write`` is known from the second cycle of a reset, when the port register's reset has reached it. A refused write never reaches the lane, and the row rule's tracking is the register file's, as in 3.0.
+Two fourth words in consecutive cycles would overlap two stores, and the second one's read would meet the first one's write. The lane does not guard against this, since the row rule keeps fourth words at least four words apart. For the same reason the write cycle's hold of ``store_state`` on the address pins takes priority over a page start or a state load, which cannot come in that cycle.
+
+A main reset between the read and the write must not leave a taken row half written, because the locked bench's reset run expects a row whose fourth word the register file took to land whole. The broadcast has no reset, and ``store_write`` has none either, so the write of cycle B follows a read of cycle A whatever the reset does. From power-up, ``store_write`` is therefore unknown until the second reset edge, and the table's enable, ``ce_in`` and ``we_in`` are known from the third cycle of a reset, not from the first as Release 2.1, Macro clock gates, says of the other gates. A write at power-up can only change tables that are undefined then (Interface, Table memory). ``make table256-reset-known`` holds the enable known from the third cycle in four states. A refused write never reaches the lane, and the row rule's tracking is the register file's, as in 3.0.
 
 Lane floorplan
 ~~~~~~~~~~~~~~
 
-The macro's 525 signal pins stand on its west edge on M4, 0.144 um apart (every third M4 track, whose pitch is 0.048 um), from the south: 256 read-data pins over 36.8 um, 256 write-data pins from 39.7 to 76.5 um, then the address, enables and clock up to 83.7 um. 3.0's tables had 269 pins each at 0.288 um over the same heights. The DFA core lies in front of the wall.
+The macro's 523 signal pins stand on its west edge on M4, 0.144 um apart (every third M4 track, whose pitch is 0.048 um), from the south: 256 read-data pins over 36.8 um, 256 write-data pins from 39.7 to 76.5 um, then the address, enables and clock up to 83.7 um. 3.0's tables had 267 signal pins each at 0.288 um over the same heights. The DFA core lies in front of the wall.
 
 * The table stands on the east edge from the south edge, pins west, where T1 stood. The DFA core takes the room between the state banks and the wall (21.74 um, 3.0: 21.55 between the tables), so the class select and the next-state register sit in front of the read-data pins and the merge gates in front of the write-data pins.
 * The bank columns and the copy datapath are 3.0's (22.46 um between them).
-* Bank pair 3 stands on the table a halo above it, history bank 3 on its west end (mirrored, pins east) and state bank 3 on its east end (pins west), facing each other across 15.9 um. State bank 3 stands 0.648 um in from the east edge, because at the edge its pin column would fall under an M5 strap, which then gets no via to the bank's supply bars.
-* The wall keeps a soft strip for hold cells in front of it, sized as for every macro from its 267 inputs: 2.32 um (3.0: 1.24 um at each table). With the halo that leaves 70 M5 and 94 M3 tracks across 3.4 um in front of the pins. Each pin's own wire leaves the wall on its own M4 track, with two free M4 tracks between neighbours.
+* Bank pair 3 stands on the table a halo above it, history bank 3 at its west end (mirrored, pins east) and state bank 3 at its east end (pins west), their pin edges 18.9 um apart. History bank 3 reaches 3 um past the table's west edge over the core's north end. On the table's width alone the pair stood 15.9 um apart, and the macro aim after routing found no room beside the banks for the gates it resized, so bank 3's leads fell to 0.6 ps at FF. At 3.0's 21.55 um the bank took the room of the reporter's gates beside the ``out_ready`` pin, and the lane's worst path lost 27 ps (run r28).
+* State bank 3 stands 0.648 um in from the east edge, because at the edge its pin column would fall under an M5 strap, which then gets no via to the bank's supply bars.
+* The wall keeps a soft strip for hold cells in front of it, sized as for every macro from its 267 inputs: 2.32 um (3.0: 1.24 um at each table). The strip and the halo are 3.4 um wide, with about 94 M3 tracks and, after an M5 strap pair, about 62 M5 tracks across them. Each pin's own wire leaves the wall on its own M4 track, with two free M4 tracks between neighbours.
 
 Outline arithmetic
 ~~~~~~~~~~~~~~~~~~
@@ -1245,12 +1248,12 @@ The loop is 3.0's: from the table's clock through the read, the 32-way select an
 Macro clock gate
 ~~~~~~~~~~~~~~~~
 
-The table has one gate (``u_table.u_gate``) where 3.0 had two, and the lane's macro feed takes it as its own group (``^u_table``). The lead window is the Clock section's: 20 to 30 ps ahead of the lane's flops at SS, aimed at 22 to 28 ps, and at least 12 ps at FF, aimed at 14. The store's holding registers have a gate of their own (``u_dfa.u_store_gate``, enabled by ``row_write``).
+The table has one gate (``u_table.u_gate``, enable ``table_enable``: ``step_read`` or either cycle of a store) where 3.0 had two, and the lane's macro feed takes it as its own group (``^u_table``). The lead window is the Clock section's: 20 to 30 ps ahead of the lane's flops at SS, aimed at 22 to 28 ps, and at least 12 ps at FF, aimed at 14. The store's holding registers have a gate of their own (``u_dfa.u_store_gate``, enabled by ``row_write``).
 
 Power grid
 ~~~~~~~~~~
 
-The lane's grid is 3.0's. Its M5 straps at a 5.4 um pitch cross the table's M4 supply bars six times, and 7.0 mW enters at one site where 3.0 had 3.5 mW at each of two. The table is on the east edge with the M6 straps over it; 3.0's lane drop was 0.38% at 850 MHz, and the single site's current through the same straps should keep the drop under 0.6% against 1.0%.
+The lane's grid is 3.0's. Its M5 straps at a 5.4 um pitch cross the table's M4 supply bars six times, and 7.0 mW enters at one site where 3.0 had 3.5 mW at each of two. The table is on the east edge with the M6 straps over it. 7.0 mW over 33.25 um is the same current a um of width as 3.5 mW over 16.72 um, so the drop should stay near 3.0's 0.38% against 1.0%. The first trial lane's drop was 0.36%, worst at history bank 3 (run r28).
 
 Spares, scan and test
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1260,7 +1263,7 @@ Spares follow 3.0's reach (13.5 um in the lane, 33 um at the top), and every flo
 Power
 ~~~~~
 
-The macros' views price a clock edge the same for every macro size (1.345 a rising edge in each), so the power figure gives a 256-bit read at a 128-bit read's cost. A literal step clocks one table in both releases, a copy step clocks one macro in 4.0 where it clocked two in 3.0, and a store clocks it twice. The derivative's power figure rests on that view, and we claim no power saving for the wider macro. The lane's figure is predicted within 0.3 mW of 3.0's.
+The macros' views price a clock edge the same for every macro size (1.345 a rising edge in each), so the power figure gives a 256-bit read at a 128-bit read's cost. A literal step clocks one table in both releases, a copy step clocks one macro in 4.0 where it clocked two in 3.0, and a store clocks it twice. With release 2.1's activity the tables are clocked in 88% of the cycles where 3.0 clocked them in 134%, which the view prices at 1.04 mW, and one macro's leakage in place of two saves 0.13 mW more. The lane's figure is therefore predicted about 1.2 mW under 3.0's and the top's about 9 mW under. That difference rests on the view alone, and we claim no power saving for the wider macro.
 
 Clock depth
 ~~~~~~~~~~~
