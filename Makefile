@@ -247,6 +247,7 @@ signoff:
 	$(MAKE) --no-print-directory checks-compact
 	$(MAKE) --no-print-directory checks-compact-clock-bad
 	$(MAKE) --no-print-directory checks-table256
+	$(MAKE) --no-print-directory loop-reports
 
 .PHONY: route-all signoff-lane-compact signoff-top-compact signoff-lane-table256 signoff-top-table256
 route-all: route-lane route-top route-compact route-table256

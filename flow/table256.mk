@@ -138,3 +138,13 @@ $(TLANE_LAYOUT)/eco/wall.png: $(TLANE_LAYOUT)/eco/eco.odb flow/picture.tcl
 	DEF_FILE=$(<D)/eco.def IMAGE_FILE=$@ RESOLUTION=0.01 AREA="54.0 33.0 63.0 43.0" \
 	  BLOCK_LEFS=$(KIT_DIR)/lef/fakeram7_256x256.lef QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_RUN) flow/picture.tcl > $(@D)/wall_picture.log 2>&1 || (tail -20 $(@D)/wall_picture.log; exit 1)
+
+# NEXT-STATE LOOP
+# The loop's slack at SS on release 3.0's and 4.0's routed lanes, side by side.
+.PHONY: loop-reports
+loop-reports: $(TLANE_LAYOUT)/eco/loop.rpt build/rgx_lane_compact/eco/loop.rpt
+	@head -2 -q $^
+
+build/rgx_lane_table256/eco/loop.rpt build/rgx_lane_compact/eco/loop.rpt: build/%/eco/loop.rpt: build/%/eco/eco.odb flow/loop_report.tcl
+	DESIGN=rgx_lane LAYOUT=$* BUILD_DIR=build/$* SDC_FILE=$(LAYOUT_SDC_$*) THREADS=$(THREADS) \
+	  $(PNR_RUN) flow/loop_report.tcl > $(@D)/loop_report.log 2>&1 || (tail -20 $(@D)/loop_report.log; exit 1)
