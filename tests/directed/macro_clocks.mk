@@ -53,7 +53,7 @@ MACRO_CLOCKS_FILE_over-read    := rtl/lane/rgx_replay_unit.sv
 MACRO_CLOCKS_FILE_over-write   := rtl/lane/rgx_write_aligner.sv
 MACRO_CLOCKS_SED_read-gate      = s/^\(    \.enable  \)(read_enable | GATES_OPEN),$$/\1(1'b1),/
 MACRO_CLOCKS_SED_table-choice   = /^ *step_tables <= {issue_class_high, ~issue_class_high};$$/s/{issue_class_high, ~issue_class_high}/2'b11/
-MACRO_CLOCKS_SED_table-gate     = s/^\(    \.enable  \)(enable | GATE_OPEN),$$/\1(1'b1),/
+MACRO_CLOCKS_SED_table-gate     = /^endmodule$$/,\$$s/^\(    \.enable  \)(enable | GATE_OPEN),$$/\1(1'b1),/
 MACRO_CLOCKS_SED_over-read      = s/^\( *\)(send_window & (issue_next_word\[1:0\] == 2'(bank))));$$/\1(issue_next_word[1:0] == 2'(bank)));/
 MACRO_CLOCKS_SED_over-write     = s/^\( *write_enable\[bank\] *= low_bank\[bank\] | high_bank\[bank\]\);$$/\1 | low_bank[(bank + 3) % 4];/
 
