@@ -272,8 +272,10 @@ dict for {key chain} $chains {
 foreach name $own_tree_clocks {
   lappend tree_nets [[$block findBTerm $name] getNet]
 }
+# A level's settings may add options of the tree builder for these trees (set_tree_options).
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew -root_buf $tree_root_buffer -apply_ndr none
+  -max_slew $clock_max_slew -root_buf $tree_root_buffer -apply_ndr none \
+  {*}[expr {[info exists set_tree_options] ? $set_tree_options : {}}]
 report_cts -out_file $build_dir/cts/cts.rpt
 estimate_parasitics -placement
 
