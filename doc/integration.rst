@@ -209,6 +209,91 @@ The figures rest on the same estimates as 2.1's (Release 2.1 above). The derivat
 
 The port budgets, resets, modes and scan are those of 2.1 at 850 MHz; a scan load takes 1,816 shift cycles.
 
+Release 4.0
+-----------
+
+Release 4.0 is a memory derivative of 3.0 for a chip whose memories offer the 256x256 single-port instance (``fakeram7_256x256``) and not the 256x128: each lane holds its transition table in one such macro in place of two, so the block holds 72 SRAM macros (Oranmore-RGX Specification, Release 4.0). The memory set is the only difference. The function, registers, ports, modes, resets and port budgets are 3.0's, and ``ID`` reads ``0x52475804`` as in 3.0 and 2.1, so software cannot tell the three builds apart. Its views are written by ``make handoff`` from ``build/rgx_lane_table256`` and ``build/rgx_top_table256``, with the same file names inside them, at 850 MHz only. The chip's memory library must provide ``fakeram7_256x256`` and ``fakeregfile_128x64``.
+
+The lane and the die keep 3.0's outlines: 95.04 x 125.28 um and 457.49 x 297.54 um (136,121 um2, 1.54 to 1). The top's pins stand on the same edges and in the same order as in 3.0, at other positions along them; the table gives them on the routed 4.0 top (run r29), and the LEF has every pin.
+
+.. list-table:: Pin positions of the release 4.0 top
+   :header-rows: 1
+
+   * - ports
+     - edge and layers
+     - position (um)
+   * - ``clk``
+     - west, M4
+     - y = 148.76, the middle of the edge
+   * - ``page_*`` (141)
+     - west, M4 and M6
+     - y = 135.23 to 160.46
+   * - ``match_*`` (66)
+     - west, M4 and M6
+     - y = 121.94 to 156.88
+   * - ``apb_*``, ``apb_clk``, ``apb_rst_n`` (83)
+     - west, M4 and M6
+     - y = 120.91 to 141.65
+   * - ``rst_n``, ``scan_en``, ``test_mode``
+     - west, M4 and M6
+     - y = 142.29, 147.66, 147.02
+   * - ``scan_in``, ``scan_out`` (23 each)
+     - west, M4 and M6
+     - y = 0.73 to 296.80
+   * - ``ft_in_valid``, ``ft_in_data`` (257)
+     - south, M7
+     - x = 334.16 to 367.44
+   * - ``ft_out_valid``, ``ft_out_data`` (257)
+     - north, M7
+     - x = 336.34 to 371.41
+
+The lane's signal pins stay on its north edge on M5, between x = 0.73 and 81.95 um, with ``clk`` at x = 47.53 um; as in 3.0 the lane pin takes the top's taps without a buffer. The bump sites are 3.0's: 77 VDD and 77 VSS sites, listed in ``signoff/rgx_top_table256.toml``.
+
+.. list-table:: Workload power at 850 MHz, typical corner (mW)
+   :header-rows: 1
+
+   * - figure
+     - 3.0
+     - 4.0
+   * - one lane
+     - 40.36
+     - LANEPOWER
+   * - block
+     - 332.85
+     - TOPPOWER
+
+The macro views price a clock edge the same for every macro size, so the figures give a 256-bit read at a 128-bit read's cost, and they clock one table for a copy step where 3.0 clocked two. The derivative's lower figure rests on that view; the real macro's power is not known here, and no saving is claimed for it. The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-table256``, run r29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flat at SS
+     - 3.0
+     - 4.0
+     - table
+   * - lane clock pins
+     - 258.3 to 271.0 ps, within 12.7 ps
+     - 244.4 to 253.6 ps, within 9.2 ps
+     - at most 280, within 15
+   * - deepest lane flop below its pin
+     - 197.4 ps
+     - 200.3 ps
+     - at most 220
+   * - macro leads on the lane's mean flop, SS and FF
+     - 22.8 to 25.2 ps, 16.4 to 19.5 ps
+     - 22.6 to 26.2 ps, 16.3 to 22.1 ps
+     - 20 to 30 at SS, at least 12 at FF
+   * - top sinks from the lanes' mean
+     - 3.5 ps ahead
+     - 4.8 ps ahead
+     - within 25
+   * - flat insertion and skew
+     - 416.1 to 468.4 ps, 52.3 ps
+     - 402.6 to 465.7 ps, 63.1 ps
+     - at most 595 and 100
+
+A scan load takes 1,840 shift cycles.
+
 Clocks and resets
 -----------------
 

@@ -1240,6 +1240,11 @@ Outline arithmetic
 
 The derivative lane's cells take 2,757 um2 after the scan swap (3.0: 2,759), since the 41 store registers roughly offset the class choice they replace. Its nine macros take 5,040 um2 (3.0: 5,056), the table 2,793 um2 against 2 x 1,404. The strips take 857 um2 at the banks and 195 um2 at the table (3.0: 208 at the tables). Every term is within 16 um2 of 3.0's, so the lane keeps 3.0's outline, 95.04 x 125.28 um (11,907 um2), at 65.5% (3.0: 65.6%), and the die keeps 3.0's 457.49 x 297.54 um with its floorplan, grid, bumps and port positions. No loss of outline is expected.
 
+Top
+~~~
+
+The top is 3.0's: its netlist, die, floorplan, grid, bump sites and trunk. One setting differs. The tree builder builds the trees of the top's sink sets with leaf clusters at most 60 um across, because the spine sets take every flop by its nearest column, the spare flops of the south and north bands included, and on the first 4.0 top one leaf buffer drove a band's spare flop and a relay flop 127 um apart, with a 104.9 ps edge at TT against the sign-off's 60 ps (run r28).
+
 Next-state loop
 ~~~~~~~~~~~~~~~
 

@@ -38,6 +38,19 @@ rgx_lane_ghz,setup_slack_ns,0.04079
 rgx_lane_ghz,synth_cells,16692
 rgx_lane_ghz,timed_endpoints,17324
 rgx_lane_ghz,wire_length_um,186214
+rgx_lane_table256,bench_match_latency,6
+rgx_lane_table256,cell_area_um2,3150.72
+rgx_lane_table256,core_area_um2,11906.6
+rgx_lane_table256,die_area_um2,11906.6
+rgx_lane_table256,excepted_endpoints,0
+rgx_lane_table256,exceptions,2
+rgx_lane_table256,hold_slack_ns,0.005865
+rgx_lane_table256,period_ns,1.1765
+rgx_lane_table256,power_mw,38.9525
+rgx_lane_table256,setup_slack_ns,0.047373
+rgx_lane_table256,synth_cells,16429
+rgx_lane_table256,timed_endpoints,17475
+rgx_lane_table256,wire_length_um,188703
 rgx_top,bench_cycles,5686
 rgx_top,bench_text_gbps,9.801
 rgx_top,cell_area_um2,5353.95
@@ -113,3 +126,18 @@ rgx_top_ghz,setup_slack_ns,0.011456
 rgx_top_ghz,synth_cells,20919
 rgx_top_ghz,timed_endpoints,40178
 rgx_top_ghz,wire_length_um,403564
+rgx_top_table256,bench_cycles,5686
+rgx_top_table256,bench_text_gbps,9.801
+rgx_top_table256,cell_area_um2,5352.16
+rgx_top_table256,core_area_um2,136121
+rgx_top_table256,die_area_um2,136121
+rgx_top_table256,excepted_endpoints,336
+rgx_top_table256,exceptions,8
+rgx_top_table256,hold_slack_ns,0.007265
+rgx_top_table256,max_delays_ns,16.4243
+rgx_top_table256,period_ns,1.1765
+rgx_top_table256,power_mw,321.574
+rgx_top_table256,setup_slack_ns,0.059243
+rgx_top_table256,synth_cells,20919
+rgx_top_table256,timed_endpoints,40180
+rgx_top_table256,wire_length_um,376647
