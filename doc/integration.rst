@@ -257,10 +257,10 @@ The lane's signal pins stay on its north edge on M5, between x = 0.73 and 81.95 
      - 4.0
    * - one lane
      - 40.36
-     - LANEPOWER
+     - 38.95
    * - block
      - 332.85
-     - TOPPOWER
+     - 321.57
 
 The macro views price a clock edge the same for every macro size, so the figures give a 256-bit read at a 128-bit read's cost, and they clock one table for a copy step where 3.0 clocked two. The derivative's lower figure rests on that view; the real macro's power is not known here, and no saving is claimed for it. The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-table256``, run r29):
 

@@ -314,3 +314,25 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0
      - 3,164 (lane), 5,328 (top)
      - release 3.0
+   * - r28
+     - both, release 4.0
+     - 9c01c04
+     - trial layouts of release 4.0 on 3.0's outlines at 850 MHz: the half-row store across a main reset, bank pair 3 at 18.9 um, port registers three gates deep, the top's leaf span at most 60 um
+     - +40.9 (lane), +48.3 (top), +47.97 flat
+     - 0
+     - +6.2 (lane), +6.7 (top), +6.22 flat
+     - 51 (lane), 141 (top) gcell edges after global routing
+     - 0
+     - 3,151 (lane), 5,352 (top)
+     - bank 3 leads 0.6 ps at FF on the first lane, 16.3 ps or more on the last
+   * - r29
+     - all
+     - 9c01c04
+     - sign-off of release 4.0 beside 3.0 and 2.1 in one ``make signoff`` from a clean checkout: SIGNOFF PASS on all eight configurations with the derivative's outline and power goals, own checks on all three builds
+     - +47.4 (lane), +59.2 (top), +47.97 flat, at 850 MHz
+     - 0
+     - +5.9 (lane), +7.3 (top), +6.22 flat
+     - 0
+     - 0
+     - 3,151 (lane), 5,352 (top)
+     - release 4.0
