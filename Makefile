@@ -238,10 +238,13 @@ spares-placed-table256: layout-table256
 .PHONY: signoff signoff-lane signoff-top signoff-lane-ghz signoff-top-ghz
 # The layouts are built at 1 GHz and signed off at both grades, the two grades side by side.
 # Release 3.0's levels are built and signed off beside them at 850 MHz, with their own checks.
+# The lanes' runs go four at a time, then the tops' two at a time: three tops' runs side by side took
+# more than the machine's 47 GB, and one was killed (run r29).
 signoff:
 	$(MAKE) --no-print-directory -j 2 route-all
-	$(MAKE) --no-print-directory -j 3 signoff-lane-ghz signoff-top-ghz signoff-lane signoff-top \
-	  signoff-lane-compact signoff-top-compact signoff-lane-table256 signoff-top-table256
+	$(MAKE) --no-print-directory -j 4 signoff-lane-ghz signoff-lane signoff-lane-compact signoff-lane-table256
+	$(MAKE) --no-print-directory -j 2 signoff-top-ghz signoff-top signoff-top-compact signoff-top-table256 \
+	  TOP_SIGNOFF_ONLY=1
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks-850
 	$(MAKE) --no-print-directory checks-compact
@@ -255,25 +258,25 @@ route-all: route-lane route-top route-compact route-table256
 signoff-lane-table256: route-table256-lane
 	$(SIGNOFF) run signoff/rgx_lane_table256.toml -j $(SIGNOFF_JOBS)
 
-signoff-top-table256: route-table256-top signoff-lane-table256
+signoff-top-table256: route-table256-top $(if $(TOP_SIGNOFF_ONLY),,signoff-lane-table256)
 	$(SIGNOFF) run signoff/rgx_top_table256.toml -j $(SIGNOFF_JOBS)
 
 signoff-lane-compact: route-compact-lane
 	$(SIGNOFF) run signoff/rgx_lane_compact.toml -j $(SIGNOFF_JOBS)
 
-signoff-top-compact: route-compact-top signoff-lane-compact
+signoff-top-compact: route-compact-top $(if $(TOP_SIGNOFF_ONLY),,signoff-lane-compact)
 	$(SIGNOFF) run signoff/rgx_top_compact.toml -j $(SIGNOFF_JOBS)
 
 signoff-lane-ghz: route-lane
 	$(SIGNOFF) run signoff/rgx_lane_ghz.toml -j $(SIGNOFF_JOBS)
 
-signoff-top-ghz: route-top signoff-lane-ghz
+signoff-top-ghz: route-top $(if $(TOP_SIGNOFF_ONLY),,signoff-lane-ghz)
 	$(SIGNOFF) run signoff/rgx_top_ghz.toml -j $(SIGNOFF_JOBS)
 
 signoff-lane: route-lane
 	$(SIGNOFF) run signoff/rgx_lane.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: route-top signoff-lane
+signoff-top: route-top $(if $(TOP_SIGNOFF_ONLY),,signoff-lane)
 	$(SIGNOFF) run signoff/rgx_top.toml -j $(SIGNOFF_JOBS)
 
 # SPARE PICTURES
