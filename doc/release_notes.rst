@@ -10,7 +10,7 @@ Release 4.0
 
 Release 4.0 is a memory derivative of release 3.0 for a chip whose memories offer the 256x256 single-port instance and not the 256x128. Each lane's transition table, two table macros in 3.0, is one ``fakeram7_256x256``, so the die holds 72 SRAM macros instead of 80. The function, ports, registers, ``ID`` (``0x52475804``), modes, outlines and limits are 3.0's, and the memory set is the only difference (Specification, Release 4.0). The levels are ``rgx_lane_table256`` and ``rgx_top_table256``.
 
-In run r29, one ``make signoff`` on a clean checkout of 9c01c04 rebuilt all three builds with every DEF byte for byte the trial's, and gave SIGNOFF PASS on ``rgx_lane_table256`` (29 checks) and ``rgx_top_table256`` (30), the outline and power goals and the record among them, beside 3.0's two configurations and 2.1's two lanes. The run stopped when the machine's disk filled during the sign-off of 2.1's two tops; run r29 gives the second clean run of the same commit. The own checks passed on the derivative's trial layouts at 850 MHz with the Clock section's table as limits (run r28).
+Release 4.0 was signed off in run r29. A clean ``make signoff`` of 9c01c04 rebuilt all three builds with every DEF byte for byte the trial's and gave SIGNOFF PASS on ``rgx_lane_table256`` (29 checks) and ``rgx_top_table256`` (30), the outline and power goals and the record among them, and on 3.0's two configurations and 2.1's two lanes. Three tops' runs side by side outgrew the machine's memory and 2.1's 1 GHz top was killed, so 2.1's two tops passed in runs of their own on the same clean build, followed by the own checks on all three builds, which passed. ``make signoff`` now runs at most two tops at a time.
 
 The changes:
 

@@ -37,7 +37,31 @@ The first ``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=5`` on a clean c
 
 The machine's disk then filled, with this run's folders beside older runs' in the same cache, and the sign-off of 2.1's two tops stopped with an error in its DRC and grid checks (``OSError: [Errno 28] No space left on device``), so ``make signoff`` stopped before the own checks. This is no result of the design. The older folders were removed and the same command started again on a clean checkout of the same commit at 03:50:43 UTC (second clean run below).
 
-The second clean run was under way when this record was first committed; its outcome follows when it ends.
+The second run of the same command on a clean checkout of 9c01c04 ran from 03:50:43 to 05:08:46 UTC. All six DEFs came out byte for byte those of the first run, and six configurations again gave SIGNOFF PASS, the derivative's two with every record row met:
+
+::
+
+   SIGNOFF PASS rgx_lane_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rgx_lane_table256: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rgx_lane_ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rgx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rgx_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rgx_top_table256: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Three tops' runs went side by side, and the machine ran out of memory: the kernel killed the run of ``rgx_top_ghz`` (17.1 GB resident), and ``make signoff`` stopped with exit 2 before ``rgx_top`` had started and before the own checks. ``make handoff`` then wrote every view of the three builds. The sign-off target now runs the lanes four at a time and the tops two at a time (commit f508873); that order has not yet been run from a clean checkout.
+
+In the same clean checkout and build folder, the two remaining configurations were then run by the same command lines as the target's, side by side, and the own checks after the sign-off target's order:
+
+::
+
+   SIGNOFF PASS rgx_top_ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rgx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks passed: flat timing and the clock report of 2.1 at 1 GHz and its flat timing at 850 MHz, 3.0's and 4.0's at 850 MHz with the Clock section's table as limits, the broken copy of 3.0's clock runs failing the table's lane depth as it should (227.2 ps), the hold and SLVT shares, the spare reports and the scan shift, and the next-state loop reports. Every configuration of the three builds has thus passed the sign-off command on the layouts of one clean checkout, six of them inside the one ``make signoff`` and 2.1's two tops in runs of their own (ended 06:30:12 and 06:28:50 UTC).
+
+CI (``make test``) ran in a clean clone of 9c01c04 with an empty home folder, beside the first clean run: 63 steps, 0 failed, 18 min 19 s.
+
+The tops' sign-off DRC ran on the command's default draw of windows (276 of 1,380 at the derivative's top); windows outside the draw were not checked.
 
 Derivative against 3.0
 ----------------------
