@@ -168,7 +168,7 @@ These rules settle the cases between:
 Match output
 ------------
 
-A record is transferred in a cycle where ``match_valid`` and ``match_ready`` are both high. ``match_ready`` may be low for any number of cycles.
+A record is transferred in a cycle where ``match_valid`` and ``match_ready`` are both high. ``match_ready`` may be low for any number of cycles. Once ``match_valid`` is high, the record stays offered, unchanged, until it is taken.
 
 .. list-table:: Record fields
    :header-rows: 1
@@ -217,7 +217,7 @@ Match latency is measured from the cycle a data beat is transferred at the lane'
 Registers
 ---------
 
-APB accesses are 32 bits wide at word addresses. ``apb_pready`` is low until the access has been decided in the ``clk`` domain. An access to an address not in the map returns ``apb_pslverr`` and changes nothing. A read of a write-only register returns 0.
+APB accesses are 32 bits wide at word addresses. ``apb_pready`` is low until the access has been decided in the ``clk`` domain. An access to an address not in the map returns ``apb_pslverr`` and changes nothing. A read of a write-only register returns 0. Bits outside the listed fields read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,7 @@ The tables are written one 32-bit word at a time through ``TBL_ADDR`` and ``TBL_
    * - ``0x0000`` to ``0x07FF``
      - transitions: word ``8s + w`` holds next states for state s and classes ``4w`` to ``4w+3``, one byte each, class ``4w`` in bits ``[7:0]``
    * - ``0x0800`` to ``0x083F``
-     - byte-class map: word ``0x800 + j`` holds the classes of bytes ``4j`` to ``4j+3``, one byte each, the class in bits ``[4:0]`` of the byte
+     - byte-class map: word ``0x800 + j`` holds the classes of bytes ``4j`` to ``4j+3``, one byte each, the class in bits ``[4:0]`` of the byte, bits ``[7:5]`` ignored
    * - ``0x0840`` to ``0x0847``
      - accept flags: word ``0x840 + j`` bit i is set when state ``32j + i`` is accepting
 
@@ -303,7 +303,7 @@ A ``TBL_DATA`` write is taken only while ``CTRL.enable`` is 0 and every lane is 
 
 For the row rule, a write follows the word before when the last ``TBL_DATA`` write that was taken went to that word. ``TBL_ADDR`` writes and reads in between do not break a row, and refused writes do not count. A main reset clears this tracking.
 
-A main reset leaves the tables as they were, except that a main reset during a table load leaves them undefined and software must load them again. A write to a read-only register is ignored and answered without an error.
+A main reset leaves the tables as they were, except an open transition row and a word whose ``TBL_DATA`` write was not yet answered, which are undefined. A write to a read-only register is ignored and answered without an error.
 
 Requests that meet
 ------------------
@@ -323,10 +323,12 @@ Requests that meet
      - not taken; ``apb_pready`` stays low
    * - the main reset asserted during an APB access
      - the access is decided in the ``clk`` domain once; if the reset came first it returns ``apb_pslverr`` and does nothing, otherwise it completes normally
+   * - the main reset released during an APB access
+     - decided once: with ``apb_pslverr`` and no change while the engine is still in reset, otherwise normally
    * - the APB reset asserted during an access
      - the access may already have been decided in the ``clk`` domain and applied, and it is not answered; after an ``ERR_LANES`` clear, software reads the register before clearing again
    * - the main reset asserted during a table load
-     - the tables are undefined; software loads them again
+     - the tables are as they were, except an open transition row and a word whose ``TBL_DATA`` write was not yet answered, which are undefined
    * - a lane's error and an ``ERR_LANES`` write that clears its bit, in one cycle
      - the bit stays set
    * - two lanes' records at the merger
@@ -356,7 +358,7 @@ Both resets are asynchronous inputs, synchronised inside the design. Every regis
 
 A main reset alone leaves the APB bridge running. It answers every request during the reset with an error. An APB reset alone leaves the engine's configuration and any search in progress untouched. The feedthrough stations have no reset. ``ft_out_valid`` is known three ``clk`` cycles after the clock starts.
 
-After the main reset ends, the first page beat may be offered in the next cycle. It is taken once ``page_ready`` rises. After the APB reset ends, the first access may start in the next ``apb_clk`` cycle. It completes once the bridge has seen the other side idle.
+After the main reset ends, the first page beat may be offered in the next cycle. It is taken once ``page_ready`` rises. The first APB access may start in the next ``apb_clk`` cycle, and it is decided normally. After the APB reset ends, the first access may start in the next ``apb_clk`` cycle. It completes once the bridge has seen the other side idle.
 
 ``test_mode`` holds every internal reset inactive.
 

@@ -79,7 +79,7 @@ An unaligned window of 8 positions always covers two words in two different bank
 
 The DFA computes state[p] = T[state[p-1]][class(byte[p])], starting from state 0 at every page, and reports a match at each position whose state is accepting. The byte class is looked up one stage before the table read. A literal byte costs one cycle.
 
-A copy with offset o and length n has its source at s = d - o, where d is the first destination position. The DFA steps over the source bytes one a cycle and compares each new state with the recorded state[s + k]. It also compares once before the first step, against state[s - 1], with state 0 standing in before position 0. Once the two are equal, every later state of the copy equals the recorded one, because the bytes are equal. The replay unit then copies the remaining bytes and states 8 positions a cycle, and the reporter checks the copied states for accepts. The DFA takes the last recorded state of the source and waits for the replay to finish, so that records leave in position order.
+A copy with offset o and length n has its source at s = d - o, where d is the first destination position. The DFA steps over the source bytes one a cycle and compares each new state with the recorded state[s + k]. There is no compare before the first step. Once the two are equal, every later state of the copy equals the recorded one, because the bytes are equal. The replay unit then copies the remaining bytes and states 8 positions a cycle, and the reporter checks the copied states for accepts. The DFA takes the last recorded state of the source and waits for the replay to finish, so that records leave in position order.
 
 Copies with small offsets read positions that are not yet in the banks. The lane has one forwarding window, shared by the DFA's source steps, the resync compare and the replay, that covers every position newer than the bank write latency. A bank read in the cycle that writes the same word returns undefined data, so the window covers the write stage and the two newest words written. Its depth is 24 positions with their states (up to 8 in the write stage, which may span two words, and 16 in the two newest words), and the byte of the step in the class stage, whose state is not formed yet.
 
@@ -89,7 +89,7 @@ The replay width is the lane's sizing parameter (``REPLAY_WIDTH``, planned 8, wi
 
 The lane checks every page and ends it with an error record at the first fault. It then discards the rest of the page up to ``in_last`` and starts the next page cleanly. The parser reads a page's bytes in order and produces literals as it reads them. The error codes, and the rules for the cases between them, are in the Oranmore-RGX Interface, section Lane errors.
 
-A match record covers an aligned group of 8 positions of one page. A record leaves as soon as it is formed, and an accept whose group already has a record waiting in the lane's FIFO is merged into that record. A match on a literal therefore never waits, and under back-pressure or replay the record rate falls to at most one for every 8 positions. The replay unit issues a window only when the reporter can take all of that window's records, and the reporter holds the replay otherwise.
+A match record covers an aligned group of 8 positions of one page. A record leaves as soon as it is formed, and an accept whose group already has a record waiting in the lane's FIFO is merged into that record. A match on a literal therefore never waits. The replay unit issues a window only when the reporter can take all of that window's records, and the reporter holds the replay otherwise.
 
 Match latency must be at most 8 cycles (Oranmore-RGX Interface, section Match output). We plan 6 cycles, one each for the port register, the parser, the class lookup, the table read, the accept and record stage, and the output register.
 
