@@ -10,6 +10,7 @@ include tests/directed/directed.mk
 include tests/directed/resets.mk
 include tests/directed/macro_clocks.mk
 include tests/directed/table256.mk
+include tests/directed/throughput.mk
 include flow/synth.mk
 include flow/flow.mk
 include flow/route.mk

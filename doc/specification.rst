@@ -79,7 +79,7 @@ An unaligned window of 8 positions always covers two words in two different bank
 
 The DFA computes state[p] = T[state[p-1]][class(byte[p])], starting from state 0 at every page, and reports a match at each position whose state is accepting. The byte class is looked up one stage before the table read. A literal byte costs one cycle.
 
-A copy with offset o and length n has its source at s = d - o, where d is the first destination position. The DFA steps over the source bytes one a cycle and compares each new state with the recorded state[s + k]. There is no compare before the first step. Once the two are equal, every later state of the copy equals the recorded one, because the bytes are equal. The replay unit then copies the remaining bytes and states 8 positions a cycle, and the reporter checks the copied states for accepts. The DFA takes the last recorded state of the source and waits for the replay to finish, so that records leave in position order.
+A copy with offset o and length n has its source at s = d - o, where d is the first destination position. The DFA steps over the source bytes one a cycle and compares each new state with the recorded state[s + k]. There is no compare before the first step. Once the two are equal, every later state of the copy equals the recorded one, because the bytes are equal. The replay unit then copies the remaining bytes and states 8 positions a cycle, or the rest of the copy, at every offset. Below an offset of 8 the copy repeats with period o, so window position j takes source position j modulo o, and every window reads only the o positions just before it. The reporter checks the copied states for accepts. The DFA takes the last recorded state of the source and waits for the replay to finish, so that records leave in position order.
 
 Copies with small offsets read positions that are not yet in the banks. The lane has one forwarding window, shared by the DFA's source steps, the resync compare and the replay, that covers every position newer than the bank write latency. A bank read in the cycle that writes the same word returns undefined data, so the window covers the write stage and the two newest words written. Its depth is 24 positions with their states (up to 8 in the write stage, which may span two words, and 16 in the two newest words), and the byte of the step in the class stage, whose state is not formed yet.
 

@@ -86,17 +86,15 @@ module rgx_replay_unit #(
   logic        copy_tag;
   logic        copy_near;
   logic [12:0] copy_source;
-  logic [12:0] copy_distance;
+  logic [2:0]  copy_period;    // offset below the replay width, else 0
   logic [12:0] copy_left;
   logic [3:0]  credit;         // record entries neither used nor held for issued operations
 
   logic        synced;
-  logic [12:0] window_limit;
   logic [12:0] window_count;
 
   assign synced       = copy_synced | (sync_hit & (sync_tag == copy_tag));
-  assign window_limit = (copy_distance < WIDTH) ? copy_distance : WIDTH;
-  assign window_count = (copy_left < window_limit) ? copy_left : window_limit;
+  assign window_count = (copy_left < WIDTH) ? copy_left : WIDTH;
 
   // ISSUE
   logic        issue;
@@ -218,7 +216,7 @@ module rgx_replay_unit #(
       copy_tag      <= 1'b0;
       copy_near     <= 1'b0;
       copy_source   <= 13'd0;
-      copy_distance <= 13'd0;
+      copy_period   <= 3'd0;
       copy_left     <= 13'd0;
       credit        <= 4'(RECORD_DEPTH);
     end else begin
@@ -239,7 +237,7 @@ module rgx_replay_unit #(
         copy_tag      <= ~copy_tag;
         copy_near     <= (op_offset == 12'd1);
         copy_source   <= issue_source + 13'd1;
-        copy_distance <= {1'b0, op_offset};
+        copy_period   <= ({1'b0, op_offset} < WIDTH) ? op_offset[2:0] : 3'd0;
         copy_left     <= op_length - 13'd1;
         position      <= position + 13'd1;
       end
@@ -263,12 +261,8 @@ module rgx_replay_unit #(
 
       if (send_window) begin
         copy_left <= copy_left - window_count;
-        position  <= position + window_count;
-        if (copy_distance < WIDTH) begin
-          copy_distance <= copy_distance + window_count;
-        end else begin
-          copy_source <= copy_source + window_count;
-        end
+        position    <= position + window_count;
+        copy_source <= copy_source + window_count;
         if (issue_load) begin
           copy_active <= 1'b0;
         end
@@ -279,6 +273,7 @@ module rgx_replay_unit #(
   // SELECT STAGE REGISTER
   logic [12:0] b_source;
   logic        b_literal;
+  logic [2:0]  b_period;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,6 +289,7 @@ module rgx_replay_unit #(
       b_source   <= issue_source;
       b_position <= position;
       b_count    <= issue_count;
+      b_period   <= copy_period;
       b_literal  <= ~issue_copy;
       b_copy     <= issue_copy;
       b_near     <= start_copy ? (op_offset == 12'd1) : copy_near;
@@ -370,20 +366,29 @@ module rgx_replay_unit #(
   assign b_recorded  = merged_states[0][b_source[2:0]];
 
   // WINDOW ROTATION
-  // Destination lane m of the two words at the destination takes source lane m plus the
-  // difference of the two start lanes.
+  // Destination lane m of the two words at the destination is window position j, m minus the
+  // destination's start lane. It takes source position j, or j modulo the offset when the offset
+  // is below the replay width: the copy repeats with that period, so a full window reads only the
+  // offset's positions just before the destination.
   logic [15:0][7:0] source_bytes;
   logic [15:0][7:0] source_states;
-  logic [3:0]       shift;
 
   assign source_bytes  = merged_bytes;
   assign source_states = merged_states;
-  assign shift         = {1'b0, b_source[2:0]} - {1'b0, b_position[2:0]};
 
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
-      b_window_bytes[lane]  = source_bytes[4'(lane) + shift];
-      b_window_states[lane] = source_states[4'(lane) + shift];
+      logic [3:0] window_position;
+      logic [3:0] source_lane;
+
+      window_position = 4'(lane) - {1'b0, b_position[2:0]};
+      if (b_period != 3'd0) begin
+        source_lane = {1'b0, b_source[2:0]} + {1'b0, window_position[2:0] % b_period};
+      end else begin
+        source_lane = {1'b0, b_source[2:0]} + window_position;
+      end
+      b_window_bytes[lane]  = source_bytes[source_lane];
+      b_window_states[lane] = source_states[source_lane];
     end
   end
 
