@@ -623,9 +623,9 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - ``checks-table256``
      - open, see run r28
    * - R94
-     - In a store's write cycle the held address takes priority over a page start or a state load.
+     - In a store's write cycle a page's first step takes priority over the held address, and the held address over a state load.
      - low
-     - Open by design: at the lane's pins the first step read comes 8 cycles after the last word, and at the top 68.
+     - Open by design: at the lane's pins the first step read comes 7 cycles after the last word, and at the top 68.
      - ``table256-spacing``
      - figures as in R85
 

@@ -136,7 +136,9 @@ Eight lanes at 850 MHz deliver 6.8 GB/s when each lane averages one decompressed
 
 For a mix of 45% literal bytes and 12-byte copies that resynchronise after 2 steps, a copy costs 2 + ceil(10 / 8) = 4 cycles. By that cost model 100 bytes take 45 + (55 / 12) x 4 = 63.3 cycles, or 1.58 bytes a cycle. We plan with the lower figure of about 1.45 bytes a cycle (9.9 GB/s for the block), which is 45% above the rate that 6.8 GB/s needs. These figures are estimates from the cost model and not from the RTL.
 
-The cost model leaves out the parser's own cycles. The parser reads one compressed byte a cycle, which caps a lane at its page's compression ratio when parsing overlaps the search (1.95 bytes a cycle on the workload text), and at about 1.5 bytes a cycle there if token and offset bytes never overlap it. Both stay above 1.0.
+The model is a planning estimate. The lane adds up to three cycles to each copy, for the two steps already issued when the compare hits and one cycle before the first window, and nothing to a page that starts and ends with a literal. A page that ends after a copy costs one cycle more, for its page-end record, and so does an error record, except code 4 on a page whose last operation is a literal.
+
+The parser runs ahead of the search. It takes up to two literals a cycle into a queue of four entries, each of which holds up to two literals. A length extension reads the rest of its half in one cycle when all of it is 255, and two bytes a cycle otherwise, and a token of 15 literals takes such a rest with it. The descriptor, token, extension and offset bytes therefore hide behind the queue, and a page's start and end go with its first and last operations. A page of n literals costs n cycles in steady state for n of 3 or more, so an incompressible page of 4,096 literals costs 4,096 cycles, and the queue still holds 4 literals when the next page's first entry arrives. Pages of one and two literals cost 2 and 3 cycles, because the parser spends a cycle on the descriptor and one on the token.
 
 The page input carries 16 compressed bytes a cycle for the block. An incompressible page needs 259 beats (its descriptor and 4,114 bytes) for 4,096 bytes of text, so even such pages arrive at 15.8 bytes of text a cycle, about twice the 8 that 6.8 GB/s needs.
 
@@ -1218,9 +1220,9 @@ The macro has no write mask, and a driver may still write one half of a state's 
 
 The store clocks the macro twice (A and B) where 3.0 clocked one table once. The next word may stand in the port registers already in cycle B, so everything the write needs is held outside them: the staging registers take a new word only at the end of B, when the macro has sampled them. The lane therefore takes ``tbl_`` words in every cycle, as its locked bench sends them, and the register file's row rule keeps two fourth words at least four words apart, so two stores never overlap. Outside a write the kept half is held at 0, so a step's read data does not toggle the write-data pins.
 
-At the top the words are further apart. Each ``TBL_DATA`` write crosses the bridge by a four-phase request and acknowledge through two-flop synchronisers in each direction, and the register file decides at most one access per handshake; the broadcast then delays every word by the same number of cycles. With ``apb_clk`` at 100 MHz, as every bench runs it, two words reach a lane at least 51 cycles apart at 850 MHz and 60 at 1 GHz, and the first step read after ``CTRL.enable`` comes at least 68 cycles after the last word (77 at 1 GHz). At the lane's own pins a page started in the cycle after the last word reaches its first step read 8 cycles later. A store needs 2 (``make table256-spacing``).
+At the top the words are further apart. Each ``TBL_DATA`` write crosses the bridge by a four-phase request and acknowledge through two-flop synchronisers in each direction, and the register file decides at most one access per handshake; the broadcast then delays every word by the same number of cycles. With ``apb_clk`` at 100 MHz, as every bench runs it, two words reach a lane at least 51 cycles apart at 850 MHz and 60 at 1 GHz, and the first step read after ``CTRL.enable`` comes at least 68 cycles after the last word (77 at 1 GHz). At the lane's own pins a page started in the cycle after the last word reaches its first step read 7 cycles later. A store needs 2 (``make table256-spacing``).
 
-Two fourth words in consecutive cycles would overlap two stores, and the second one's read would meet the first one's write. The lane does not guard against this, since the row rule keeps fourth words at least four words apart. For the same reason the write cycle's hold of ``store_state`` on the address pins takes priority over a page start or a state load, which cannot come in that cycle.
+Two fourth words in consecutive cycles would overlap two stores, and the second one's read would meet the first one's write. The lane does not guard against this, since the row rule keeps fourth words at least four words apart. For the same reason a page's first step, which sets the address pins to row 0, takes priority over the write cycle's hold of ``store_state``, and that hold over a state load. Neither can come in that cycle.
 
 A main reset between the read and the write must not leave a taken row half written, because the locked bench's reset run expects a row whose fourth word the register file took to land whole. The broadcast has no reset, and ``store_write`` has none either, so the write of cycle B follows a read of cycle A whatever the reset does. From power-up, ``store_write`` is therefore unknown until the second reset edge, and the table's enable, ``ce_in`` and ``we_in`` are known from the third cycle of a reset, not from the first as Release 2.1, Macro clock gates, says of the other gates. A write at power-up can only change tables that are undefined then (Interface, Table memory). ``make table256-reset-known`` holds the enable known from the third cycle in four states. A refused write never reaches the lane, and the row rule's tracking is the register file's, as in 3.0.
 

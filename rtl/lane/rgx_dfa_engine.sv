@@ -12,6 +12,9 @@ module rgx_dfa_engine (
   // SELECT STAGE
   input  logic              b_valid,
   input  logic [2:0]        b_kind,
+  input  logic              b_first,
+  input  logic              b_last,
+  input  logic              b_error,
   input  logic [12:0]       b_position,
   input  logic [7:0]        b_step_byte,
   input  logic [7:0]        b_recorded,
@@ -52,6 +55,9 @@ module rgx_dfa_engine (
   // STEP STAGE
   output logic              c_valid,
   output logic [2:0]        c_kind,
+  output logic              c_first,
+  output logic              c_last,
+  output logic              c_error,
   output logic [12:0]       c_position,
   output logic [7:0]        c_byte,
   output logic [15:0]       c_value,
@@ -66,7 +72,6 @@ module rgx_dfa_engine (
   output logic [255:0]      accept
 );
 
-  localparam logic [2:0] K_START  = 3'd0;
   localparam logic [2:0] K_STEP   = 3'd1;
   localparam logic [2:0] K_WINDOW = 3'd2;
 
@@ -276,6 +281,9 @@ module rgx_dfa_engine (
   always_ff @(posedge clk) begin
     if (serial) begin
       c_kind     <= b_kind;
+      c_first    <= b_first;
+      c_last     <= b_last;
+      c_error    <= b_error;
       c_class    <= class_map[b_step_byte];
       c_byte     <= b_step_byte;
       c_position <= b_position;
@@ -292,7 +300,11 @@ module rgx_dfa_engine (
   // NEXT STATE
   // This loop closes in one cycle: table read, class select, hold select and the macro's
   // address setup. Everything but the class select is settled from registers early.
+  // A page's first step, in the select stage, reads row 0, while the state register still
+  // takes the step before it, the previous page's last position. Rows are written only
+  // while the lane is idle, so a first step never meets a row write.
   logic         c_step;
+  logic         restart;
 `ifndef RGX_TABLE256
   logic [127:0] table_row;
 `endif
@@ -320,8 +332,6 @@ module rgx_dfa_engine (
     if (row_write) begin
 `endif
       held = tbl_addr_q[10:3];
-    end else if (c_valid && c_kind == K_START) begin
-      held = 8'd0;
     end else if (load_valid) begin
       held = load_state;
     end else begin
@@ -329,8 +339,9 @@ module rgx_dfa_engine (
     end
   end
 
+  assign restart       = b_valid & b_first;
   assign next_state    = c_step ? stepped : held;
-  assign table_address = next_state;
+  assign table_address = ({8{c_step & ~restart}} & stepped) | ({8{~c_step & ~restart}} & held);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

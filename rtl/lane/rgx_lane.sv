@@ -48,6 +48,8 @@ module rgx_lane #(
   logic        op_valid;
   logic        op_pop;
   logic [2:0]  op_kind;
+  logic        op_first;
+  logic        op_pair;
   logic [15:0] op_value;
   logic [11:0] op_offset;
   logic [11:0] op_source;
@@ -66,6 +68,8 @@ module rgx_lane #(
     .op_valid  (op_valid),
     .op_pop    (op_pop),
     .op_kind   (op_kind),
+    .op_first  (op_first),
+    .op_pair   (op_pair),
     .op_value  (op_value),
     .op_offset (op_offset),
     .op_source (op_source),
@@ -84,6 +88,9 @@ module rgx_lane #(
   logic [3:0][63:0]  state_read_data;
   logic              b_valid;
   logic [2:0]        b_kind;
+  logic              b_first;
+  logic              b_last;
+  logic              b_error;
   logic [12:0]       b_position;
   logic [3:0]        b_count;
   logic [7:0]        b_step_byte;
@@ -104,6 +111,9 @@ module rgx_lane #(
 
   logic              c_valid;
   logic [2:0]        c_kind;
+  logic              c_first;
+  logic              c_last;
+  logic              c_error;
   logic [12:0]       c_position;
   logic [7:0]        c_byte;
   logic [15:0]       c_value;
@@ -113,13 +123,14 @@ module rgx_lane #(
 
   logic              p_valid;
   logic [2:0]        p_kind;
+  logic              p_last;
+  logic              p_error;
   logic [9:0]        p_word;
   logic [2:0]        p_start;
   logic [3:0]        p_count;
   logic [15:0]       p_mask;
   logic [15:0][7:0]  p_bytes;
   logic [15:0][7:0]  p_states;
-  logic [15:0]       p_value;
   logic [12:0]       p_length;
   logic [2:0]        p_code;
   logic              cache_valid;
@@ -136,6 +147,8 @@ module rgx_lane #(
     .op_valid              (op_valid),
     .op_pop                (op_pop),
     .op_kind               (op_kind),
+    .op_first              (op_first),
+    .op_pair               (op_pair),
     .op_value              (op_value),
     .op_offset             (op_offset),
     .op_source             (op_source),
@@ -162,6 +175,9 @@ module rgx_lane #(
     .cache_states          (cache_states),
     .b_valid               (b_valid),
     .b_kind                (b_kind),
+    .b_first               (b_first),
+    .b_last                (b_last),
+    .b_error               (b_error),
     .b_position            (b_position),
     .b_count               (b_count),
     .b_step_byte           (b_step_byte),
@@ -209,6 +225,9 @@ module rgx_lane #(
     .tbl_data         (tbl_data),
     .b_valid          (b_valid),
     .b_kind           (b_kind),
+    .b_first          (b_first),
+    .b_last           (b_last),
+    .b_error          (b_error),
     .b_position       (b_position),
     .b_step_byte      (b_step_byte),
     .b_recorded       (b_recorded),
@@ -233,6 +252,9 @@ module rgx_lane #(
     .table_read_data  (table_read_data),
     .c_valid          (c_valid),
     .c_kind           (c_kind),
+    .c_first          (c_first),
+    .c_last           (c_last),
+    .c_error          (c_error),
     .c_position       (c_position),
     .c_byte           (c_byte),
     .c_value          (c_value),
@@ -284,9 +306,11 @@ module rgx_lane #(
     .scan_en            (scan_en),
     .c_valid            (c_valid),
     .c_kind             (c_kind),
+    .c_first            (c_first),
+    .c_last             (c_last),
+    .c_error            (c_error),
     .c_position         (c_position),
     .c_byte             (c_byte),
-    .c_value            (c_value),
     .c_length           (c_length),
     .c_code             (c_code),
     .state              (state),
@@ -299,13 +323,14 @@ module rgx_lane #(
     .b_window_states    (b_window_states),
     .p_valid            (p_valid),
     .p_kind             (p_kind),
+    .p_last             (p_last),
+    .p_error            (p_error),
     .p_word             (p_word),
     .p_start            (p_start),
     .p_count            (p_count),
     .p_mask             (p_mask),
     .p_bytes            (p_bytes),
     .p_states           (p_states),
-    .p_value            (p_value),
     .p_length           (p_length),
     .p_code             (p_code),
     .load_valid         (load_valid),
@@ -360,13 +385,17 @@ module rgx_lane #(
     .clk            (clk),
     .rst_n          (lane_rst_n),
     .scan_en        (scan_en),
+    .c_valid        (c_valid),
+    .c_first        (c_first),
+    .c_value        (c_value),
     .p_valid        (p_valid),
     .p_kind         (p_kind),
+    .p_last         (p_last),
+    .p_error        (p_error),
     .p_word         (p_word[8:0]),
     .p_start        (p_start),
     .p_count        (p_count),
     .p_states       (p_states),
-    .p_value        (p_value),
     .p_length       (p_length),
     .p_code         (p_code),
     .accept         (accept),

@@ -7,14 +7,20 @@ module rgx_match_reporter #(
   input  logic              rst_n,
   input  logic              scan_en,
 
+  // CLASS STAGE
+  input  logic              c_valid,
+  input  logic              c_first,
+  input  logic [15:0]       c_value,
+
   // WRITE STAGE
   input  logic              p_valid,
   input  logic [2:0]        p_kind,
+  input  logic              p_last,
+  input  logic              p_error,
   input  logic [8:0]        p_word,
   input  logic [2:0]        p_start,
   input  logic [3:0]        p_count,
   input  logic [15:0][7:0]  p_states,
-  input  logic [15:0]       p_value,
   input  logic [12:0]       p_length,
   input  logic [2:0]        p_code,
   input  logic [255:0]      accept,
@@ -32,11 +38,8 @@ module rgx_match_reporter #(
   output logic              page_error
 );
 
-  localparam logic [2:0] K_START  = 3'd0;
   localparam logic [2:0] K_STEP   = 3'd1;
   localparam logic [2:0] K_WINDOW = 3'd2;
-  localparam logic [2:0] K_END    = 3'd3;
-  localparam logic [2:0] K_ERR    = 3'd4;
 
   localparam int INDEX = RECORD_INDEX;
   localparam int DEPTH = 1 << RECORD_INDEX;
@@ -70,8 +73,8 @@ module rgx_match_reporter #(
   assign accept_lanes = 16'(window_accept) << p_start;
 
   // RECORDS FORMED
-  // A window that crosses a group boundary forms two records in one cycle. A page-end
-  // or error record never comes with positions.
+  // A window that crosses a group boundary forms two records in one cycle, and so does a
+  // page's last step that accepts, whose match record goes ahead of the page-end record.
   logic [15:0] tag;
   logic [8:0]  next_word;
   logic        low_found;
@@ -80,26 +83,32 @@ module rgx_match_reporter #(
   logic [63:0] low_record;
   logic [63:0] high_record;
   logic [63:0] end_record;
+  logic        match_found;
   logic        first_valid;
   logic [63:0] first_record;
   logic        second_valid;
+  logic [63:0] second_record;
 
   assign next_word   = p_word + 9'd1;
   assign low_found   = has_positions & (accept_lanes[7:0] != 8'd0);
   assign high_found  = has_positions & (accept_lanes[15:8] != 8'd0);
-  assign page_ends   = p_valid & ((p_kind == K_END) | (p_kind == K_ERR));
+  assign page_ends   = p_valid & p_last;
   assign low_record  = {2'b00, 3'b000, 18'd0, low_last, accept_lanes[7:0], p_word, tag};
   assign high_record = {2'b00, 3'b000, 18'd0, high_last, accept_lanes[15:8], next_word, tag};
-  assign end_record  = (p_kind == K_ERR) ? {2'b10, 3'b000, 26'd0, p_length, 1'b0, p_code, tag} :
-                                           {2'b01, 3'b000, 30'd0, p_length, tag};
+  assign end_record  = p_error ? {2'b10, 3'b000, 26'd0, p_length, 1'b0, p_code, tag} :
+                                 {2'b01, 3'b000, 30'd0, p_length, tag};
 
-  assign first_valid  = low_found | high_found | page_ends;
-  assign first_record = page_ends ? end_record : (low_found ? low_record : high_record);
-  assign second_valid = low_found & high_found;
+  assign match_found   = low_found | high_found;
+  assign first_valid   = match_found | page_ends;
+  assign first_record  = low_found ? low_record : (high_found ? high_record : end_record);
+  assign second_valid  = low_found & (high_found | page_ends);
+  assign second_record = high_found ? high_record : end_record;
 
+  // The tag is taken while the page's first operation is in the class stage, so that the
+  // record it forms a cycle later already has it. The page before has left that stage.
   always_ff @(posedge clk) begin
-    if (p_valid && p_kind == K_START) begin
-      tag <= p_value;
+    if (c_valid && c_first) begin
+      tag <= c_value;
     end
   end
 
@@ -129,7 +138,7 @@ module rgx_match_reporter #(
 
   // An accept joins the newest waiting record of its group, unless that record is
   // leaving for the output register in this cycle.
-  assign merge = first_valid & ~page_ends & (fill != '0) & ~(fifo_read & (fill == 1)) &
+  assign merge = match_found & (fill != '0) & ~(fifo_read & (fill == 1)) &
                  (newest_kind == 2'b00) & (newest_group == first_record[24:16]);
   assign merged_record = {first_record[63:33], first_record[32:25] | newest_mask, first_record[24:0]};
   assign first_write   = first_valid & ~bypass & ~merge;
@@ -159,7 +168,7 @@ module rgx_match_reporter #(
       end else if (take_first) begin
         stored <= first_record;
       end else begin
-        stored <= high_record;
+        stored <= second_record;
       end
     end
 
@@ -183,9 +192,9 @@ module rgx_match_reporter #(
   // Copy of the newest entry's fields, for the merge test.
   always_ff @(posedge clk) begin
     if (second_valid) begin
-      newest_kind  <= 2'b00;
-      newest_group <= next_word;
-      newest_mask  <= accept_lanes[15:8];
+      newest_kind  <= second_record[63:62];
+      newest_group <= second_record[24:16];
+      newest_mask  <= second_record[32:25];
     end else if (merge) begin
       newest_mask <= merged_record[32:25];
     end else if (first_write) begin
@@ -199,7 +208,7 @@ module rgx_match_reporter #(
   // not fill come back at once, the others when their records leave the FIFO.
   logic [1:0] held;
 
-  assign held          = (p_valid && p_kind == K_WINDOW) ? 2'd2 : {1'b0, has_positions | page_ends};
+  assign held          = (p_valid && p_kind == K_WINDOW) ? 2'd2 : {1'b0, has_positions} + {1'b0, page_ends};
   assign record_return = held - writes + {1'b0, fifo_read};
 
   // OUTPUT REGISTER

@@ -10,6 +10,8 @@ module rgx_replay_unit #(
   input  logic              op_valid,
   output logic              op_pop,
   input  logic [2:0]        op_kind,
+  input  logic              op_first,
+  input  logic              op_pair,
   input  logic [15:0]       op_value,
   input  logic [11:0]       op_offset,
   input  logic [11:0]       op_source,
@@ -46,6 +48,9 @@ module rgx_replay_unit #(
   // SELECT STAGE
   output logic              b_valid,
   output logic [2:0]        b_kind,
+  output logic              b_first,     // the page starts here: b_value is its tag
+  output logic              b_last,      // the page ends here: b_length and b_code are its record's
+  output logic              b_error,     // and its record is an error record
   output logic [12:0]       b_position,
   output logic [3:0]        b_count,
   output logic [7:0]        b_step_byte,
@@ -68,11 +73,13 @@ module rgx_replay_unit #(
   output logic              busy
 );
 
-  localparam logic [2:0] OP_START = 3'd0;
-  localparam logic [2:0] OP_LIT   = 3'd1;
-  localparam logic [2:0] OP_COPY  = 3'd2;
+  localparam logic [2:0] OP_LIT     = 3'd1;
+  localparam logic [2:0] OP_COPY    = 3'd2;
+  localparam logic [2:0] OP_END     = 3'd3;
+  localparam logic [2:0] OP_ERR     = 3'd4;
+  localparam logic [2:0] OP_LIT_END = 3'd5;
+  localparam logic [2:0] OP_LIT_ERR = 3'd6;
 
-  localparam logic [2:0] K_START  = 3'd0;
   localparam logic [2:0] K_STEP   = 3'd1;
   localparam logic [2:0] K_WINDOW = 3'd2;
 
@@ -95,6 +102,22 @@ module rgx_replay_unit #(
 
   assign synced       = copy_synced | (sync_hit & (sync_tag == copy_tag));
   assign window_count = (copy_left < WIDTH) ? copy_left : WIDTH;
+
+  // LITERAL ENTRIES
+  // An entry holds one or two literals, its bytes in the offset and source fields. The
+  // page's start goes with its first step and the page's end with its last.
+  logic        literal_entry;
+  logic        second_step;    // the first literal of a pair has been issued
+  logic        step_first;
+  logic        step_last;
+  logic        page_closes;
+  logic        entry_done;
+
+  assign literal_entry = (op_kind == OP_LIT) | (op_kind == OP_LIT_END) | (op_kind == OP_LIT_ERR);
+  assign entry_done    = ~op_pair | second_step;
+  assign step_first    = op_first & ~second_step;
+  assign step_last     = (op_kind != OP_LIT) & entry_done;
+  assign page_closes   = literal_entry ? step_last : ((op_kind == OP_END) | (op_kind == OP_ERR));
 
   // ISSUE
   logic        issue;
@@ -119,7 +142,7 @@ module rgx_replay_unit #(
     issue_kind    = K_STEP;
     issue_copy    = 1'b0;
     issue_load    = 1'b0;
-    issue_source  = copy_source;
+    issue_source  = copy_active ? copy_source : {1'b0, op_source};   // no kind decode before the banks
     issue_count   = 4'd1;
     issue_cost    = 2'd0;
     op_pop        = 1'b0;
@@ -152,16 +175,12 @@ module rgx_replay_unit #(
       end
     end else if (op_valid) begin
       case (op_kind)
-        OP_START: begin
-          issue      = 1'b1;
-          issue_kind = K_START;
-          op_pop     = 1'b1;
-        end
-        OP_LIT: begin
-          if (room_one) begin
+        OP_LIT, OP_LIT_END, OP_LIT_ERR: begin
+          // A page's last step may form its own record and the page-end record.
+          if (step_last ? room_two : room_one) begin
             issue      = 1'b1;
-            issue_cost = 2'd1;
-            op_pop     = 1'b1;
+            issue_cost = step_last ? 2'd2 : 2'd1;
+            op_pop     = entry_done;
           end
         end
         OP_COPY: begin
@@ -169,7 +188,6 @@ module rgx_replay_unit #(
             issue        = 1'b1;
             issue_copy   = 1'b1;
             issue_cost   = 2'd1;
-            issue_source = {1'b0, op_source};
             start_copy   = 1'b1;
           end
         end
@@ -185,10 +203,10 @@ module rgx_replay_unit #(
     end
   end
 
-  // A literal's byte is the operation's value; a copy's comes from the banks a cycle later.
+  // A literal's byte is in its entry; a copy's comes from the banks a cycle later.
   assign issue_step      = issue & (issue_kind == K_STEP);
   assign issue_step_copy = issue_copy;
-  assign issue_byte      = op_value[7:0];
+  assign issue_byte      = second_step ? op_source[7:0] : op_offset[7:0];
 
   // BANK READ ADDRESSES
   // A step needs one word and a window two, always in two different banks.
@@ -219,14 +237,17 @@ module rgx_replay_unit #(
       copy_period   <= 3'd0;
       copy_left     <= 13'd0;
       credit        <= 4'(RECORD_DEPTH);
+      second_step   <= 1'b0;
     end else begin
       credit <= credit - {2'b0, issue_cost} + {2'b0, record_return};
 
-      if (issue && issue_kind == K_START) begin
-        position <= 13'd0;
+      if (issue && !copy_active && literal_entry) begin
+        second_step <= ~entry_done;
       end
 
-      if (issue && !copy_active && op_kind == OP_LIT) begin
+      if (issue && !copy_active && page_closes) begin
+        position <= 13'd0;
+      end else if (issue && !copy_active && literal_entry) begin
         position <= position + 13'd1;
       end
 
@@ -274,6 +295,7 @@ module rgx_replay_unit #(
   logic [12:0] b_source;
   logic        b_literal;
   logic [2:0]  b_period;
+  logic [7:0]  b_byte;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,6 +308,9 @@ module rgx_replay_unit #(
   always_ff @(posedge clk) begin
     if (issue) begin
       b_kind     <= issue_kind;
+      b_first    <= step_first;
+      b_last     <= page_closes;
+      b_error    <= (op_kind == OP_LIT_ERR) | (op_kind == OP_ERR);
       b_source   <= issue_source;
       b_position <= position;
       b_count    <= issue_count;
@@ -295,6 +320,7 @@ module rgx_replay_unit #(
       b_near     <= start_copy ? (op_offset == 12'd1) : copy_near;
       b_tag      <= start_copy ? ~copy_tag : copy_tag;
       b_load     <= issue_load;
+      b_byte     <= issue_byte;
       b_value    <= op_value;
       b_length   <= op_length;
       b_code     <= op_code;
@@ -362,7 +388,7 @@ module rgx_replay_unit #(
   end
 
   // STEP SOURCE
-  assign b_step_byte = b_literal ? b_value[7:0] : merged_bytes[0][b_source[2:0]];
+  assign b_step_byte = b_literal ? b_byte : merged_bytes[0][b_source[2:0]];
   assign b_recorded  = merged_states[0][b_source[2:0]];
 
   // WINDOW ROTATION

@@ -7,9 +7,11 @@ module rgx_write_aligner (
   // STEP STAGE
   input  logic              c_valid,
   input  logic [2:0]        c_kind,
+  input  logic              c_first,
+  input  logic              c_last,
+  input  logic              c_error,
   input  logic [12:0]       c_position,
   input  logic [7:0]        c_byte,
-  input  logic [15:0]       c_value,
   input  logic [12:0]       c_length,
   input  logic [2:0]        c_code,
   input  logic [7:0]        state,
@@ -26,13 +28,14 @@ module rgx_write_aligner (
   // WRITE STAGE
   output logic              p_valid,
   output logic [2:0]        p_kind,
+  output logic              p_last,
+  output logic              p_error,
   output logic [9:0]        p_word,
   output logic [2:0]        p_start,
   output logic [3:0]        p_count,
   output logic [15:0]       p_mask,
   output logic [15:0][7:0]  p_bytes,
   output logic [15:0][7:0]  p_states,
-  output logic [15:0]       p_value,
   output logic [12:0]       p_length,
   output logic [2:0]        p_code,
 
@@ -54,7 +57,6 @@ module rgx_write_aligner (
   output logic [3:0][63:0]  state_write_data
 );
 
-  localparam logic [2:0] K_START  = 3'd0;
   localparam logic [2:0] K_STEP   = 3'd1;
   localparam logic [2:0] K_WINDOW = 3'd2;
 
@@ -62,6 +64,7 @@ module rgx_write_aligner (
   logic              window_in;
   logic              step_in;
   logic              p_load;
+  logic              p_first;
   logic [15:0][7:0]  p_window_states;
   logic [15:0]       window_mask;
   logic [1:0]        entry_bank;
@@ -101,6 +104,7 @@ module rgx_write_aligner (
       p_count <= b_count;
       p_mask  <= entry_mask;
       p_load  <= b_load;
+      p_last  <= 1'b0;
     end else if (c_valid) begin
       p_kind   <= c_kind;
       p_word   <= c_position[12:3];
@@ -108,7 +112,9 @@ module rgx_write_aligner (
       p_count  <= 4'd1;
       p_mask   <= entry_mask;
       p_load   <= 1'b0;
-      p_value  <= c_value;
+      p_first  <= c_first;
+      p_last   <= c_last;
+      p_error  <= c_error;
       p_length <= c_length;
       p_code   <= c_code;
     end
@@ -166,7 +172,9 @@ module rgx_write_aligner (
 
   // NEWEST WORDS
   // Slot 1 holds the word of the newest position and slot 0 the word before it. They
-  // cover every word written in the cycle a bank read is taken.
+  // cover every word written in the cycle a bank read is taken. A page's first step puts
+  // word 0 in slot 1 and word 1023, never a source, in slot 0, so it keeps the slots valid
+  // and no word of the page before is forwarded. A page without positions clears them.
   logic [9:0]       newest;
   logic             cache_gclk;
   logic [1:0][9:0]  cache_word_next;
@@ -186,10 +194,10 @@ module rgx_write_aligner (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_valid <= 1'b0;
-    end else if (p_valid && p_kind == K_START) begin
-      cache_valid <= 1'b0;
     end else if (has_positions) begin
       cache_valid <= 1'b1;
+    end else if (p_valid && p_first) begin
+      cache_valid <= 1'b0;
     end
   end
 

@@ -63,8 +63,9 @@ INCOMPRESSIBLE_FAIL := ^BENCH FAIL cycle [0-9]+ \([^)]*\): (lane [0-7] took [0-9
 # so the copy stays right and only slows down.
 COPY_WINDOWS_BAD_FILE   := rtl/lane/rgx_replay_unit.sv
 COPY_WINDOWS_BAD_SED    := s/^\( *assign window_count = (copy_left < WIDTH) ? copy_left : \)WIDTH;$$/\1(copy_period ? copy_period : WIDTH);/
-INCOMPRESSIBLE_BAD_FILE :=
-INCOMPRESSIBLE_BAD_SED  :=
+# The parser mutant never takes two literals in a cycle, so its byte cycles come out of the search.
+INCOMPRESSIBLE_BAD_FILE := rtl/lane/rgx_token_parser.sv
+INCOMPRESSIBLE_BAD_SED  := s/^\( *if (\)literal_count != 14.d1 && two_ready\() begin\)$$/\1two_ready \&\& !two_ready\2/
 
 # BROKEN COPIES
 # Each copy must fail its test at the check named above, at both periods, and nowhere else.
