@@ -198,7 +198,8 @@ CI_STEPS := model-test cases-check bench-reset bench-reset-bad \
             bench-table256 bench-table256-4state bench-table256-clocks-free \
             table256-halves table256-halves-bad table256-clocks table256-clocks-bad \
             table256-spacing table256-spacing-bad table256-reset table256-reset-bad table256-reset-known \
-            table256-reset-known-bad \
+            table256-reset-known-bad bench-copy-windows bench-copy-windows-bad bench-incompressible \
+            bench-incompressible-bad \
             layouts placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
             bump-sources-check-compact bump-sources-check-compact-bad bump-sources-check-table256 \
             equiv-lane-placed equiv-top-placed equiv-compact-lane-placed equiv-compact-top-placed \

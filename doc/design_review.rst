@@ -1,7 +1,7 @@
 Oranmore-RGX Design Review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Their tests and the 1.3 ECO stage's checks are make targets of release 1.3's own commit, ff0c3bd. R45 to R48 came from the trial layouts of release 2.0 at 1 GHz (run r22), and R49 to R58 from a review of the release 2.0 plan (Specification, Release 2.0) against the requirements, made on the trial layouts. R59 came from the sign-off runs of the trial layouts. R60 to R63 came from the trial layouts of release 2.1 (run r24), R64 to R68 from a review of the release 2.1 plan (Specification, Release 2.1) against the requirements, made on the first trial lane, and R69 to R71 from the later trial layouts. R72 to R77 came from a review of the release 3.0 plan (Specification, Release 3.0) against the requirements, made on the trial layouts, and R78 to R82 from the trial layouts themselves (run r26). R83 to R90 came from a review of the release 4.0 plan (Specification, Release 4.0) against the requirements, made on the first trial lane, and R91 to R95 from the directed tests and the trial layouts (run r28). Every row names the testbench run or the layout run that covers it.
+The plan was reviewed against the requirements before design work began, and every fault below is shown with a concrete case. R1 to R10 came from that review and were fixed in the plan. R11 to R14 were found later by reading the plan against the page format and the register rules, and each is settled in the Oranmore-RGX Interface. R15 to R21 were found in the layout runs of the top and the lane. R22 to R27 came from a review of the release 1.1 plan and of the Interface's ``ERR_LANES`` rules, and from writing the 1.1 bench. R28 to R37 came from a review of the release 1.2 plan (Specification, Release 1.2) and the Interface's ``ID`` row, made on the first 1.2 layouts, and from the trial layouts after it. R38 to R44 came from a review of the release 1.3 plan (Specification, Release 1.3), the Interface's rows for ``STATUS[9]`` and ``ERR_LANES[8]`` and the first 1.3 layout. Their tests and the 1.3 ECO stage's checks are make targets of release 1.3's own commit, ff0c3bd. R45 to R48 came from the trial layouts of release 2.0 at 1 GHz (run r22), and R49 to R58 from a review of the release 2.0 plan (Specification, Release 2.0) against the requirements, made on the trial layouts. R59 came from the sign-off runs of the trial layouts. R60 to R63 came from the trial layouts of release 2.1 (run r24), R64 to R68 from a review of the release 2.1 plan (Specification, Release 2.1) against the requirements, made on the first trial lane, and R69 to R71 from the later trial layouts. R72 to R77 came from a review of the release 3.0 plan (Specification, Release 3.0) against the requirements, made on the trial layouts, and R78 to R82 from the trial layouts themselves (run r26). R83 to R90 came from a review of the release 4.0 plan (Specification, Release 4.0) against the requirements, made on the first trial lane, and R91 to R95 from the directed tests and the trial layouts (run r28). R96 and R97 are defects of the lane found after release 4.0, each shown by a directed test that failed on the earlier RTL (run r30). Every row names the testbench run or the layout run that covers it.
 
 The 1.3 review also looked for these cases and found none:
 
@@ -635,5 +635,17 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - The derivative top's set trees are built with leaf clusters at most 60 um across.
      - sign-off ``clocks`` on ``rgx_top_table256``
      - see runs r28 and r29
+   * - R96
+     - A copy at offset 1 to 7 replayed its first windows short of 8 positions, because each window was cut to the distance from its source, which then doubled up to 8. A copy of 16 in sync cost 2.0 cycles more at offset 1 than at offset 30, and 1.0 more at offsets 2 and 4.
+     - medium
+     - A window takes position j from the source position j modulo the offset, so every window holds 8 positions or the rest of the copy.
+     - ``bench-copy-windows``
+     - offsets 1, 2 and 4 cost the cycles of offset 30, see run r30
+   * - R97
+     - The parser read one compressed byte a cycle and the page's start and end took cycles of their own, so an incompressible page of 4,096 literals cost 4,116 cycles and eight lanes searched 7.961 bytes a cycle, below the 8 that 6.8 GB/s needs.
+     - high
+     - The parser takes up to two literals a cycle and a half's run of 255s in one, and a page's start and end go with its first and last operations.
+     - ``bench-incompressible``
+     - 4,096 cycles a page, 8.000 bytes a cycle, see run r30
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.
