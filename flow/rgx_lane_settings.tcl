@@ -59,8 +59,11 @@ set dfa_core_regexp {^u_dfa\.}
 set copy_datapath_regexp {^u_(replay|aligner)\.} ;# reads and writes of the banks
 
 # PORT REGISTERS
-set port_logic_depth 2                ;# cells between a port and its register
-set port_register_limit 100
+# in_valid reaches its buffer's slot, fill and pointer registers through three cells, more than 100
+# of them, and the timing repair can put a fourth before in_ready's register. At depth 2 with a limit
+# of 100 no register of in_valid was held, and its nearest lay 21.1 um from its pin (run r30).
+set port_logic_depth 4                ;# cells between a port and its register
+set port_register_limit 200
 # The ready input drives the output register's load enable directly.
 set port_register_exclude {clk rst_n scan_en test_mode scan_in* scan_out* out_ready}
 set port_band 10.0                    ;# um from the port edge

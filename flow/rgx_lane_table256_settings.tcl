@@ -16,7 +16,7 @@ set frozen_outline {95.040 125.280}   ;# 3.0: um, 55 sites by 29 row pairs, 11,9
 set table_master fakeram7_256x256       ;# 4.0
 set bank_master fakeregfile_128x64
 set history_bank_regexp {u_history}
-set copy_share 0.5                    ;# of the width left between the macros
+set copy_share 0.55                   ;# of the width left between the macros: at 0.5 the copy datapath's centre lay 0.1 um east of the state banks (run r30)
 set bank_tiers 3                      ;# 3.0: bank pairs stacked in the west columns; the fourth stands on the table
 set back_gap 0.864                    ;# between the state banks and the DFA core
 set macro_halo 1.08

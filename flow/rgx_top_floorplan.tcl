@@ -76,14 +76,23 @@ proc place_blocks {} {
 
   # FEEDTHROUGH STATIONS
   # The outer stations stop 5 um short of their reach, which legalisation and
-  # the cells' own size may use up.
+  # the cells' own size may use up. Where a level sets station_edge_gap, they
+  # also stand that far from the die's edge, which leaves the rows in front of
+  # the feedthrough pins to the wires that reach them, and station_spine_gap
+  # does the same for station 1 at the spine's edges, where the channel's wires
+  # enter.
+  global station_edge_gap station_spine_gap
+  set gap [expr {[info exists station_edge_gap] ? $station_edge_gap : 0.0}]
+  set spine_gap [expr {[info exists station_spine_gap] ? $station_spine_gap : 0.0}]
   set left [expr {$feedthrough_middle - $feedthrough_spread / 2.0}]
   set right [expr {$feedthrough_middle + $feedthrough_spread / 2.0}]
   set reach [expr {$station_reach - 5.0}]
-  group_in_region ft_station0 [format $station_pattern 0] $left 0 $right $reach
+  group_in_region ft_station0 [format $station_pattern 0] $left $gap $right $reach
   group_in_region ft_station1 [format $station_pattern 1] [expr {$left - $feedthrough_spread}] \
-    [expr {$south_row + $lane_height}] [expr {$right + $feedthrough_spread}] $north_row
-  group_in_region ft_station2 [format $station_pattern 2] $left [expr {$height - $reach}] $right $height
+    [expr {$south_row + $lane_height + $spine_gap}] [expr {$right + $feedthrough_spread}] \
+    [expr {$north_row - $spine_gap}]
+  group_in_region ft_station2 [format $station_pattern 2] $left [expr {$height - $reach}] $right \
+    [expr {$height - $gap}]
 }
 
 # Global placement filled the feedthrough channel next to the spine with the

@@ -12,6 +12,8 @@ set row_min_width 0
 set feedthrough_channel 2             ;# between lane columns 2 and 3
 set feedthrough_spread 40.0
 set station_reach 60.0                ;# of the feedthrough pins
+set station_edge_gap 5.0              ;# um between the outer stations and the die edge, for the pins' wires
+set station_spine_gap 3.0             ;# um
 set station_pattern {^u_ft_station%d\.}
 set channel_mouth 25.0                ;# um of the feedthrough channel beside the spine, clear at global placement
 

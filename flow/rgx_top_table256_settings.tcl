@@ -22,6 +22,9 @@ set row_min_width 0
 set feedthrough_channel 2             ;# between lane columns 2 and 3
 set feedthrough_spread 40.0
 set station_reach 60.0                ;# of the feedthrough pins
+# On the 4.0 tops of run r30 the rows in front of the north feedthrough pins held 521 tracks of global
+# route overflow, and the router led station 2's outputs 264 um round.
+set station_edge_gap 5.0              ;# um between the outer stations and the die edge, for the pins' wires
 set station_pattern {^u_ft_station%d\.}
 set channel_mouth 25.0                ;# um of the feedthrough channel beside the spine, clear at global placement
 
