@@ -328,11 +328,22 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
    * - r29
      - all
      - 9c01c04
-     - sign-off of release 4.0 beside 3.0 and 2.1 in one ``make signoff`` from a clean checkout: SIGNOFF PASS on all eight configurations with the derivative's outline and power goals, own checks on all three builds
+     - sign-off of release 4.0 beside 3.0 and 2.1 from a clean checkout: SIGNOFF PASS on all eight configurations with the derivative's outline and power goals, six inside one ``make signoff`` and 2.1's tops in runs of their own after it stopped on memory, own checks on all three builds
      - +47.4 (lane), +59.2 (top), +47.97 flat, at 850 MHz
      - 0
      - +5.9 (lane), +7.3 (top), +6.22 flat
      - 0
      - 0
      - 3,151 (lane), 5,352 (top)
-     - release 4.0
+     - release 4.0, not signed off in one run
+   * - r30
+     - all
+     - c000776
+     - lane repair (copy windows at offsets 1 to 7, one byte a cycle on incompressible pages) and new layouts of all three builds: trial SIGNOFF PASS on all eight configurations with ``--record``, own checks passing but 3.0's spare reach
+     - +15.8 (2.1 lane, 1 GHz), +20.0 (2.1 top, 1 GHz), +13.06 flat; 3.0 +32.2, +41.4, +22.12 flat; 4.0 +22.1, +184.4, +68.80 flat
+     - 0
+     - +7.5, +6.2, +6.81 flat (2.1); +6.0, +7.7, +6.63 flat (3.0); +7.3, +7.2, +7.49 flat (4.0)
+     - 0 at the edge rows after the station gaps
+     - 0
+     - 3,380 (2.1 lane), 5,362 (2.1 top)
+     - the trial rows of all eight configurations, not signed off

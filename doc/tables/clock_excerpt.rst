@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from excerpt.tsv; regenerate, do not edit.
 
-.. list-table:: clk at u_lane0's clock pin and macro clock pins, flat, late arrivals (run r25)
+.. list-table:: clk at u_lane0's clock pin and macro clock pins, flat, late arrivals (run r30)
    :header-rows: 1
 
    * - pin
@@ -9,97 +9,97 @@
      - lead SS (ps)
      - lead FF (ps)
    * - ``u_lane0/clk``
-     - 249.1
-     - 168.5
+     - 244.5
+     - 165.8
      - \-
      - \-
    * - ``u_lane0/g_bank[0].u_history.u_macro/rclk``
-     - 433.5
-     - 282.6
-     - 22.0
-     - 15.3
+     - 456.4
+     - 297.3
+     - 25.6
+     - 15.7
    * - ``u_lane0/g_bank[0].u_history.u_macro/wclk``
-     - 433.3
-     - 282.4
-     - 22.2
-     - 15.5
+     - 456.2
+     - 297.1
+     - 25.8
+     - 15.9
    * - ``u_lane0/g_bank[0].u_state.u_macro/rclk``
-     - 433.2
-     - 282.3
-     - 22.3
-     - 15.6
+     - 456.2
+     - 296.2
+     - 25.8
+     - 16.9
    * - ``u_lane0/g_bank[0].u_state.u_macro/wclk``
-     - 433.7
-     - 282.6
-     - 21.8
-     - 15.3
+     - 457.3
+     - 298.2
+     - 24.7
+     - 14.8
    * - ``u_lane0/g_bank[1].u_history.u_macro/rclk``
-     - 432.6
-     - 280.4
-     - 22.9
-     - 17.5
+     - 456.8
+     - 296.2
+     - 25.2
+     - 16.8
    * - ``u_lane0/g_bank[1].u_history.u_macro/wclk``
-     - 432.5
-     - 280.3
-     - 23.0
-     - 17.6
+     - 456.7
+     - 296.2
+     - 25.3
+     - 16.9
    * - ``u_lane0/g_bank[1].u_state.u_macro/rclk``
-     - 432.6
-     - 280.3
-     - 22.9
-     - 17.6
+     - 456.7
+     - 296.0
+     - 25.3
+     - 17.0
    * - ``u_lane0/g_bank[1].u_state.u_macro/wclk``
-     - 432.5
-     - 280.3
-     - 23.0
-     - 17.6
+     - 456.5
+     - 295.9
+     - 25.5
+     - 17.1
    * - ``u_lane0/g_bank[2].u_history.u_macro/rclk``
-     - 431.9
-     - 282.5
-     - 23.6
-     - 15.4
+     - 467.9
+     - 306.5
+     - 14.1
+     - 6.6
    * - ``u_lane0/g_bank[2].u_history.u_macro/wclk``
-     - 431.6
-     - 282.3
-     - 24.0
-     - 15.6
+     - 467.6
+     - 306.3
+     - 14.4
+     - 6.8
    * - ``u_lane0/g_bank[2].u_state.u_macro/rclk``
-     - 431.4
-     - 282.1
-     - 24.1
-     - 15.8
-   * - ``u_lane0/g_bank[2].u_state.u_macro/wclk``
-     - 435.4
-     - 283.6
-     - 20.2
+     - 467.7
+     - 306.3
      - 14.3
+     - 6.7
+   * - ``u_lane0/g_bank[2].u_state.u_macro/wclk``
+     - 467.6
+     - 306.3
+     - 14.4
+     - 6.8
    * - ``u_lane0/g_bank[3].u_history.u_macro/rclk``
-     - 433.4
-     - 282.1
-     - 22.1
-     - 15.8
-   * - ``u_lane0/g_bank[3].u_history.u_macro/wclk``
-     - 433.4
-     - 282.1
-     - 22.1
-     - 15.8
-   * - ``u_lane0/g_bank[3].u_state.u_macro/rclk``
-     - 433.1
-     - 281.7
-     - 22.5
-     - 16.2
-   * - ``u_lane0/g_bank[3].u_state.u_macro/wclk``
-     - 433.2
-     - 281.8
-     - 22.4
-     - 16.1
-   * - ``u_lane0/g_table[0].u_table.u_macro/clk``
-     - 433.0
-     - 281.6
+     - 459.4
+     - 303.1
      - 22.6
-     - 16.3
+     - 10.0
+   * - ``u_lane0/g_bank[3].u_history.u_macro/wclk``
+     - 459.4
+     - 303.1
+     - 22.6
+     - 9.9
+   * - ``u_lane0/g_bank[3].u_state.u_macro/rclk``
+     - 459.0
+     - 302.6
+     - 23.0
+     - 10.5
+   * - ``u_lane0/g_bank[3].u_state.u_macro/wclk``
+     - 459.0
+     - 302.6
+     - 23.0
+     - 10.5
+   * - ``u_lane0/g_table[0].u_table.u_macro/clk``
+     - 453.6
+     - 304.3
+     - 28.4
+     - 8.7
    * - ``u_lane0/g_table[1].u_table.u_macro/clk``
-     - 434.1
-     - 282.3
-     - 21.5
-     - 15.6
+     - 452.3
+     - 303.4
+     - 29.7
+     - 9.6

@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from lanes.tsv; regenerate, do not edit.
 
-.. list-table:: clk at each lane, flat, late arrivals (run r25)
+.. list-table:: clk at each lane, flat, late arrivals (run r30)
    :header-rows: 1
 
    * - placement
@@ -11,58 +11,58 @@
      - macro lead SS (ps)
      - macro lead FF (ps)
    * - ``u_lane0``
-     - 249.1
-     - 168.5
-     - 439.5 to 465.0
-     - 286.0 to 304.2
-     - 20.2 to 24.1
-     - 14.3 to 17.6
+     - 244.5
+     - 165.8
+     - 464.2 to 509.3
+     - 300.1 to 330.4
+     - 14.1 to 29.7
+     - 6.6 to 17.1
    * - ``u_lane1``
-     - 249.1
-     - 168.5
-     - 439.6 to 465.1
-     - 286.0 to 304.2
-     - 20.2 to 24.1
-     - 14.3 to 17.6
+     - 244.5
+     - 165.8
+     - 464.2 to 509.2
+     - 300.1 to 330.4
+     - 14.1 to 29.7
+     - 6.6 to 17.1
    * - ``u_lane2``
-     - 249.7
-     - 169.1
-     - 440.3 to 465.8
-     - 286.6 to 304.8
-     - 20.2 to 24.1
-     - 14.3 to 17.6
+     - 246.4
+     - 167.7
+     - 466.1 to 511.2
+     - 302.0 to 332.3
+     - 14.1 to 29.7
+     - 6.6 to 17.1
    * - ``u_lane3``
-     - 249.8
-     - 169.2
-     - 440.3 to 465.9
-     - 286.7 to 304.9
-     - 20.2 to 24.1
-     - 14.3 to 17.6
+     - 246.4
+     - 167.6
+     - 466.1 to 511.2
+     - 301.9 to 332.2
+     - 14.1 to 29.7
+     - 6.6 to 17.1
    * - ``u_lane4``
-     - 247.4
-     - 166.2
-     - 443.7 to 469.2
-     - 287.1 to 305.3
-     - 20.2 to 24.1
-     - 14.3 to 17.7
+     - 240.4
+     - 161.5
+     - 460.8 to 505.9
+     - 296.0 to 326.3
+     - 14.1 to 29.7
+     - 6.6 to 17.1
    * - ``u_lane5``
-     - 244.3
-     - 163.0
-     - 439.6 to 465.1
-     - 283.1 to 301.3
-     - 20.2 to 24.1
-     - 14.3 to 17.6
+     - 240.4
+     - 161.6
+     - 460.9 to 506.0
+     - 296.1 to 326.4
+     - 14.1 to 29.7
+     - 6.6 to 17.1
    * - ``u_lane6``
-     - 247.3
-     - 167.1
-     - 438.4 to 463.9
-     - 284.7 to 302.9
-     - 20.2 to 24.1
-     - 14.3 to 17.6
+     - 240.9
+     - 162.3
+     - 461.3 to 506.3
+     - 296.7 to 327.0
+     - 14.1 to 29.7
+     - 6.6 to 17.1
    * - ``u_lane7``
-     - 247.4
-     - 167.1
-     - 438.4 to 463.9
-     - 284.7 to 302.9
-     - 20.2 to 24.1
-     - 14.3 to 17.6
+     - 241.0
+     - 162.3
+     - 461.3 to 506.4
+     - 296.8 to 327.1
+     - 14.1 to 29.7
+     - 6.6 to 17.1

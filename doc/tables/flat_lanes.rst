@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from lanes.tsv; regenerate, do not edit.
 
-.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r25)
+.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r30)
    :header-rows: 1
 
    * - placement
@@ -11,58 +11,58 @@
      - hold FF (ps)
      - at pin
    * - ``u_lane0``
-     - 249.1
-     - 168.5
-     - 292.9
+     - 244.5
+     - 165.8
+     - 339.4
      - ``in_ready``
-     - 25.6
-     - ``sts_page_done``
+     - 25.0
+     - ``sts_page_error``
    * - ``u_lane1``
-     - 249.1
-     - 168.5
-     - 393.7
+     - 244.5
+     - 165.8
+     - 274.6
      - ``in_ready``
-     - 28.9
+     - 21.5
      - ``sts_page_done``
    * - ``u_lane2``
-     - 249.7
-     - 169.1
-     - 297.0
+     - 246.4
+     - 167.7
+     - 130.2
      - ``in_ready``
-     - 41.0
-     - ``out_data[34]``
+     - 38.5
+     - ``in_data[31]``
    * - ``u_lane3``
-     - 249.8
-     - 169.2
-     - 298.1
+     - 246.4
+     - 167.6
+     - 269.2
      - ``in_ready``
-     - 29.5
-     - ``out_data[9]``
+     - 26.8
+     - ``out_data[23]``
    * - ``u_lane4``
-     - 247.4
-     - 166.2
-     - 284.1
-     - ``in_ready``
-     - 48.5
-     - ``in_data[61]``
+     - 240.4
+     - 161.5
+     - 202.1
+     - ``out_valid``
+     - 52.1
+     - ``in_data[49]``
    * - ``u_lane5``
-     - 244.3
-     - 163.0
-     - 284.5
-     - ``in_ready``
-     - 56.5
-     - ``in_data[58]``
+     - 240.4
+     - 161.6
+     - 263.2
+     - ``rst_n``
+     - 47.9
+     - ``out_data[24]``
    * - ``u_lane6``
-     - 247.3
-     - 167.1
-     - 219.7
+     - 240.9
+     - 162.3
+     - 165.1
      - ``rst_n``
-     - 48.9
-     - ``in_data[11]``
+     - 57.0
+     - ``tbl_addr[6]``
    * - ``u_lane7``
-     - 247.4
-     - 167.1
-     - 216.8
-     - ``rst_n``
-     - 45.4
-     - ``in_data[39]``
+     - 241.0
+     - 162.3
+     - 86.0
+     - ``in_ready``
+     - 56.6
+     - ``in_data[22]``
