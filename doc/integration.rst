@@ -3,6 +3,8 @@ Oranmore-RGX Integration Notes
 
 Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.1 runs at 1 GHz, and the same GDS is signed off at 850 MHz as well. Release 3.0 is a compact derivative of 457.49 x 297.54 um for 850 MHz, with the same function (Release 3.0 below). Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
 
+The layouts of all three builds are new since the lane repair after release 4.0 (Oranmore-RGX Specification, Throughput and Lane). The ports, registers, ``ID``, modes, outlines, macros, bump sites and port budgets are unchanged, so software cannot tell a repaired block from an earlier one. Every mask is new, and the pins keep their edges and order at other positions, as the tables below give. The block is not signed off on the repaired RTL yet, and the figures in these notes are those of the trial layouts (run r30).
+
 Hand-off views
 --------------
 
@@ -96,18 +98,18 @@ Release 2.1 has the function, registers, ports, outline, floorplan and power gri
      - 2.1, 850 MHz
    * - one lane
      - 79.4
-     - 42.8
+     - 43.5
      - 71.2
-     - 40.0
+     - 40.6
    * - block
      - 647.1
-     - 354.2
+     - 360.1
      - 579.4
-     - 330.3
+     - 335.4
 
 The figures are estimates. The block's figure takes each lane at its own sign-off figure from the lane's workload run and adds the top's own cells from the top's workload run. The SRAM macros have a typical view only, their clock pins' energy comes from that view, and their other power is the fixed figure of the limits (2.0 mW for each 128x64 and 3.5 mW for each 256x128 macro). The drop analysis uses the same figures.
 
-A scan load takes 1,818 shift cycles, one more than in 2.0, because each lane has two more registers. Each lane's clock pin now sees one buffer (3.4 fF in the SS view, where the 2.0 pin took 20.3 fF), so the block's clock reaches the lane pins about 38 ps earlier (249.8 ps at the latest, flat at SS) and the lanes' own insertion grows by about as much (221.8 ps below the pin). During scan shift the SRAM clock gates are open and the macros stay disabled, as in 2.0.
+A scan load takes 1,827 shift cycles (2.0: 1,817), because each lane has more registers. Each lane's clock pin sees one buffer (the 2.0 pin took 20.3 fF), so the block's clock reaches the lane pins at 246.4 ps at the latest, flat at SS, and the lanes' own insertion is 265.5 ps below the pin. During scan shift the SRAM clock gates are open and the macros stay disabled, as in 2.0.
 
 Release 3.0
 -----------
@@ -127,7 +129,7 @@ Release 3.0 is a compact derivative of 2.1: the same netlists, function, registe
      - 492.05 x 332.10 um (163,400 um2, 1.48 to 1)
      - 457.49 x 297.54 um (136,120 um2, 1.54 to 1)
 
-The pins stand on the same edges as in 2.1 and in the same order, at other positions. The table gives where each group lies on the derivative's routed top (commit of run r27); the LEF has every pin.
+The pins stand on the same edges as in 2.1 and in the same order, at other positions. The table gives where each group lies on the derivative's routed top (run r30). The LEF has every pin.
 
 .. list-table:: Pin positions of the release 3.0 top
    :header-rows: 1
@@ -140,27 +142,27 @@ The pins stand on the same edges as in 2.1 and in the same order, at other posit
      - y = 148.76, the middle of the edge
    * - ``page_*`` (141)
      - west, M4 and M6
-     - y = 137.55 to 160.46
+     - y = 135.12 to 165.76
    * - ``match_*`` (66)
      - west, M4 and M6
-     - y = 145.02 to 158.41
+     - y = 132.20 to 171.73
    * - ``apb_*``, ``apb_clk``, ``apb_rst_n`` (83)
      - west, M4 and M6
-     - y = 120.40 to 141.71
+     - y = 133.46 to 167.38
    * - ``rst_n``, ``scan_en``, ``test_mode``
      - west, M4 and M6
-     - y = 137.68, 149.97, 147.32
+     - y = 147.02, 149.71, 150.35
    * - ``scan_in``, ``scan_out`` (23 each)
      - west, M4 and M6
      - y = 0.73 to 296.80
    * - ``ft_in_valid``, ``ft_in_data`` (257)
      - south, M7
-     - x = 334.29 to 367.70
+     - x = 334.16 to 367.70
    * - ``ft_out_valid``, ``ft_out_data`` (257)
      - north, M7
-     - x = 336.59 to 371.41
+     - x = 335.31 to 371.41
 
-The lane's signal pins stay on its north edge on M5, between x = 0.73 and 73.88 um, with ``clk`` at x = 47.52 um, the middle of the edge. The derivative lane has no buffer at its clock pin, so the pin takes 15.5 fF in the SS view (2.1: 3.3 fF), and the top's taps drive it. This concerns only the top's own tree.
+The lane's signal pins stay on its north edge on M5, between x = 0.73 and 78.88 um, with ``clk`` at x = 47.53 um, the middle of the edge. The derivative lane has no buffer at its clock pin, so the pin takes 15.5 fF in the SS view (2.1: 3.3 fF), and the top's taps drive it. This concerns only the top's own tree.
 
 The bump sites follow the derivative's die and the same M8 and M9 mesh at a 40 um pitch: 77 VDD and 77 VSS sites, listed in ``signoff/rgx_top_compact.toml``. The chip must supply every one of them. Each site carries about a quarter more current than in 2.1.
 
@@ -171,13 +173,13 @@ The bump sites follow the derivative's die and the same M8 and M9 mesh at a 40 u
      - 2.1
      - 3.0
    * - one lane
-     - 40.03
-     - 40.36
+     - 40.65
+     - 40.79
    * - block
-     - 330.33
-     - 332.85
+     - 335.36
+     - 336.50
 
-The figures rest on the same estimates as 2.1's (Release 2.1 above). The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-compact``, run r27):
+The figures rest on the same estimates as 2.1's (Release 2.1 above). The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-compact``, run r30):
 
 .. list-table::
    :header-rows: 1
@@ -187,34 +189,34 @@ The figures rest on the same estimates as 2.1's (Release 2.1 above). The derivat
      - 3.0
      - table
    * - lane clock pins
-     - 244.3 to 249.8 ps
-     - 258.3 to 271.0 ps, within 12.7 ps
+     - 240.4 to 246.4 ps
+     - 253.8 to 262.4 ps, within 8.7 ps
      - at most 280, within 15
    * - deepest lane flop below its pin
-     - 221.8 ps
-     - 197.4 ps
+     - 265.5 ps
+     - 205.6 ps
      - at most 220
    * - macro leads on the lane's mean flop, SS and FF
-     - 20.2 to 24.1 ps, 14.3 to 17.7 ps
-     - 22.8 to 25.2 ps, 16.4 to 19.5 ps
+     - 14.1 to 29.7 ps, 6.6 to 17.1 ps
+     - 20.6 to 28.5 ps, 18.3 to 24.0 ps
      - 20 to 30 at SS, at least 12 at FF
    * - top sinks from the lanes' mean
-     - 3.9 ps ahead
-     - 3.5 ps ahead
+     - 5.7 ps ahead
+     - 4.2 ps ahead
      - within 25
    * - flat insertion and skew
-     - 430.3 to 492.9 ps, 62.7 ps
-     - 416.1 to 468.4 ps, 52.3 ps
+     - 448.9 to 523.2 ps, 74.4 ps
+     - 415.4 to 468.0 ps, 52.6 ps
      - at most 595 and 100
 
-The port budgets, resets, modes and scan are those of 2.1 at 850 MHz; a scan load takes 1,816 shift cycles.
+The port budgets, resets, modes and scan are those of 2.1 at 850 MHz; a scan load takes 1,827 shift cycles.
 
 Release 4.0
 -----------
 
 Release 4.0 is a memory derivative of 3.0 for a chip whose memories offer the 256x256 single-port instance (``fakeram7_256x256``) and not the 256x128: each lane holds its transition table in one such macro in place of two, so the block holds 72 SRAM macros (Oranmore-RGX Specification, Release 4.0). The memory set is the only difference. The function, registers, ports, modes, resets and port budgets are 3.0's, and ``ID`` reads ``0x52475804`` as in 3.0 and 2.1, so software cannot tell the three builds apart. Its views are written by ``make handoff`` from ``build/rgx_lane_table256`` and ``build/rgx_top_table256``, with the same file names inside them, at 850 MHz only. The chip's memory library must provide ``fakeram7_256x256`` and ``fakeregfile_128x64``.
 
-The lane and the die keep 3.0's outlines: 95.04 x 125.28 um and 457.49 x 297.54 um (136,121 um2, 1.54 to 1). The top's pins stand on the same edges and in the same order as in 3.0, at other positions along them; the table gives them on the routed 4.0 top (run r29), and the LEF has every pin.
+The lane and the die keep 3.0's outlines: 95.04 x 125.28 um and 457.49 x 297.54 um (136,121 um2, 1.54 to 1). The top's pins stand on the same edges and in the same order as in 3.0, at other positions along them. The table gives them on the routed 4.0 top (run r30), and the LEF has every pin.
 
 .. list-table:: Pin positions of the release 4.0 top
    :header-rows: 1
@@ -227,27 +229,27 @@ The lane and the die keep 3.0's outlines: 95.04 x 125.28 um and 457.49 x 297.54 
      - y = 148.76, the middle of the edge
    * - ``page_*`` (141)
      - west, M4 and M6
-     - y = 135.23 to 160.46
+     - y = 138.83 to 159.70
    * - ``match_*`` (66)
      - west, M4 and M6
-     - y = 121.94 to 156.88
+     - y = 129.90 to 153.81
    * - ``apb_*``, ``apb_clk``, ``apb_rst_n`` (83)
      - west, M4 and M6
-     - y = 120.91 to 141.65
+     - y = 123.13 to 142.86
    * - ``rst_n``, ``scan_en``, ``test_mode``
      - west, M4 and M6
-     - y = 142.29, 147.66, 147.02
+     - y = 139.12, 148.30, 147.61
    * - ``scan_in``, ``scan_out`` (23 each)
      - west, M4 and M6
      - y = 0.73 to 296.80
    * - ``ft_in_valid``, ``ft_in_data`` (257)
      - south, M7
-     - x = 334.16 to 367.44
+     - x = 334.54 to 367.31
    * - ``ft_out_valid``, ``ft_out_data`` (257)
      - north, M7
-     - x = 336.34 to 371.41
+     - x = 336.34 to 369.10
 
-The lane's signal pins stay on its north edge on M5, between x = 0.73 and 81.95 um, with ``clk`` at x = 47.53 um; as in 3.0 the lane pin takes the top's taps without a buffer. The bump sites are 3.0's: 77 VDD and 77 VSS sites, listed in ``signoff/rgx_top_table256.toml``.
+The lane's signal pins stay on its north edge on M5, between x = 0.73 and 82.14 um, with ``clk`` at x = 47.53 um. As in 3.0 the lane pin takes the top's taps without a buffer. The bump sites are 3.0's: 77 VDD and 77 VSS sites, listed in ``signoff/rgx_top_table256.toml``.
 
 .. list-table:: Workload power at 850 MHz, typical corner (mW)
    :header-rows: 1
@@ -256,13 +258,13 @@ The lane's signal pins stay on its north edge on M5, between x = 0.73 and 81.95 
      - 3.0
      - 4.0
    * - one lane
-     - 40.36
-     - 38.95
+     - 40.79
+     - 39.24
    * - block
-     - 332.85
-     - 321.57
+     - 336.50
+     - 323.81
 
-The macro views price a clock edge the same for every macro size, so the figures give a 256-bit read at a 128-bit read's cost, and they clock one table for a copy step where 3.0 clocked two. The derivative's lower figure rests on that view; the real macro's power is not known here, and no saving is claimed for it. The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-table256``, run r29):
+The macro views price a clock edge the same for every macro size, so the figures give a 256-bit read at a 128-bit read's cost, and they clock one table for a copy step where 3.0 clocked two. The derivative's lower figure rests on that view; the real macro's power is not known here, and no saving is claimed for it. The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-table256``, run r30):
 
 .. list-table::
    :header-rows: 1
@@ -272,27 +274,27 @@ The macro views price a clock edge the same for every macro size, so the figures
      - 4.0
      - table
    * - lane clock pins
-     - 258.3 to 271.0 ps, within 12.7 ps
-     - 244.4 to 253.6 ps, within 9.2 ps
+     - 253.8 to 262.4 ps, within 8.7 ps
+     - 252.7 to 264.6 ps, within 11.9 ps
      - at most 280, within 15
    * - deepest lane flop below its pin
-     - 197.4 ps
-     - 200.3 ps
+     - 205.6 ps
+     - 203.3 ps
      - at most 220
    * - macro leads on the lane's mean flop, SS and FF
-     - 22.8 to 25.2 ps, 16.4 to 19.5 ps
-     - 22.6 to 26.2 ps, 16.3 to 22.1 ps
+     - 20.6 to 28.5 ps, 18.3 to 24.0 ps
+     - 23.6 to 28.0 ps, 16.0 to 24.0 ps
      - 20 to 30 at SS, at least 12 at FF
    * - top sinks from the lanes' mean
-     - 3.5 ps ahead
-     - 4.8 ps ahead
+     - 4.2 ps ahead
+     - 5.2 ps ahead
      - within 25
    * - flat insertion and skew
-     - 416.1 to 468.4 ps, 52.3 ps
-     - 402.6 to 465.7 ps, 63.1 ps
+     - 415.4 to 468.0 ps, 52.6 ps
+     - 405.3 to 467.9 ps, 62.6 ps
      - at most 595 and 100
 
-A scan load takes 1,840 shift cycles.
+A scan load takes 1,848 shift cycles.
 
 Clocks and resets
 -----------------
@@ -514,7 +516,7 @@ The static drop is held to 3% of the supply on each rail from the bumps inward. 
 Scan and modes
 --------------
 
-The block has 23 scan chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. Chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1), chains 16 to 18 and 20 to 22 hold the top's ``clk`` registers, and chain 19 holds the ``apb_clk`` registers. Every chain is clocked by one domain. Each lane chain enters and leaves the top through a stage register beside its scan pins, so in functional mode no scan port reaches across the die. No chain is longer than a lane chain with its two stage registers (1,818 flops with the lane's spare flops and the two table-choice registers of release 2.1), so one load takes 1,818 shift cycles (1,817 in release 2.0).
+The block has 23 scan chains on ``scan_in[22:0]`` and ``scan_out[22:0]``. Chains 0 to 15 are the lanes' chains (lane k owns chains 2k and 2k+1), chains 16 to 18 and 20 to 22 hold the top's ``clk`` registers, and chain 19 holds the ``apb_clk`` registers. Every chain is clocked by one domain. Each lane chain enters and leaves the top through a stage register beside its scan pins, so in functional mode no scan port reaches across the die. No chain is longer than a lane chain with its two stage registers (1,827 flops in 2.1 and 3.0 and 1,848 in 4.0, with the lane's spare flops), so one load takes that many shift cycles.
 
 .. list-table::
    :header-rows: 1

@@ -217,7 +217,7 @@ The die is 492.05 x 332.10 um (163,400 um2, 1.48 to 1). The lanes take 118,200 u
    :width: 160
    :alt: rgx_lane after routing
 
-The pictures show both levels after routing and the ECO stage, from the layouts of run r13 (``make pictures``). The spine runs east between the lane rows, and the feedthrough crosses between lane columns 2 and 3.
+The pictures show release 2.1's levels after routing and the ECO stage, from the trial layouts of run r30 (``make pictures``). The spine runs east between the lane rows, and the feedthrough crosses between lane columns 2 and 3.
 
 The dispatcher's input register, the merger, the APB bridge and registers, the reset synchroniser and the clock entry sit in the west region. Its 12,700 um2 (37 x 344 um) is several times the cell area it needs, since the top's cells come to about 3,500 um2 in all (estimate), so the west region is sized by the outline and not by its logic. The drops, relays, broadcast registers and ``u_ft_station1`` sit in the spine next to the lanes they serve.
 
@@ -583,7 +583,7 @@ Every flop is a scan flop. Chains are stitched by location after a first placeme
    * - 0 to 15
      - ``clk``
      - lane k owns chains 2k and 2k+1, each with a stage register of the top at either end
-     - 1,818 and 1,817 (the lane's 3,602 flops and 29 spare flops on two chains, and two stage registers)
+     - 1,827 (the lane's 3,621 flops and 29 spare flops on two chains, and two stage registers), 1,848 in 4.0
    * - 16 to 18, 20 to 22
      - ``clk``
      - the top's ``clk`` registers, feedthrough stations included
