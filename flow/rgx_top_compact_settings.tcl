@@ -96,5 +96,8 @@ set spare_row_reach 37.0               ;# um, over every row outside the lanes, 
 set spare_row_sample 16                ;# rows a sample
 set spare_station_keepout 45.0         ;# um from the die's edge, where the end stations' flops lie
 set spare_channel_margin 15.0          ;# um either side of the feedthrough channel, kept for its own groups
+# A hold buffer of the first layout stood 40.4 um from the nearest group, in front of the
+# channel's south mouth, which only the groups beside the channel's zone reach.
+set spare_channel_ends 1
 set revision_cells {^u_regs\.u_revision\.g_bit\\?\[[0-9]\\?\]\.u_(high|low)$}
 set revision_bits 8

@@ -399,11 +399,20 @@ foreach centre $chosen {
 # place that the cover chose. Every logic cell and row place outside the
 # channel's zone is measured against the groups as placed, and a group
 # without a flop goes next to the farthest one still out of reach, where a
-# free row lies near it.
+# free row lies near it. The channel's groups stop short of the end stations,
+# so where spare_channel_ends is set, the zone's ends in front of the
+# channel's mouths are measured too, and their groups stand beside the zone.
 if {[info exists spare_limit]} {
+  set core [$block getCoreArea]
+  set band -1
+  if {[info exists spare_channel_ends] && $spare_channel_ends} {
+    set band [expr {round($spare_station_keepout * $dbu)}]
+  }
   set targets {}
   foreach target [concat [lrange $places 0 [expr {$logic_count - 1}]] $points] {
-    if {![llength $forbid] || [lindex $target 0] < [lindex $forbid 0] || [lindex $target 0] > [lindex $forbid 1]} {
+    lassign $target x y
+    if {![llength $forbid] || $x < [lindex $forbid 0] || $x > [lindex $forbid 1]
+        || $y < [$core yMin] + $band || $y > [$core yMax] - $band} {
       lappend targets $target
     }
   }
@@ -433,7 +442,11 @@ if {[info exists spare_limit]} {
     }
     lassign [lindex $targets $far] x y
     lassign [free_slot $x $y [expr {round(5.0 * $dbu)}] 1] sx sy
-    if {hypot($sx - $x, $sy - $y) > $limit / 2} {
+    set allowed [expr {$limit / 2}]
+    if {[llength $forbid] && $x >= [lindex $forbid 0] && $x <= [lindex $forbid 1]} {
+      set allowed [expr {$allowed + min($x - [lindex $forbid 0], [lindex $forbid 1] - $x)}]
+    }
+    if {hypot($sx - $x, $sy - $y) > $allowed} {
       lset nearest $far 0.0
       incr missed
       continue
