@@ -34,3 +34,14 @@ EQUIV_RUN     = $(EQUIV) --config
 EQUIV_SCRIPT     = tools/equiv.sh
 EQUIV_TWO_CLOCKS = --key 'control_rule: off'
 EQUIV_SCAN_HELD  = --key 'constants: {scan_en: 0}'
+
+# FORMAL PROOFS
+FORMAL_PREP  ?= yosys
+FORMAL       ?= sby
+
+# $(call FORMAL_PREP_RUN,SCRIPT,LOG) runs a preparation script quietly.
+FORMAL_PREP_RUN = $(FORMAL_PREP) -q -l $(2) -s $(1)
+
+# $(call FORMAL_PROVE,JOB) runs a proof job in the job file's folder, replacing its last run.
+# Its abc engine can hang on a long TMPDIR without a terminal, so it gets /tmp.
+FORMAL_PROVE = cd $(dir $(1)) && TMPDIR=/tmp $(FORMAL) -f $(notdir $(1))
