@@ -10,7 +10,7 @@ define mutant_copy
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/
-	sed -i '$(2)' $(@D)/$(1)
+	sed -i "$(2)" $(@D)/$(1)
 	test "$$(diff -r rtl $(@D)/rtl | grep -c '^<')" -eq 1
 	test "$$(diff -r rtl $(@D)/rtl | grep -c '^>')" -eq 1
 	test "$$(diff $(1) $(@D)/$(1) | grep -c '^<')" -eq 1
@@ -55,3 +55,53 @@ $(COPY_FLAG_MUTANT)/rgx_resync_tb: $(COPY_FLAG_MUTANT)/lane.f
 .PHONY: bench-copy-flag-mutant
 bench-copy-flag-mutant: $(COPY_FLAG_MUTANT)/rgx_resync_tb
 	$(call mutant_judge,$<,resync,$(COPY_FLAG_MUTANT)/logs,$(RESYNC_MUTANT_FAIL))
+
+# ROW STORES AGAINST A PAGE END
+# Each store's fourth word meets the end entry of a page in the class stage, which takes no
+# step, in both builds of the lane.
+END_WRITE_BUILD := $(MUTANTS_BUILD)/end-write
+END_WRITE_BENCH := tb/rgx_tb_pkg.sv tests/directed/rgx_end_write_tb.sv
+END_WRITE_RUNS  := end_write:1 end_write:2
+
+$(END_WRITE_BUILD)/rtl/lane.f: $(BENCH_MODELS) $(BENCH_LANE_RTL) $(END_WRITE_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(BENCH_MODELS) $(BENCH_LANE_RTL) $(END_WRITE_BENCH) > $@
+
+$(END_WRITE_BUILD)/rtl-table256/lane.f: $(BENCH_T256_MODELS) $(BENCH_LANE_RTL) $(END_WRITE_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(call SIM_DEFINE,RGX_TABLE256) $(BENCH_T256_MODELS) $(BENCH_LANE_RTL) $(END_WRITE_BENCH) > $@
+
+$(END_WRITE_BUILD)/%/rgx_end_write_tb: $(END_WRITE_BUILD)/%/lane.f
+	$(call SIM_BUILD,rgx_end_write_tb,$<,$(@D))
+
+.PHONY: bench-end-write bench-end-write-mutant
+
+# Pages that end in a token after a copy, with no text, and in an error, each met by the
+# fourth word of a half-row store of one state, and then probe pages through every class in
+# use from that state.
+bench-end-write: $(END_WRITE_BUILD)/rtl/rgx_end_write_tb $(END_WRITE_BUILD)/rtl-table256/rgx_end_write_tb
+	$(call bench_judge,$(END_WRITE_BUILD)/rtl/rgx_end_write_tb,$(END_WRITE_RUNS),$(END_WRITE_BUILD)/rtl/logs,$(BENCH_PERIOD))
+	$(call bench_judge,$(END_WRITE_BUILD)/rtl/rgx_end_write_tb,$(END_WRITE_RUNS),$(END_WRITE_BUILD)/rtl/logs-ghz,$(BENCH_PERIOD_GHZ))
+	$(call bench_judge,$(END_WRITE_BUILD)/rtl-table256/rgx_end_write_tb,$(END_WRITE_RUNS),$(END_WRITE_BUILD)/rtl-table256/logs,$(BENCH_PERIOD))
+	$(call bench_judge,$(END_WRITE_BUILD)/rtl-table256/rgx_end_write_tb,$(END_WRITE_RUNS),$(END_WRITE_BUILD)/rtl-table256/logs-ghz,$(BENCH_PERIOD_GHZ))
+
+# STEP KIND STUCK AT 1
+# Every valid class-stage entry steps, so a page's end entry steps on the last row read, and
+# the row write that meets it takes the stepped state as its address: the 2.1 lane writes the
+# words to that row, and the 4.0 lane keeps that row's other half. The probes must fail.
+STEP_KIND_FILE := rtl/lane/rgx_dfa_engine.sv
+STEP_KIND_SED  := s/^\(  assign c_step    = c_valid & \)(c_kind == K_STEP);$$/\1(1'b1);/
+STEP_KIND_FAIL := ^BENCH FAIL cycle [0-9]+ \([^)]*\): round [0-9]+ \([a-z]+ end, (low|high) half\), (page|probe): (lane 0 record [0-9]+|[0-9]+ records never arrived)
+
+$(END_WRITE_BUILD)/step-kind/lane.f: $(BENCH_MODELS) $(BENCH_LANE_RTL) $(END_WRITE_BENCH)
+	$(call mutant_copy,$(STEP_KIND_FILE),$(STEP_KIND_SED))
+	printf '%s\n' $(BENCH_MODELS) $(addprefix $(@D)/,$(BENCH_LANE_RTL)) $(END_WRITE_BENCH) > $@
+
+$(END_WRITE_BUILD)/step-kind-table256/lane.f: $(BENCH_T256_MODELS) $(BENCH_LANE_RTL) $(END_WRITE_BENCH)
+	$(call mutant_copy,$(STEP_KIND_FILE),$(STEP_KIND_SED))
+	printf '%s\n' $(call SIM_DEFINE,RGX_TABLE256) $(BENCH_T256_MODELS) $(addprefix $(@D)/,$(BENCH_LANE_RTL)) \
+	  $(END_WRITE_BENCH) > $@
+
+bench-end-write-mutant: $(END_WRITE_BUILD)/step-kind/rgx_end_write_tb $(END_WRITE_BUILD)/step-kind-table256/rgx_end_write_tb
+	$(call mutant_judge,$(END_WRITE_BUILD)/step-kind/rgx_end_write_tb,end_write,$(END_WRITE_BUILD)/step-kind/logs,$(STEP_KIND_FAIL))
+	$(call mutant_judge,$(END_WRITE_BUILD)/step-kind-table256/rgx_end_write_tb,end_write,$(END_WRITE_BUILD)/step-kind-table256/logs,$(STEP_KIND_FAIL))
