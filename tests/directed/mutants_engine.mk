@@ -58,7 +58,8 @@ bench-copy-flag-mutant: $(COPY_FLAG_MUTANT)/rgx_resync_tb
 
 # ROW STORES AGAINST A PAGE END
 # Each store's fourth word meets the end entry of a page in the class stage, which takes no
-# step, in both builds of the lane.
+# step, in both builds of the lane. The top takes table words only with every lane idle and
+# never sends such a store, but the lane's port takes a word in any cycle.
 END_WRITE_BUILD := $(MUTANTS_BUILD)/end-write
 END_WRITE_BENCH := tb/rgx_tb_pkg.sv tests/directed/rgx_end_write_tb.sv
 END_WRITE_RUNS  := end_write:1 end_write:2
@@ -105,3 +106,77 @@ $(END_WRITE_BUILD)/step-kind-table256/lane.f: $(BENCH_T256_MODELS) $(BENCH_LANE_
 bench-end-write-mutant: $(END_WRITE_BUILD)/step-kind/rgx_end_write_tb $(END_WRITE_BUILD)/step-kind-table256/rgx_end_write_tb
 	$(call mutant_judge,$(END_WRITE_BUILD)/step-kind/rgx_end_write_tb,end_write,$(END_WRITE_BUILD)/step-kind/logs,$(STEP_KIND_FAIL))
 	$(call mutant_judge,$(END_WRITE_BUILD)/step-kind-table256/rgx_end_write_tb,end_write,$(END_WRITE_BUILD)/step-kind-table256/logs,$(STEP_KIND_FAIL))
+
+# WINDOW LOAD STUCK AT 1
+# Every window of a copy then loads its last state into the DFA, not only the last window. No
+# step runs between the windows of a copy, so the last load sets the same state, and only the
+# table's address pins differ, in cycles without an access. The proof runs the RTL beside a
+# shadow of the mutant's state and proves, for all inputs from a start of zeros, that every
+# reader of the state finds the shadow equal to it, and the enabled table macro its address.
+# The macros' read data and every register behind a clock gate take any value in every cycle,
+# which only adds behaviours. The bad input is a shadow that never loads.
+WINDOW_LOAD_PROOF  := $(MUTANTS_BUILD)/window-load
+WINDOW_LOAD_SHADOW := tests/directed/rgx_window_load_shadow.py
+WINDOW_LOAD_MACROS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x256.v tb/macros/fakeregfile_128x64.v
+WINDOW_LOAD_CELLS  := $(filter tb/cells/%,$(BENCH_MODELS))
+
+$(WINDOW_LOAD_PROOF)/shadow/macros.sv: $(BENCH_LANE_RTL) $(WINDOW_LOAD_SHADOW) $(WINDOW_LOAD_MACROS)
+	python3 $(WINDOW_LOAD_SHADOW) rtl $(WINDOW_LOAD_MACROS) --out $(@D)
+
+$(WINDOW_LOAD_PROOF)/no-load/macros.sv: $(BENCH_LANE_RTL) $(WINDOW_LOAD_SHADOW) $(WINDOW_LOAD_MACROS)
+	python3 $(WINDOW_LOAD_SHADOW) rtl $(WINDOW_LOAD_MACROS) --out $(@D) --no-load
+
+# $(call window_load_prep,DEFINE) writes one build of the copy as a single-clock design.
+# Registers on a gated clock are deleted and their outputs, like the cut macros' read data,
+# left undriven, so that the proof gives them any value.
+define window_load_prep
+	printf '%s\n' \
+	  "read_slang --top rgx_lane $(1) $< $(WINDOW_LOAD_CELLS) $(addprefix $(@D)/,$(BENCH_LANE_RTL))" \
+	  'hierarchy -top rgx_lane' 'proc' 'flatten' 'opt_clean' 'memory' \
+	  'select -set clocked w:clk %x:+[CLK] t:$$dff %i' 'delete t:$$dff @clocked %d' 'delete t:$$dlatch' \
+	  'opt_clean' 'setundef -undriven -anyseq' 'setundef -zero -init' 'opt -fast' "write_rtlil $@" > $(@:.il=.ys)
+	$(call FORMAL_PREP_RUN,$(@:.il=.ys),$(@:.il=.log))
+endef
+
+$(WINDOW_LOAD_PROOF)/%/lane.il: $(WINDOW_LOAD_PROOF)/%/macros.sv $(WINDOW_LOAD_CELLS)
+	$(call window_load_prep,)
+
+$(WINDOW_LOAD_PROOF)/%/lane-table256.il: $(WINDOW_LOAD_PROOF)/%/macros.sv $(WINDOW_LOAD_CELLS)
+	$(call window_load_prep,-D RGX_TABLE256)
+
+# The bad input's counterexample is searched cycle by cycle, which finds it in seconds where
+# the complete engine takes minutes.
+WINDOW_LOAD_ENGINE_shadow  := '[options]' 'mode prove' '' '[engines]' 'abc pdr'
+WINDOW_LOAD_ENGINE_no-load := '[options]' 'mode bmc' 'depth 24' '' '[engines]' 'smtbmc yices'
+
+$(WINDOW_LOAD_PROOF)/%/proof.sby: $(WINDOW_LOAD_PROOF)/%.il
+	mkdir -p $(@D)
+	printf '%s\n' $(WINDOW_LOAD_ENGINE_$(firstword $(subst /, ,$*))) '' '[script]' "read_rtlil $(notdir $<)" \
+	  'prep -top rgx_lane' '' '[files]' "../$(notdir $<)" > $@
+
+.PRECIOUS: $(WINDOW_LOAD_PROOF)/%/lane.il $(WINDOW_LOAD_PROOF)/%/lane-table256.il
+
+# $(call window_load_judge,FOLDERS,EXPECTED) runs each proof and wants the verdict EXPECTED,
+# PASS or FAIL on a failed assertion; a proof left undecided is neither.
+define window_load_judge
+	@status=0; \
+	for folder in $(1); do \
+	  log=$$folder/proof.log; \
+	  start=$$(date +%s.%N); \
+	  ( $(call FORMAL_PROVE,$$folder/proof.sby) ) > $$log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  verdict=$$(sed -n 's/.* DONE (\([A-Z]*\), rc=[0-9]*)$$/\1/p' $$log | tail -n 1); \
+	  failed=$$(grep -m 1 -o 'failed assertion .*' $$log); \
+	  if [ "$$verdict" = "$(2)" ] && { [ "$(2)" = PASS ] || [ -n "$$failed" ]; }; then \
+	    result=as-expected; else result=UNEXPECTED; status=1; fi; \
+	  printf '%-44s %-6s %-11s %5.1f s  %s\n' $$folder "$${verdict:-NONE}" $$result $$seconds "$$failed"; \
+	done; exit $$status
+endef
+
+.PHONY: proof-window-load proof-window-load-bad
+
+proof-window-load: $(WINDOW_LOAD_PROOF)/shadow/lane/proof.sby $(WINDOW_LOAD_PROOF)/shadow/lane-table256/proof.sby
+	$(call window_load_judge,$(WINDOW_LOAD_PROOF)/shadow/lane $(WINDOW_LOAD_PROOF)/shadow/lane-table256,PASS)
+
+proof-window-load-bad: $(WINDOW_LOAD_PROOF)/no-load/lane/proof.sby
+	$(call window_load_judge,$(WINDOW_LOAD_PROOF)/no-load/lane,FAIL)
