@@ -32,7 +32,8 @@ define mutant_judge
 	    | grep -v -E '$(4)' | head -n 1); \
 	  if [ $$expected -gt 0 ] && [ -z "$$other" ] && [ "$${last#BENCH FAIL $(2): }" != "$$last" ]; then \
 	    verdict=killed; else verdict=ALIVE; status=1; fi; \
-	  printf '%-12s %-8s %-6s %5.1f s %3d  %s\n' $(2) $$period $$verdict $$seconds $$expected \
+	  printf '%-20s %-12s %-8s %-6s %5.1f s %3d  %s\n' $(notdir $(patsubst %/,%,$(dir $(1)))) $(2) $$period \
+	    $$verdict $$seconds $$expected \
 	    "$$(grep -m 1 -E '$(4)' $$log | sed 's/^BENCH FAIL cycle [0-9]* ([^)]*): //')$$other"; \
 	done; exit $$status
 endef
