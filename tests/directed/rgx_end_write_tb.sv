@@ -111,10 +111,6 @@ module rgx_end_write_tb;
     table_image[8 * state + byte_class / 4][8 * (byte_class % 4) +: 8] = 8'(target);
   endfunction
 
-  function automatic int target_of(input int state, input int byte_class);
-    return int'(table_image[8 * state + byte_class / 4][8 * (byte_class % 4) +: 8]);
-  endfunction
-
   function automatic int accepting_target();
     return random_range(FIRST_ACCEPTING, LAST_ACCEPTING);
   endfunction
