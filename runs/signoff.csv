@@ -68,19 +68,19 @@ rgx_top,timed_endpoints,40176
 rgx_top,wire_length_um,401226
 rgx_top_compact,bench_cycles,5684
 rgx_top_compact,bench_text_gbps,9.804
-rgx_top_compact,cell_area_um2,5308.64
+rgx_top_compact,cell_area_um2,5296.51
 rgx_top_compact,core_area_um2,136121
 rgx_top_compact,die_area_um2,136121
 rgx_top_compact,excepted_endpoints,336
 rgx_top_compact,exceptions,8
-rgx_top_compact,hold_slack_ns,0.007675
-rgx_top_compact,max_delays_ns,16.4476
+rgx_top_compact,hold_slack_ns,0.006384
+rgx_top_compact,max_delays_ns,16.4487
 rgx_top_compact,period_ns,1.1765
-rgx_top_compact,power_mw,336.502
-rgx_top_compact,setup_slack_ns,0.041441
+rgx_top_compact,power_mw,336.373
+rgx_top_compact,setup_slack_ns,0.043917
 rgx_top_compact,synth_cells,20919
 rgx_top_compact,timed_endpoints,40182
-rgx_top_compact,wire_length_um,383838
+rgx_top_compact,wire_length_um,381949
 rgx_top_eco1,bench_cycles,5686
 rgx_top_eco1,bench_text_gbps,9.801
 rgx_top_eco1,cell_area_um2,5171.74
