@@ -416,7 +416,8 @@ module rgx_aligner_proof (
   // POSITIONS IN FLIGHT
   // The frontier is the first position of the page that has not yet passed the write stage.
   // Each stage ahead of it holds the next positions in order, and a copy's source lies its
-  // offset behind its destination. These hold on the RTL's side and make the proof inductive.
+  // offset behind its destination. They are asserted on the RTL's side, so that the induction
+  // may assume them of the cycle before.
   logic [12:0] frontier;
   logic [11:0] copy_offset;
   logic [11:0] b_offset;
