@@ -12,6 +12,7 @@ include tests/directed/macro_clocks.mk
 include tests/directed/table256.mk
 include tests/directed/throughput.mk
 include tests/directed/mutants_engine.mk
+include tests/directed/mutants_aligner.mk
 include flow/synth.mk
 include flow/flow.mk
 include flow/route.mk
@@ -201,7 +202,7 @@ CI_STEPS := model-test cases-check bench-reset bench-reset-bad \
             table256-spacing table256-spacing-bad table256-reset table256-reset-bad table256-reset-known \
             table256-reset-known-bad bench-copy-windows bench-copy-windows-bad bench-incompressible \
             bench-incompressible-bad bench-copy-flag-mutant bench-end-write bench-end-write-mutant \
-            proof-window-load proof-window-load-bad \
+            proof-window-load proof-window-load-bad aligner-mutants-bounded aligner-mutants-proof-bad \
             layouts placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
             bump-sources-check-compact bump-sources-check-compact-bad bump-sources-check-table256 \
             equiv-lane-placed equiv-top-placed equiv-compact-lane-placed equiv-compact-top-placed \

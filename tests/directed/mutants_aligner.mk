@@ -6,13 +6,12 @@ ALIGNER_RTL     := rtl/lane/rgx_write_aligner.sv
 ALIGNER_HARNESS := tests/directed/rgx_aligner_proof.sv
 ALIGNER_SOURCES := tb/cells/ICGx1_ASAP7_75t_L.v rtl/common/rgx_clock_gate.sv rtl/lane/rgx_replay_unit.sv
 
-# The model checker and its engines: induction over the harness's own invariants for the
-# proofs, and a bounded search from the reset.
-FORMAL         ?= sby
-FORMAL_PROVE   := smtbmc yices
-FORMAL_SEARCH  := abc bmc3
-FORMAL_DEPTH   := 9
-FORMAL_SECONDS ?= 600
+# The model checker's engines: induction over the harness's own invariants for the proofs,
+# and a bounded search from the reset.
+ALIGNER_ENGINE_PROVE  := smtbmc yices
+ALIGNER_ENGINE_SEARCH := abc bmc3
+ALIGNER_DEPTH         := 9
+ALIGNER_SECONDS       ?= 600
 
 # MUTANT LINES
 # has-positions  lane mutant 23 (22 at 4.0's lane): 'p_kind == K_STEP' stuck at 1 in has_positions
@@ -54,7 +53,7 @@ $(ALIGNER_BUILD)/%/proof/proof.sby: $(ALIGNER_BUILD)/%/rtl/lane/rgx_write_aligne
 	test "$$(diff $(ALIGNER_RTL) $(@D)/aligner.sv | grep -c '^>')" -eq 2
 	test "$$(diff $(@D)/aligner.sv $(@D)/aligner_mutant.sv | grep -c '^>')" -eq 2
 	printf '%s\n' '[tasks]' prove search '' '[options]' 'prove: mode prove' 'prove: depth 1' 'search: mode bmc' \
-	  'search: depth $(FORMAL_DEPTH)' '' '[engines]' 'prove: $(FORMAL_PROVE)' 'search: $(FORMAL_SEARCH)' '' \
+	  'search: depth $(ALIGNER_DEPTH)' '' '[engines]' 'prove: $(ALIGNER_ENGINE_PROVE)' 'search: $(ALIGNER_ENGINE_SEARCH)' '' \
 	  '[script]' 'read_slang $(notdir $(ALIGNER_SOURCES)) aligner.sv aligner_mutant.sv $(notdir $(ALIGNER_HARNESS)) --top rgx_aligner_proof' \
 	  'prep -top rgx_aligner_proof' '' '[files]' $(abspath $(ALIGNER_SOURCES) $(ALIGNER_HARNESS)) \
 	  $(abspath $(@D))/aligner.sv $(abspath $(@D))/aligner_mutant.sv > $@
@@ -65,21 +64,21 @@ $(ALIGNER_BUILD)/%/proof/proof.sby: $(ALIGNER_BUILD)/%/rtl/lane/rgx_write_aligne
 # status word and time.
 aligner_run = \
 	folder=$(ALIGNER_BUILD)/$(1)/proof; start=$$(date +%s.%N); \
-	(cd $$folder && timeout $(FORMAL_SECONDS) $(FORMAL) -f proof.sby $(2) > $(2).log 2>&1); \
+	(cd $$folder && timeout $(ALIGNER_SECONDS) $(FORMAL) -f proof.sby $(2) > $(2).log 2>&1); \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	result=$$(sed -n 's/^.*DONE (\([A-Z]*\), rc=[0-9]*)$$/\1/p' $$folder/$(2).log | tail -n 1); \
 	result=$${result:-NONE};
 
 .PHONY: aligner-mutants-bounded aligner-mutants-proof aligner-mutants-proof-bad
 
-# No trace of FORMAL_DEPTH cycles from the reset may use a different byte or state. This bounds
+# No trace of ALIGNER_DEPTH cycles from the reset may use a different byte or state. This bounds
 # the search and proves nothing beyond it.
 aligner-mutants-bounded: $(foreach copy,$(ALIGNER_EQUIVALENT),$(ALIGNER_BUILD)/$(copy)/proof/proof.sby)
 	@status=0; \
 	for copy in $(ALIGNER_EQUIVALENT); do \
 	  $(call aligner_run,$$copy,search) \
 	  if [ "$$result" = PASS ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
-	  printf '%-14s %-9s %7.1f s  %s to %d cycles\n' $$copy $$verdict $$seconds $$result $(FORMAL_DEPTH); \
+	  printf '%-14s %-9s %7.1f s  %s to %d cycles\n' $$copy $$verdict $$seconds $$result $(ALIGNER_DEPTH); \
 	done; exit $$status
 
 # Each mutant, its aligner beside the RTL's, must use the same byte or state wherever the lane
