@@ -177,9 +177,9 @@ The bump sites follow the derivative's die and the same M8 and M9 mesh at a 40 u
      - 40.79
    * - block
      - 335.36
-     - 336.50
+     - 336.37
 
-The figures rest on the same estimates as 2.1's (Release 2.1 above). The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-compact``, run r30):
+The figures rest on the same estimates as 2.1's (Release 2.1 above). The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-compact``, run r31):
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +190,7 @@ The figures rest on the same estimates as 2.1's (Release 2.1 above). The derivat
      - table
    * - lane clock pins
      - 240.4 to 246.4 ps
-     - 253.8 to 262.4 ps, within 8.7 ps
+     - 247.2 to 261.2 ps, within 14.0 ps
      - at most 280, within 15
    * - deepest lane flop below its pin
      - 265.5 ps
@@ -198,15 +198,15 @@ The figures rest on the same estimates as 2.1's (Release 2.1 above). The derivat
      - at most 220
    * - macro leads on the lane's mean flop, SS and FF
      - 14.1 to 29.7 ps, 6.6 to 17.1 ps
-     - 20.6 to 28.5 ps, 18.3 to 24.0 ps
+     - 20.6 to 28.4 ps, 18.3 to 24.0 ps
      - 20 to 30 at SS, at least 12 at FF
    * - top sinks from the lanes' mean
      - 5.7 ps ahead
-     - 4.2 ps ahead
+     - 3.1 ps ahead
      - within 25
    * - flat insertion and skew
      - 448.9 to 523.2 ps, 74.4 ps
-     - 415.4 to 468.0 ps, 52.6 ps
+     - 409.0 to 466.8 ps, 57.9 ps
      - at most 595 and 100
 
 The port budgets, resets, modes and scan are those of 2.1 at 850 MHz; a scan load takes 1,827 shift cycles.
@@ -261,7 +261,7 @@ The lane's signal pins stay on its north edge on M5, between x = 0.73 and 82.14 
      - 40.79
      - 39.24
    * - block
-     - 336.50
+     - 336.37
      - 323.81
 
 The macro views price a clock edge the same for every macro size, so the figures give a 256-bit read at a 128-bit read's cost, and they clock one table for a copy step where 3.0 clocked two. The derivative's lower figure rests on that view; the real macro's power is not known here, and no saving is claimed for it. The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-table256``, run r30):
@@ -274,7 +274,7 @@ The macro views price a clock edge the same for every macro size, so the figures
      - 4.0
      - table
    * - lane clock pins
-     - 253.8 to 262.4 ps, within 8.7 ps
+     - 247.2 to 261.2 ps, within 14.0 ps
      - 252.7 to 264.6 ps, within 11.9 ps
      - at most 280, within 15
    * - deepest lane flop below its pin
@@ -282,15 +282,15 @@ The macro views price a clock edge the same for every macro size, so the figures
      - 203.3 ps
      - at most 220
    * - macro leads on the lane's mean flop, SS and FF
-     - 20.6 to 28.5 ps, 18.3 to 24.0 ps
+     - 20.6 to 28.4 ps, 18.3 to 24.0 ps
      - 23.6 to 28.0 ps, 16.0 to 24.0 ps
      - 20 to 30 at SS, at least 12 at FF
    * - top sinks from the lanes' mean
-     - 4.2 ps ahead
+     - 3.1 ps ahead
      - 5.2 ps ahead
      - within 25
    * - flat insertion and skew
-     - 415.4 to 468.0 ps, 52.6 ps
+     - 409.0 to 466.8 ps, 57.9 ps
      - 405.3 to 467.9 ps, 62.6 ps
      - at most 595 and 100
 

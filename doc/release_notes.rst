@@ -12,11 +12,11 @@ After release 4.0 two defects of the lane were mended in the RTL that all three 
 
 - A copy at offset 1 to 7 replays 8 positions a cycle once in sync, as at any other offset. Window position j takes the source position j modulo the offset (``bench-copy-windows``).
 - The lane searches one byte a cycle on incompressible pages. The parser takes up to two literals a cycle and a length extension's run of 255s in one, and a page's start and end go with its first and last operations, so a page of 4,096 literals costs 4,096 cycles and eight lanes search 8.0 bytes a cycle (``bench-incompressible``, 7.961 before).
-- 2.1's lane holds port registers found through four cells. 4.0's lane gives the copy datapath 0.55 of the width between its macros. The outer feedthrough stations of 2.1's and 4.0's tops stand 5 um from the die edge, and 2.1's station 1 3 um from the spine's edges, which keeps the rows in front of the feedthrough pins for their wires. 3.0's top builds its set trees with leaf clusters of at most 60 um, as 4.0's does.
+- 2.1's lane holds port registers found through four cells. 4.0's lane gives the copy datapath 0.55 of the width between its macros. The outer feedthrough stations of 2.1's and 4.0's tops stand 5 um from the die edge, and 2.1's station 1 3 um from the spine's edges, which keeps the rows in front of the feedthrough pins for their wires. 3.0's top builds its set trees with leaf clusters of at most 60 um, as 4.0's does, and places a spare group in front of its feedthrough channel's south mouth, where a hold cell of its first layout stood 40.42 um from the nearest group.
 
-No build is signed off on the repaired RTL yet: one ``make signoff`` from a clean checkout with SIGNOFF PASS on all eight configurations is still to be run. The trial layouts of commit c000776 gave SIGNOFF PASS on all eight configurations in runs of their own, which wrote the record rows. The own checks passed on 2.1 and 4.0. On 3.0 all but the spare report passed, where one hold cell of the top stands 40.42 um from its nearest spare group (limit 40 um). 2.1's lane tree misses the Clock section's depth, spread and macro leads (265.5 ps below the pin against 220, leads down to 14.1 ps at SS and 6.6 ps at FF), which 2.1's clock report does not hold as limits.
+The repaired RTL is signed off in one ``make signoff`` from a clean checkout of 603756a (run r31): SIGNOFF PASS on all eight configurations with the record compared, and the own checks passing. 2.1's lane tree misses the Clock section's depth, spread and macro leads (265.5 ps below the pin against 220, leads down to 14.1 ps at SS and 6.6 ps at FF), which 2.1's clock report does not hold as limits. A leaf whose flops stand on both sides of a state macro column is routed round the column's end (run r31).
 
-.. list-table:: Trial figures against the layouts before the repair (runs r25, r27 and r29)
+.. list-table:: Sign-off figures against the layouts before the repair (runs r25, r27 and r29)
    :header-rows: 1
 
    * - figure
@@ -25,7 +25,7 @@ No build is signed off on the repaired RTL yet: one ``make signoff`` from a clea
      - 4.0
    * - setup, lane and top (ps)
      - +15.8 and +20.0 (+40.8 and +25.1)
-     - +32.2 and +41.4 (+55.6 and +61.1)
+     - +32.2 and +43.9 (+55.6 and +61.1)
      - +22.1 and +184.4 (+47.4 and +59.2)
    * - flat setup and hold (ps)
      - +13.06 and +6.81 (+20.05 and +3.14)
@@ -33,18 +33,18 @@ No build is signed off on the repaired RTL yet: one ``make signoff`` from a clea
      - +68.80 and +7.49 (+47.97 and +6.22)
    * - workload power, lane and top (mW)
      - 43.52 and 360.10 (42.79 and 354.18)
-     - 40.79 and 336.50 (40.36 and 332.85)
+     - 40.79 and 336.37 (40.36 and 332.85)
      - 39.24 and 323.81 (38.95 and 321.57)
    * - lane clock pins and depth (ps)
      - 240.4 to 246.4, 265.5 (244.3 to 249.8, 221.8)
-     - 253.8 to 262.4, 205.6 (258.3 to 271.0, 197.4)
+     - 247.2 to 261.2, 205.6 (258.3 to 271.0, 197.4)
      - 252.7 to 264.6, 203.3 (244.4 to 253.6, 200.3)
    * - flat insertion and skew (ps)
      - 448.9 to 523.2, 74.4 (430.3 to 492.9, 62.7)
-     - 415.4 to 468.0, 52.6 (416.1 to 468.4, 52.3)
+     - 409.0 to 466.8, 57.9 (416.1 to 468.4, 52.3)
      - 405.3 to 467.9, 62.6 (402.6 to 465.7, 63.1)
 
-The lanes' setup fell on the path from ``out_ready`` to the replay unit's record credit, which a page's last step now needs two of. Their power grew by 0.3 to 0.7 mW with the parser's second literal and the wider select stage, and 3.0's lane and top keep 0.02% and 0.15% of their goals. 4.0's top gained setup because its station 2 outputs no longer run round the north edge (run r30).
+The lanes' setup fell on the path from ``out_ready`` to the replay unit's record credit, which a page's last step now needs two of. Their power grew by 0.3 to 0.7 mW with the parser's second literal and the wider select stage, and 3.0's lane and top keep 0.02% and 0.19% of their goals. 4.0's top gained setup because its station 2 outputs no longer run round the north edge (run r30).
 
 Release 4.0
 -----------
@@ -71,7 +71,7 @@ The changes:
    :width: 450
    :alt: rgx_top of release 4.0 after routing
 
-The pictures show release 4.0's lane, a 9 x 10 um window of the pin wall at x = 54 to 63 um and y = 33 to 43 um (the table's west edge is at x = 61.79 um), and the top, all after routing. ``make pictures`` drew them from the trial layouts of the lane repair (run r30, commit c000776).
+The pictures show release 4.0's lane, a 9 x 10 um window of the pin wall at x = 54 to 63 um and y = 33 to 43 um (the table's west edge is at x = 61.79 um), and the top, all after routing. ``make pictures`` drew them from the layouts of the lane repair (run r30, commit c000776), which the clean ``make signoff`` of run r31 rebuilt byte for byte.
 
 The figures against 3.0's are in run r29, with the losses traced. The power figures rest on the macros' views, which price a clock edge the same for every macro size: the derivative's lane reads 38.95 mW and its top 321.57 mW, 1.41 and 11.28 mW under 3.0's, mostly because one table is clocked for a copy step where 3.0 clocked two. No saving is claimed for the real macro.
 
@@ -97,7 +97,7 @@ Release 3.0 lays out release 2.1's netlists, so the RTL, function, ``ID`` (``0x5
    :width: 150
    :alt: rgx_lane of release 3.0 after routing, three bank pairs west of the tables and the fourth on them
 
-The pictures show release 3.0's top and lane after routing. ``make pictures`` drew them from the trial layouts of the lane repair (run r30, commit c000776). In the lane, history and state banks 0 to 2 face each other across the copy datapath on the west side, the tables flank the DFA core, and bank 3's pair stands on the tables.
+The pictures show release 3.0's top and lane after routing. ``make pictures`` drew the lane from its layout of run r30 (commit c000776) and the top from its layout of run r31 (commit 603756a), and the clean ``make signoff`` of run r31 rebuilt both byte for byte. In the lane, history and state banks 0 to 2 face each other across the copy datapath on the west side, the tables flank the DFA core, and bank 3's pair stands on the tables.
 
 .. list-table:: Release 3.0 against its targets, 850 MHz (run r27: layouts of commit 0a525cf; release 2.1 from run r25)
    :header-rows: 1
@@ -246,7 +246,7 @@ Release 2.1 keeps the function, the registers, ``ID`` (``0x52475804``, the same 
    :width: 160
    :alt: rgx_lane of release 2.1, with its spare groups marked
 
-The pictures show the top and the lane of release 2.1 after routing. ``make pictures`` and ``make spare-pictures`` drew them from the trial layouts of the lane repair (run r30, commit c000776). The third picture marks the lane's 18 macro clock gates and the buffers that feed them in magenta, beside the macros (grey), over the logic cells (blue) and the spare groups (red). The last two mark the spare groups of the top and the lane.
+The pictures show the top and the lane of release 2.1 after routing. ``make pictures`` and ``make spare-pictures`` drew them from the layouts of the lane repair (run r30, commit c000776), which the clean ``make signoff`` of run r31 rebuilt byte for byte. The third picture marks the lane's 18 macro clock gates and the buffers that feed them in magenta, beside the macros (grey), over the logic cells (blue) and the spare groups (red). The last two mark the spare groups of the top and the lane.
 
 .. list-table:: Targets against results (run r25: layouts of commit a710c23; release 2.0 from run r23)
    :header-rows: 1

@@ -217,7 +217,7 @@ The die is 492.05 x 332.10 um (163,400 um2, 1.48 to 1). The lanes take 118,200 u
    :width: 160
    :alt: rgx_lane after routing
 
-The pictures show release 2.1's levels after routing and the ECO stage, from the trial layouts of run r30 (``make pictures``). The spine runs east between the lane rows, and the feedthrough crosses between lane columns 2 and 3.
+The pictures show release 2.1's levels after routing and the ECO stage, from the layouts of run r30 (``make pictures``), which the clean sign-off of run r31 rebuilt byte for byte. The spine runs east between the lane rows, and the feedthrough crosses between lane columns 2 and 3.
 
 The dispatcher's input register, the merger, the APB bridge and registers, the reset synchroniser and the clock entry sit in the west region. Its 12,700 um2 (37 x 344 um) is several times the cell area it needs, since the top's cells come to about 3,500 um2 in all (estimate), so the west region is sized by the outline and not by its logic. The drops, relays, broadcast registers and ``u_ft_station1`` sit in the spine next to the lanes they serve.
 
@@ -694,7 +694,7 @@ Every input, the flop's data input included, is tied to the group's low tie cell
 
 Groups are inserted after global placement and before the scan chains are stitched, in the stage that stitches them. Each group takes the nearest stretch of a free row, clear of macros and lanes with their halos, of placement blockages (the hold-buffer strips at the lane's bank pins among them) and of fixed cells. The places to cover are the logic cells and the pins of the ports, macros and lanes, where the later repairs put buffers. The flow counts them in square bins (2 um in the lane, 4 um at the top) and places groups one at a time in the bin that reaches the most places still without a group, until every place has one within the reach. The lane takes a reach of 16 um for its 20 um target, and this gives 30 groups, 390 cells, 1.98% of the lane's logic cells on the routed layout, the farthest logic cell 16.2 um from a group. One lane layout serves all eight placements.
 
-At the top the repairs after placement also put buffers far from any logic of the placement stage, along the die's edges and in the empty parts of the channels, so the top covers its logic and pins with a reach of 30 um, then every free row outside the lanes with a reach of 37 um, then measures every logic cell and row place against the groups as placed and adds a group beside any still over 38 um away. The feedthrough channel between lane columns 2 and 3 is crowded already, and a group among a station's flops made that station's clock set route 50 to 80 ps late on a trial layout. The channel therefore gets its own groups, evenly spaced in each half between the spine and the end station, the end stations are reached by the groups beside the channel's ends, and every other group keeps 15 um from the channel. Only the 30 groups placed for the logic hold a flop. A flop in a group on an empty row would pull its clock set's tree out to the die's edge, so the other groups hold the 12 gates and ties alone. On the routed top this gives 68 groups and 846 cells, 3.05% of the logic cells, with the farthest logic cell 38.3 um from a group. That is more than the 2% aimed at, because 38 of the groups cover rows that held no logic at placement.
+At the top the repairs after placement also put buffers far from any logic of the placement stage, along the die's edges and in the empty parts of the channels, so the top covers its logic and pins with a reach of 30 um, then every free row outside the lanes with a reach of 37 um, then measures every logic cell and row place against the groups as placed and adds a group beside any still over 38 um away. The feedthrough channel between lane columns 2 and 3 is crowded already, and a group among a station's flops made that station's clock set route 50 to 80 ps late on a trial layout. The channel therefore gets its own groups, evenly spaced in each half between the spine and the end station, the end stations are reached by the groups beside the channel's ends, and every other group keeps 15 um from the channel. 3.0's top also measures the zone's ends in front of the channel's mouths and places a group beside the zone where a place there lies over 38 um from every group, since a hold buffer of its first layout stood 40.4 um from one there (run r31). Only the 30 groups placed for the logic hold a flop. A flop in a group on an empty row would pull its clock set's tree out to the die's edge, so the other groups hold the 12 gates and ties alone. On the routed top this gives 68 groups and 846 cells, 3.05% of the logic cells, with the farthest logic cell 38.3 um from a group. That is more than the 2% aimed at, because 38 of the groups cover rows that held no logic at placement.
 
 The spare flop is a functional ``clk`` sink from the start. Its clock pin is on ``clk`` before the tree is built, so the tree builder (lane) or the top's sink sets take it like any other flop, and a metal-only change that uses it needs no clock edit. The flop is left free of ``dont_touch``, since the tree builder stops at a held sink. Its scan enable is ``scan_en``, and the stitching takes it into a ``clk`` chain by location like any other flop, so it shifts during scan and needs no scan edit either. An ECO that uses it connects its data input and output and leaves the chain as it is. The spare flops hold no reset, are never read in functional mode and take no part in the crossings.
 

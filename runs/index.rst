@@ -347,3 +347,14 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0
      - 3,380 (2.1 lane), 5,362 (2.1 top)
      - the trial rows of all eight configurations, not signed off
+   * - r31
+     - all
+     - 603756a
+     - 3.0's top with a spare group at the channel's south mouth, 2.1's lane tree traced, tests of the surviving mutants, and one clean ``make signoff``: SIGNOFF PASS on all eight configurations with the record compared, own checks passing
+     - +15.8 (2.1 lane, 1 GHz), +20.0 (2.1 top, 1 GHz), +13.06 flat; 3.0 +32.2, +43.9, +22.12 flat; 4.0 +22.1, +184.4, +68.80 flat
+     - 0
+     - +7.5, +6.2, +6.81 flat (2.1); +6.0, +6.4, +6.63 flat (3.0); +7.3, +7.2, +7.49 flat (4.0)
+     - 0
+     - 0
+     - 3,380 (2.1 lane), 5,362 (2.1 top)
+     - compared and passed in all eight configurations; 3.0's top rows renewed
