@@ -201,7 +201,7 @@ CI_STEPS := model-test cases-check bench-reset bench-reset-bad \
             table256-halves table256-halves-bad table256-clocks table256-clocks-bad \
             table256-spacing table256-spacing-bad table256-reset table256-reset-bad table256-reset-known \
             table256-reset-known-bad bench-copy-windows bench-copy-windows-bad bench-incompressible \
-            bench-incompressible-bad bench-copy-flag-mutant bench-end-write bench-end-write-mutant \
+            bench-incompressible-bad bench-page-start bench-page-start-bad bench-copy-flag-mutant bench-end-write bench-end-write-mutant \
             proof-window-load proof-window-load-bad aligner-mutants-bounded aligner-mutants-proof-bad \
             layouts placement-gate-lane placement-gate-top placement-gate-bad bump-sources-check bump-sources-check-bad \
             bump-sources-check-compact bump-sources-check-compact-bad bump-sources-check-table256 \
