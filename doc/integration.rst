@@ -3,7 +3,7 @@ Oranmore-RGX Integration Notes
 
 Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.1 runs at 1 GHz, and the same GDS is signed off at 850 MHz as well. Release 3.0 is a compact derivative of 457.49 x 297.54 um for 850 MHz, with the same function (Release 3.0 below). Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
 
-The layouts of all three builds are new since the lane repair after release 4.0 (Oranmore-RGX Specification, Throughput and Lane). The ports, registers, ``ID``, modes, outlines, macros, bump sites and port budgets are unchanged, so software cannot tell a repaired block from an earlier one. Every mask is new, and the pins keep their edges and order at other positions, as the tables below give. The block is not signed off on the repaired RTL yet, and the figures in these notes are those of the trial layouts (run r30).
+The layouts of all three builds are new since the lane repair after release 4.0 (Oranmore-RGX Specification, Throughput and Lane). The ports, registers, ``ID``, modes, outlines, macros, bump sites and port budgets are unchanged, so software cannot tell a repaired block from an earlier one. Every mask is new, and the pins keep their edges and order at other positions, as the tables below give. One ``make signoff`` from a clean checkout of 603756a gave SIGNOFF PASS on all eight configurations, with the own checks passing (run r31). The figures in these notes come from that run's layouts: 3.0's top was laid out again there, and the other five are byte for byte those of run r30.
 
 Hand-off views
 --------------
@@ -129,7 +129,7 @@ Release 3.0 is a compact derivative of 2.1: the same netlists, function, registe
      - 492.05 x 332.10 um (163,400 um2, 1.48 to 1)
      - 457.49 x 297.54 um (136,120 um2, 1.54 to 1)
 
-The pins stand on the same edges as in 2.1 and in the same order, at other positions. The table gives where each group lies on the derivative's routed top (run r30). The LEF has every pin.
+The pins stand on the same edges as in 2.1 and in the same order, at other positions. The table gives where each group lies on the derivative's routed top (run r31). The LEF has every pin.
 
 .. list-table:: Pin positions of the release 3.0 top
    :header-rows: 1
@@ -216,7 +216,7 @@ Release 4.0
 
 Release 4.0 is a memory derivative of 3.0 for a chip whose memories offer the 256x256 single-port instance (``fakeram7_256x256``) and not the 256x128: each lane holds its transition table in one such macro in place of two, so the block holds 72 SRAM macros (Oranmore-RGX Specification, Release 4.0). The memory set is the only difference. The function, registers, ports, modes, resets and port budgets are 3.0's, and ``ID`` reads ``0x52475804`` as in 3.0 and 2.1, so software cannot tell the three builds apart. Its views are written by ``make handoff`` from ``build/rgx_lane_table256`` and ``build/rgx_top_table256``, with the same file names inside them, at 850 MHz only. The chip's memory library must provide ``fakeram7_256x256`` and ``fakeregfile_128x64``.
 
-The lane and the die keep 3.0's outlines: 95.04 x 125.28 um and 457.49 x 297.54 um (136,121 um2, 1.54 to 1). The top's pins stand on the same edges and in the same order as in 3.0, at other positions along them. The table gives them on the routed 4.0 top (run r30), and the LEF has every pin.
+The lane and the die keep 3.0's outlines: 95.04 x 125.28 um and 457.49 x 297.54 um (136,121 um2, 1.54 to 1). The top's pins stand on the same edges and in the same order as in 3.0, at other positions along them. The table gives them on the routed 4.0 top (run r31), and the LEF has every pin.
 
 .. list-table:: Pin positions of the release 4.0 top
    :header-rows: 1
@@ -264,7 +264,7 @@ The lane's signal pins stay on its north edge on M5, between x = 0.73 and 82.14 
      - 336.37
      - 323.81
 
-The macro views price a clock edge the same for every macro size, so the figures give a 256-bit read at a 128-bit read's cost, and they clock one table for a copy step where 3.0 clocked two. The derivative's lower figure rests on that view; the real macro's power is not known here, and no saving is claimed for it. The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-table256``, run r30):
+The macro views price a clock edge the same for every macro size, so the figures give a 256-bit read at a 128-bit read's cost, and they clock one table for a copy step where 3.0 clocked two. The derivative's lower figure rests on that view; the real macro's power is not known here, and no saving is claimed for it. The derivative's clock report, flat at SS with the Clock section's table as limits (``make checks-table256``, run r31):
 
 .. list-table::
    :header-rows: 1

@@ -136,9 +136,9 @@ Eight lanes at 850 MHz deliver 6.8 GB/s when each lane averages one decompressed
 
 For a mix of 45% literal bytes and 12-byte copies that resynchronise after 2 steps, a copy costs 2 + ceil(10 / 8) = 4 cycles. By that cost model 100 bytes take 45 + (55 / 12) x 4 = 63.3 cycles, or 1.58 bytes a cycle. We plan with the lower figure of about 1.45 bytes a cycle (9.9 GB/s for the block), which is 45% above the rate that 6.8 GB/s needs. These figures are estimates from the cost model and not from the RTL.
 
-The model is a planning estimate. The lane adds up to three cycles to each copy, for the two steps already issued when the compare hits and one cycle before the first window, and nothing to a page that starts and ends with a literal. A page that ends after a copy costs one cycle more, for its page-end record, and so does an error record, except code 4 on a page whose last operation is a literal.
+The model is a planning estimate. The lane adds up to three cycles to each copy, for the two steps already issued when the compare hits and one cycle before the first window, and up to six cycles to a page's start, as the next paragraph gives. A page that ends after a copy costs one cycle more, for its page-end record, and so does an error record, except code 4 on a page whose last operation is a literal.
 
-The parser runs ahead of the search. It takes up to two literals a cycle into a queue of four entries, each of which holds up to two literals. A length extension reads the rest of its half in one cycle when all of it is 255, and two bytes a cycle otherwise, and a token of 15 literals takes such a rest with it. The descriptor, token, extension and offset bytes therefore hide behind the queue, and a page's start and end go with its first and last operations. A page of n literals costs n cycles in steady state for n of 3 or more, so an incompressible page of 4,096 literals costs 4,096 cycles, and the queue still holds 4 literals when the next page's first entry arrives. Pages of one and two literals cost 2 and 3 cycles, because the parser spends a cycle on the descriptor and one on the token.
+The parser runs ahead of the search. It takes up to two literals a cycle into a queue of four entries, each of which holds up to two literals. A length extension reads the rest of its half in one cycle when all of it is 255, and two bytes a cycle otherwise, and a token of 15 literals takes such a rest with it. A page's descriptor, token and length extension take up to six cycles (one, one and up to four), which the queue hides only while it holds as many literals of the page before, so a page can cost up to six cycles more than its literals and copies. Offset bytes, and the tokens and extensions inside a page, overlap the queue's literals and the copies before them: an extension after a copy of 4 cost nothing (run r32). A page's start and end go with its first and last operations. A page of 4,096 literals costs 4,096 cycles after another, as the queue still holds 4 literals when the next page's first entry arrives. A page of 1,545 literals, whose extension is read in pairs, costs 1,546 cycles after another, 1,547 after a page of two literals and 1,551 after eight pages of one, which leave the queue empty (``bench-page-start``, run r32). Pages of one and two literals cost 2 and 3 cycles once the queue is empty, because the parser spends a cycle on the descriptor and one on the token.
 
 The page input carries 16 compressed bytes a cycle for the block. An incompressible page needs 259 beats (its descriptor and 4,114 bytes) for 4,096 bytes of text, so even such pages arrive at 15.8 bytes of text a cycle, about twice the 8 that 6.8 GB/s needs.
 
@@ -1048,7 +1048,7 @@ The gates stand where release 2.0 had one buffer a macro. Each gate is taken off
 
 At the top the latest lane clock pin must arrive within 280 ps at SS. In release 2.0 it read 288.0 ps in flat timing with the 5% late derate, which is 275.7 ps without it. Each column tap drove two lane clock pins of 20.3 fF each, most of it the lane's own port net, which ran 130 um of wire to three root buffers of the lane's tree and to the macros' branch buffer. A ``BUFx12f`` at the lane's clock pin now drives those four, so the pin takes 3.4 fF and the tap drives two such pins and its wire. The buffer adds about 18 ps inside the lane, and the lane pins arrive about 14 ps earlier. The column taps also take their fastest size first, and the other columns are brought to the latest of them. A larger trunk buffer does not help, since ``BUFx24`` is slower than ``BUFx16f`` below about 65 fF of load, and the trunk's stages drive 15 to 50 fF.
 
-The lane's depth below its pin grows by the buffer, to 216.7 and 221.8 ps on the last two trial tops against the Clock section's 220 ps, while the pins gain more than that (run r24). The two levels together stay inside the 500 ps of both budgets.
+The lane's depth below its pin grows by the buffer, to 216.7 and 221.8 ps on the last two trial tops against the Clock section's 220 ps, while the pins gain more than that (run r24). The layouts signed off in run r31 miss both budgets together: the lane's deepest flop lies 265.5 ps below its pin, and the pin and its depth take 511.9 ps of their 500 ps sum.
 
 The top's sinks are now aimed at the lanes' mean sink arrival, where they led it by 10 ps. The lead served the far lanes' scan inputs, which the stage registers of release 2.0 took over, and it placed the top's port reference 10 to 13 ps before the flat one. The feedthrough inputs, which pass three to five hold cells at the top, then met setup at the top and missed it by up to 8 ps in flat timing (run r24).
 

@@ -358,3 +358,14 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0
      - 3,380 (2.1 lane), 5,362 (2.1 top)
      - compared and passed in all eight configurations; 3.0's top rows renewed
+   * - r32
+     - lane
+     - 5de3097
+     - what a page of literals costs: up to six cycles more than its literals, where the queue is empty (``bench-page-start``); no layout
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
+     - ``-``
