@@ -3,7 +3,7 @@ Oranmore-RGX Integration Notes
 
 Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.1 runs at 1 GHz, and the same GDS is signed off at 850 MHz as well. Release 3.0 is a compact derivative of 457.49 x 297.54 um for 850 MHz, with the same function (Release 3.0 below). Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
 
-The layouts of all three builds are new since the lane repair after release 4.0 (Oranmore-RGX Specification, Throughput and Lane). The ports, registers, ``ID``, modes, outlines, macros, bump sites and port budgets are unchanged, so software cannot tell a repaired block from an earlier one. Every mask is new, and the pins keep their edges and order at other positions, as the tables below give. One ``make signoff`` from a clean checkout of 603756a gave SIGNOFF PASS on all eight configurations, with the own checks passing (run r31). The figures in these notes come from that run's layouts: 3.0's top was laid out again there, and the other five are byte for byte those of run r30.
+The layouts of all three builds are new since the lane repair after release 4.0 (Oranmore-RGX Specification, Throughput and Lane). The ports, registers, ``ID``, modes, outlines, macros, bump sites and port budgets are unchanged, so software cannot tell a repaired block from an earlier one. Every mask is new, and the pins keep their edges and order at other positions, as the tables below give. One ``make signoff`` from a clean checkout of 603756a gave SIGNOFF PASS on all eight configurations, with the own checks passing (run r31). The figures in these notes, where no other run is named, come from that run's layouts: 3.0's top was laid out again there, and the other five are byte for byte those of run r30.
 
 Hand-off views
 --------------

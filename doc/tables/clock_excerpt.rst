@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from excerpt.tsv; regenerate, do not edit.
 
-.. list-table:: clk at u_lane0's clock pin and macro clock pins, flat, late arrivals (run r30)
+.. list-table:: clk at u_lane0's clock pin and macro clock pins, flat, late arrivals (run r31)
    :header-rows: 1
 
    * - pin

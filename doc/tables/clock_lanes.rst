@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from lanes.tsv; regenerate, do not edit.
 
-.. list-table:: clk at each lane, flat, late arrivals (run r30)
+.. list-table:: clk at each lane, flat, late arrivals (run r31)
    :header-rows: 1
 
    * - placement

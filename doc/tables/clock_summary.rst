@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from summary.tsv; regenerate, do not edit.
 
-.. list-table:: clk insertion and skew, flat, late arrivals (run r30)
+.. list-table:: clk insertion and skew, flat, late arrivals (run r31)
    :header-rows: 1
 
    * - clk figure (ps)

@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from lanes.tsv; regenerate, do not edit.
 
-.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r30)
+.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r31)
    :header-rows: 1
 
    * - placement

@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from hold_groups.tsv; regenerate, do not edit.
 
-.. list-table:: Worst hold path of each group at FF, flat, functional mode (run r30)
+.. list-table:: Worst hold path of each group at FF, flat, functional mode (run r31)
    :header-rows: 1
 
    * - group

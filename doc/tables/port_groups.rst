@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from port_groups.tsv; regenerate, do not edit.
 
-.. list-table:: Worst path of each lane port group in all eight lanes, flat, functional mode (run r30)
+.. list-table:: Worst path of each lane port group in all eight lanes, flat, functional mode (run r31)
    :header-rows: 1
 
    * - group
