@@ -37,6 +37,59 @@ foreach inst [$block getInsts] {
     [expr {int($right + $margin)}] [$outline yMax]
 }
 
+# HARDENED BLOCK EDGES
+# A hardened block's rails and the via pads on them reach past its south and
+# north edges, where its abstract stops, and the router keeps only its own
+# least spacing from the abstract. block_edge_keepout gives, for a master, the
+# layers to close with the distance past each edge, and the columns where the
+# pads stand: their pitch, the centres of the first ones and the half-width
+# to close round each centre, all in the master's own coordinates.
+if {[info exists block_edge_keepout]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {master_name keepout} $block_edge_keepout {
+    set pitch [dict get $keepout pitch]
+    set half [dict get $keepout half_width]
+    set count 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getName] != $master_name} {
+        continue
+      }
+      incr count
+      set outline [$inst getBBox]
+      set orient [$inst getOrient]
+      if {[lsearch -exact {R0 MX} $orient] >= 0} {
+        set mirrored 0
+      } elseif {[lsearch -exact {R180 MY} $orient] >= 0} {
+        set mirrored 1
+      } else {
+        error "block_edge_keepout: [$inst getName] is turned ($orient)"
+      }
+      set width [expr {[$master getWidth] / double($dbu)}]
+      foreach {layer_name reach} [dict get $keepout layers] {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        if {$layer == "NULL"} {
+          error "block_edge_keepout: no layer $layer_name"
+        }
+        set reach [expr {round($reach * $dbu)}]
+        foreach first [dict get $keepout centres] {
+          for {set centre $first} {$centre < $width} {set centre [expr {$centre + $pitch}]} {
+            set x [expr {$mirrored ? $width - $centre : $centre}]
+            set x1 [expr {[$outline xMin] + round(($x - $half) * $dbu)}]
+            set x2 [expr {[$outline xMin] + round(($x + $half) * $dbu)}]
+            odb::dbObstruction_create $block $layer $x1 [$outline yMax] $x2 [expr {[$outline yMax] + $reach}]
+            odb::dbObstruction_create $block $layer $x1 [expr {[$outline yMin] - $reach}] $x2 [$outline yMin]
+          }
+        }
+      }
+    }
+    if {$count == 0} {
+      error "block_edge_keepout: no instance of $master_name"
+    }
+    puts "block edge keep-out: $count instances of $master_name, $keepout"
+  }
+}
+
 # ROUTE
 global_route -guide_file $build_dir/global_route/route.guide \
   -congestion_report_file $build_dir/global_route/congestion.rpt -verbose

@@ -70,6 +70,18 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set signal_layers M2-M7
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 set pin_column_margin 0.012
+# The lane's rails and the via pads on them reach past its south and north
+# edges by 9 nm on M2, 17 nm on M3, 12 nm on M4 and 23 nm on M5, where its
+# abstract stops. The pads stand under the lane's M5 straps (flow/rgx_lane_settings.tcl:
+# pitch 5.4 um, VDD centred 0.3 um in and VSS 0.192 um east of it; the M3 pads
+# are 90 nm wide). On M3 the router keeps 18 nm from the abstract, which would
+# let a wire end stand 1 nm from a pad, so M3 is closed over each column for
+# 17 + 25 - 18 nm past the edge (the overhang, plus the kit's tip-to-side gap,
+# less the router's spacing) and 45 + 7 nm each side of its centre. On M2 the
+# row-aligned tracks keep 27 nm from the rails. M4 and M5 are left to the
+# router, and their gaps are measured over the whole die (scripts/metal_spacing.drc).
+set block_edge_keepout {rgx_lane {layers {M3 0.024} pitch 5.4 centres {0.3 0.492} half_width 0.052}}
+set power_pads {M3 0.037}             ;# um: the grid's M3 via pads drawn taller than 36 nm (flow/route_common.tcl)
 
 # FINISH
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

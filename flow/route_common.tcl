@@ -469,3 +469,163 @@ proc report_sram_feeds {stage feeds flops} {
       [[$buffer getMaster] getName] $lead_slow $lead_fast]
   }
 }
+
+# POWER VIA PADS
+# The kit's M1 to M3 rules ask 25 nm between a wire's side and an edge of
+# 36 nm or less, where the technology LEF that the router follows asks 18.
+# The M3 pads of the grid's via stacks from the M2 rails to the straps are
+# 34 nm tall, so their ends are such edges, and a signal wire on the next
+# track stands 21 nm from them. Each pad on a layer of power_pads shorter than
+# the height given is drawn again at that height, so that its ends are over
+# 36 nm and the 18 nm side gap holds. It grows into the room that the signal
+# wires above and below leave it: 25 nm from a wire over the pad, 20 nm from
+# a corner beside it. A pad across the die's edge grows inward, and a pad with
+# too little room is left and counted. It runs on the routed database, and no
+# wire moves.
+proc signal_boxes {layer_name bin} {
+  set block [ord::get_db_block]
+  set boxes [dict create]
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire == "NULL"} {
+      continue
+    }
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      set found {}
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via == "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer != "NULL" && [$layer getName] == $layer_name} {
+            lappend found [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] == $layer_name} {
+        lappend found [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $found {
+        for {set b [expr {[lindex $box 0] / $bin}]} {$b <= [lindex $box 2] / $bin} {incr b} {
+          dict lappend boxes $b $box
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc grow_power_pads {} {
+  global power_pads
+  if {![info exists power_pads]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set bin $dbu
+  set tip_gap [expr {round(0.025 * $dbu)}]
+  set corner_gap [expr {round(0.020 * $dbu)}]
+  foreach {layer_name min_height} $power_pads {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer == "NULL"} {
+      error "power_pads: no layer $layer_name"
+    }
+    set height [expr {round($min_height * $dbu)}]
+    set signals [signal_boxes $layer_name $bin]
+    set grown 0
+    set left 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      # The union of the layer's via boxes at each via centre.
+      set pads [dict create]
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia]} {
+            continue
+          }
+          foreach shape [$sbox getViaBoxes] {
+            if {[[$shape getTechLayer] getName] != $layer_name} {
+              continue
+            }
+            set key "[$sbox xCenter] [$sbox yCenter]"
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[dict exists $pads $key]} {
+              lassign [dict get $pads $key] x1 y1 x2 y2
+              set box [list [expr {min($x1, [lindex $box 0])}] [expr {min($y1, [lindex $box 1])}] \
+                [expr {max($x2, [lindex $box 2])}] [expr {max($y2, [lindex $box 3])}]]
+            }
+            dict set pads $key $box
+          }
+        }
+      }
+      if {[dict size $pads] == 0} {
+        continue
+      }
+      set swire [lindex [$net getSWires] 0]
+      dict for {key box} $pads {
+        lassign $box x1 y1 x2 y2
+        set need [expr {$height - ($y2 - $y1)}]
+        if {$need <= 0} {
+          continue
+        }
+        # Room above and below, against every signal shape near the pad.
+        set room_up [expr {$y2 > [$die yMax] ? 0 : $need}]
+        set room_down [expr {$y1 < [$die yMin] ? 0 : $need}]
+        set seen {}
+        for {set b [expr {($x1 - $corner_gap) / $bin}]} {$b <= ($x2 + $corner_gap) / $bin} {incr b} {
+          if {![dict exists $signals $b]} {
+            continue
+          }
+          foreach other [dict get $signals $b] {
+            lassign $other ox1 oy1 ox2 oy2
+            if {$oy2 <= $y1 - $tip_gap - $need || $oy1 >= $y2 + $tip_gap + $need} {
+              continue
+            }
+            if {$ox2 > $x1 && $ox1 < $x2} {
+              set wanted $tip_gap
+            } else {
+              set dx [expr {max($x1 - $ox2, $ox1 - $x2)}]
+              if {$dx >= $corner_gap} {
+                continue
+              }
+              set wanted [expr {int(ceil(sqrt($corner_gap * $corner_gap - $dx * $dx)))}]
+            }
+            if {$oy1 >= $y2} {
+              set room_up [expr {min($room_up, $oy1 - $y2 - $wanted)}]
+            } elseif {$oy2 <= $y1} {
+              set room_down [expr {min($room_down, $y1 - $oy2 - $wanted)}]
+            }
+          }
+        }
+        set up [expr {$need / 2}]
+        if {$up > $room_up} {
+          set up [expr {max($room_up, 0)}]
+        }
+        set down [expr {$need - $up}]
+        if {$down > $room_down} {
+          set down [expr {max($room_down, 0)}]
+          set up [expr {$need - $down}]
+        }
+        if {$up > $room_up || $down > $room_down || $up < 0 || $down < 0} {
+          incr left
+          continue
+        }
+        odb::dbSBox_create $swire $layer $x1 [expr {$y1 - $down}] $x2 [expr {$y2 + $up}] STRIPE
+        incr grown
+      }
+    }
+    puts "power pads: $grown $layer_name pads drawn [format %.0f [expr {$min_height * 1000}]] nm tall, $left left for want of room"
+  }
+}
