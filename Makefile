@@ -209,7 +209,7 @@ CI_STEPS := model-test cases-check bench-reset bench-reset-bad \
             equiv-table256-lane-placed equiv-table256-top-placed early-placed \
             floorplan-check floorplan-check-bad floorplan-check-compact floorplan-check-compact-bad \
             floorplan-check-table256 floorplan-check-table256-bad \
-            spares-placed spares-bad spares-placed-compact spares-placed-table256
+            spares-placed spares-bad spares-placed-compact spares-placed-table256 metal-spacing-bad
 
 # The three builds' placed levels, side by side.
 layouts:
@@ -256,6 +256,7 @@ signoff:
 	$(MAKE) --no-print-directory checks-compact-clock-bad
 	$(MAKE) --no-print-directory checks-table256
 	$(MAKE) --no-print-directory loop-reports
+	$(MAKE) --no-print-directory metal-spacing
 
 .PHONY: route-all signoff-lane-compact signoff-top-compact signoff-lane-table256 signoff-top-table256
 route-all: route-lane route-top route-compact route-table256
@@ -283,6 +284,16 @@ signoff-lane: route-lane
 
 signoff-top: route-top $(if $(TOP_SIGNOFF_ONLY),,signoff-lane)
 	$(SIGNOFF) run signoff/rgx_top.toml -j $(SIGNOFF_JOBS)
+
+# METAL EDGE SPACING
+# The kit's M1 to M3 spacing rules over the whole of all six routed layouts, and the deck's failure on
+# a layout that breaks each rule (scripts/checks.mk).
+.PHONY: metal-spacing metal-spacing-bad
+metal-spacing:
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks-metal-spacing
+
+metal-spacing-bad:
+	$(MAKE) --no-print-directory -f scripts/checks.mk checks-metal-spacing-bad
 
 # SPARE PICTURES
 # Each level's outline, blocks, logic cells (blue), spare groups (red) and revision cells (green),

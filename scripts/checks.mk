@@ -193,6 +193,52 @@ TABLE256_VARIABLES = CHECK_GRADE=850 CHECKS_DIR=build/checks/table256 CLOCK_PLAN
 checks-table256:
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks $(TABLE256_VARIABLES)
 
+# METAL EDGE SPACING
+# The kit's M1 to M3 spacing rules S.1 to S.6, edge pair by edge pair, over the whole of each routed
+# layout (scripts/metal_spacing.drc). The sign-off command's deck reads only a draw of windows on a
+# large die and measures these rules a polygon at a time, leaving out polygons with a short edge.
+# Every layout runs, and the target fails at the end if any of them failed.
+SPACING_LAYOUTS ?= rgx_lane rgx_top rgx_lane_compact rgx_top_compact rgx_lane_table256 rgx_top_table256
+SPACING_DIR     ?= build/checks/metal_spacing
+SPACING_THREADS ?= 4
+KLAYOUT         ?= klayout
+CASES_PYTHON    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+.PHONY: checks-metal-spacing checks-metal-spacing-bad
+checks-metal-spacing:
+	@failed=""; \
+	for layout in $(SPACING_LAYOUTS); do \
+	  $(MAKE) --no-print-directory -f scripts/checks.mk checks-metal-spacing-$$layout || failed="$$failed $$layout"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal edge spacing failed:$$failed"; exit 1; fi; \
+	echo "metal edge spacing passed"
+
+checks-metal-spacing-%:
+	rm -rf $(SPACING_DIR)/$*
+	mkdir -p $(SPACING_DIR)/$*
+	test -s build/$*/eco/eco.gds || (echo "FAIL $*: no routed layout build/$*/eco/eco.gds"; exit 1)
+	$(KLAYOUT) -b -r scripts/metal_spacing.drc -rd input=$(abspath build/$*/eco/eco.gds) \
+	  -rd report=$(abspath $(SPACING_DIR)/$*/markers.lyrdb) -rd threads=$(SPACING_THREADS) \
+	  > $(SPACING_DIR)/$*/deck.log 2>&1 || (tail -5 $(SPACING_DIR)/$*/deck.log; exit 1)
+	python3 scripts/metal_spacing.py $(SPACING_DIR)/$*/markers.lyrdb --name $* > $(SPACING_DIR)/$*/summary.txt; \
+	  status=$$?; cat $(SPACING_DIR)/$*/summary.txt; exit $$status
+
+# The deck on two small layouts: one that breaks each rule, one that holds each at its gap.
+checks-metal-spacing-bad:
+	rm -rf build/checks/metal_spacing_bad
+	mkdir -p build/checks/metal_spacing_bad
+	$(CASES_PYTHON) scripts/metal_spacing_cases.py write $(abspath build/checks/metal_spacing_bad/bad.gds) \
+	  $(abspath build/checks/metal_spacing_bad/good.gds)
+	for case in bad good; do \
+	  $(KLAYOUT) -b -r scripts/metal_spacing.drc -rd input=$(abspath build/checks/metal_spacing_bad)/$$case.gds \
+	    -rd report=$(abspath build/checks/metal_spacing_bad)/$$case.lyrdb -rd threads=1 \
+	    > build/checks/metal_spacing_bad/$$case.log 2>&1 || exit 1; \
+	  python3 scripts/metal_spacing.py build/checks/metal_spacing_bad/$$case.lyrdb --name $$case \
+	    > build/checks/metal_spacing_bad/$$case.txt; \
+	done
+	python3 scripts/metal_spacing_cases.py expect build/checks/metal_spacing_bad/bad.txt \
+	  build/checks/metal_spacing_bad/good.txt
+
 # TRIAL BEFORE ROUTING
 # The same checks on the placed levels, with parasitics estimated from placement and, for flat
 # timing, ideal clocks. The clock report still propagates the clocks, so it fails until a tree is built.
