@@ -67,7 +67,6 @@ puts [format "eco: worst slack %.1f ps, %d clock buffers resized" $worst [llengt
 set worst_setup [worst_slack -max -scene [lindex $route_corners 0]]
 if {$worst >= 0 && $worst_setup >= $eco_setup_guard && [llength $resized] == 0} {
   puts "eco: nothing to repair"
-  grow_power_pads
   write_db $build_dir/eco/eco.odb
   write_def $build_dir/eco/eco.def
   write_verilog -remove_cells $filler_cells $build_dir/eco/eco.v
@@ -154,7 +153,6 @@ foreach net [$block getNets] {
 }
 
 # DATABASE
-grow_power_pads
 write_db $build_dir/eco/eco.odb
 write_def $build_dir/eco/eco.def
 write_verilog -remove_cells $filler_cells $build_dir/eco/eco.v

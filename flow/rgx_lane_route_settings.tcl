@@ -43,7 +43,6 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set signal_layers M2-M6
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2}
 set pin_column_margin 0.012           ;# um each side of a macro pin column, blocked on M5
-set power_pads {M3 0.037}             ;# um: the grid's M3 via pads drawn taller than 36 nm (flow/route_common.tcl)
 
 # FINISH
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -81,7 +81,6 @@ set pin_column_margin 0.012
 # row-aligned tracks keep 27 nm from the rails. M4 and M5 are left to the
 # router, and their gaps are measured over the whole die (scripts/metal_spacing.drc).
 set block_edge_keepout {rgx_lane {layers {M3 0.024} pitch 5.4 centres {0.3 0.492} half_width 0.052}}
-set power_pads {M3 0.037}             ;# um: the grid's M3 via pads drawn taller than 36 nm (flow/route_common.tcl)
 
 # FINISH
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
