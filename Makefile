@@ -322,11 +322,19 @@ build/rgx_lane/eco/gates.png: build/rgx_lane/eco/eco.odb scripts/spare_picture.p
 # PICTURES OF THE ROUTED LEVELS
 # doc/images/rgx_top_routed.png and rgx_lane_routed.png are copied from here.
 .PHONY: pictures
-pictures: build/rgx_lane/eco/rgx_lane.png build/rgx_top/eco/rgx_top.png gate-picture pictures-compact pictures-table256
+pictures: build/rgx_lane/eco/rgx_lane.png build/rgx_top/eco/rgx_top.png build/rgx_top/eco/lane_edge.png gate-picture \
+  pictures-compact pictures-table256
 
 build/rgx_lane/eco/rgx_lane.png: build/rgx_lane/eco/eco.odb flow/picture.tcl
 	DEF_FILE=$(<D)/eco.def IMAGE_FILE=$@ RESOLUTION=0.1 BLOCK_LEFS= QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_RUN) flow/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
+
+# A 4.5 x 2.5 um window of 2.1's top over lane 2's north edge at y = 147.96 um, where M3 is closed
+# over the lane's pad columns (doc/images/rgx_top_lane_edge.png is a copy).
+build/rgx_top/eco/lane_edge.png: build/rgx_top/eco/eco.odb flow/picture.tcl
+	DEF_FILE=$(<D)/eco.def IMAGE_FILE=$@ RESOLUTION=0.005 AREA="210.0 146.8 214.5 149.3" \
+	  BLOCK_LEFS=$(LANE_VIEWS)/rgx_lane.lef QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/picture.tcl \
+	  > $(@D)/edge_picture.log 2>&1 || (tail -20 $(@D)/edge_picture.log; exit 1)
 
 build/rgx_top/eco/rgx_top.png: build/rgx_top/eco/eco.odb flow/picture.tcl
 	DEF_FILE=$(<D)/eco.def IMAGE_FILE=$@ RESOLUTION=0.6 BLOCK_LEFS=$(LANE_VIEWS)/rgx_lane.lef \
