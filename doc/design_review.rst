@@ -647,5 +647,17 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - The parser takes up to two literals a cycle and a half's run of 255s in one, and a page's start and end go with its first and last operations.
      - ``bench-incompressible``
      - 4,096 cycles a page, 8.000 bytes a cycle, see run r30
+   * - R98
+     - The lane's rails and the via pads on them reach past its south and north edges (M3 by 17 nm), where its abstract stops, and the top's router kept only its own 18 nm from the abstract: wire ends above 2.1's and 4.0's south lanes stood 14 nm from the pads. The sign-off command's deck did not show it, since it reads a draw of windows and, on M1 to M3, leaves out every polygon with a short edge.
+     - high
+     - The tops close M3 over each of the lane's pad columns for 24 nm past both edges, and the kit's M1 to M3 rules and the M4 and M5 least gaps are measured over each whole layout.
+     - ``make metal-spacing``, ``metal-spacing-bad``
+     - no gap under 18 nm on the six layouts, see run r33
+   * - R99
+     - The grid's via stacks from the M2 rails to the M5 straps have M3 pads 34 nm tall, and a signal wire on the next track stands 21 nm from a pad's end, where the kit asks 25 nm (tip to side) and the technology LEF 18.
+     - medium
+     - Open: the pads drawn 37 nm tall end it, but as written broke the LEF's end-of-line keep-out at 24 wire ends of 4.0's lane.
+     - ``make metal-spacing``
+     - fails on all six layouts, see run r33
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.

@@ -464,6 +464,8 @@ Power
 
 The lane has M1 and M2 rails, M5 and M6 straps, and its power pins on M6. Each macro is crossed by M5 straps that reach its M4 pins. The top adds M7 straps, which drop onto the lanes' M6 pins, and a mesh on M8 and M9.
 
+Where an M2 rail meets an M5 strap, a stack of vias joins them through pads on M3 and M4. The via definitions make each M3 pad 90 nm wide and 34 nm tall. The kit asks 25 nm between a wire's side and an edge of 36 nm or less (ASAP7 design rule manual, M1 - M3 Design Rules), where the technology LEF that the router follows asks 18 nm, so a signal wire on the track beside a pad stands 21 nm from the pad's end. This misses the kit's rule at every such pad of both levels, and ``make metal-spacing`` fails on it (Oranmore-RGX README, Open items and known weaknesses). The rails and pads of the lane's first and last rows reach past its outline, by 9 nm on M2, 17 nm on M3, 12 nm on M4 and 23 nm on M5, where the lane's abstract stops. The top closes M3 over each of the lane's pad columns for 24 nm past its south and north edges, the overhang plus the kit's 25 nm less the router's 18, so that its wire ends keep the kit's gap from the pads. The top's own rails and pads reach past the die's south and north edges in the same way (Oranmore-RGX Integration Notes, What the chip provides).
+
 .. list-table:: Supply straps of the top, each rail
    :header-rows: 1
 
