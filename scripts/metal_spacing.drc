@@ -63,6 +63,8 @@ end
 
 wanted.each do |name|
   metal = input(METAL[name], 0).merged
+  # A layout with nothing drawn on a layer is read wrongly, not clean.
+  metal.is_empty? && raise("metal_spacing.drc: no shape on #{name} (GDS layer #{METAL[name]}/0)")
   edges = metal.edges
   if SIDE_ANGLE.key?(name)
     sides = edges.with_angle(SIDE_ANGLE[name])
