@@ -3,7 +3,7 @@ Oranmore-RGX Integration Notes
 
 Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.1 runs at 1 GHz, and the same GDS is signed off at 850 MHz as well. Release 3.0 is a compact derivative of 457.49 x 297.54 um for 850 MHz, with the same function (Release 3.0 below). Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
 
-The layouts of all three builds are new since the lane repair after release 4.0 (Oranmore-RGX Specification, Throughput and Lane). The ports, registers, ``ID``, modes, outlines, macros, bump sites and port budgets are unchanged, so software cannot tell a repaired block from an earlier one. Every mask is new, and the pins keep their edges and order at other positions, as the tables below give. One ``make signoff`` from a clean checkout of 603756a gave SIGNOFF PASS on all eight configurations, with the own checks passing (run r31). The figures in these notes, where no other run is named, come from that run's layouts: 3.0's top was laid out again there, and the other five are byte for byte those of run r30.
+The layouts of all three builds are new since the lane repair after release 4.0 (Oranmore-RGX Specification, Throughput and Lane). The ports, registers, ``ID``, modes, outlines, macros, bump sites and port budgets are unchanged, so software cannot tell a repaired block from an earlier one. Every mask is new, and the pins keep their edges and order at other positions, as the tables below give. One ``make signoff`` from a clean checkout of 603756a gave SIGNOFF PASS on all eight configurations, with the own checks passing (run r31). The tops were then routed again with M3 closed over the lanes' pad columns past the lanes' south and north edges, and ``make signoff`` in a working build of e2d937b gave SIGNOFF PASS on all eight configurations with the record compared (run r33). The lanes, the tops' placements and the pins are unchanged. The generated tables come from run r33's layouts. Other figures name their run, and where none is named they are run r31's, which the new routing moved by at most 2.5 ps of the tops' setup, 1.4 ps of port skew, 1.8 ps at a lane clock pin and 0.01 mW of power (Oranmore-RGX Release Notes, Metal edge spacing).
 
 Hand-off views
 --------------
@@ -23,8 +23,8 @@ Release 2.1 is one layout of each level, built at 1 GHz. Every view but the func
      - written by
    * - GDS
      - ``build/<level>/eco/eco.gds``, the lanes merged into the top's
-     - sign-off DRC, LVS by tracing and routing, at each level
-     - DRC of the top's last layout; the SRAM macros, which have no layout
+     - sign-off DRC on the command's draw of windows, LVS by tracing and routing, at each level; the kit's M1 to M3 spacing rules and the M4 and M5 least gaps over the whole of each level (``make metal-spacing``)
+     - the kit's other rules outside the sign-off command's windows; the SRAM macros, which have no layout
      - the ECO stage and the GDS merge
    * - LEF
      - ``build/<level>/views/<level>.lef``
@@ -548,3 +548,4 @@ What the chip provides
 * ``scan_en`` and ``test_mode`` held at 0 in functional operation.
 * Both supplies at every bump site.
 * No chip routing over the block, and a receiver on ``ft_out`` that allows for the fixed three cycles.
+* The kit's gaps from the block's metal beyond its south and north edges. The rails and the via pads on them reach past the die by 9 nm on M1 and M2, 17 nm on M3, 12 nm on M4 and 23 nm on M5, and the LEF's obstructions stop at the outline. A chip wire within the router's spacing of the LEF can then break the kit's rules: on M3, wire ends need 24 nm of closed space past the edge over the pads, as the top gives its own lanes (Oranmore-RGX Specification, Power). The pads stand under the top's M5 straps.

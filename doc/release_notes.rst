@@ -5,6 +5,55 @@ Oranmore-RGX is built in ASAP7 as one design in three builds. Release 2.1 has th
 
 The figures of each release come from its sign-off run, and the run records in ``runs/`` give the reports behind them.
 
+Metal edge spacing
+------------------
+
+The kit's M1 to M3 spacing rules are measured over the whole of each layout, edge pair by edge pair, by ``make metal-spacing`` (run r33). The sign-off command's deck reads a draw of windows on a large die and, on M1 to M3, leaves out every polygon with a short edge, so it did not show the gaps below.
+
+- The lane's rails and the via pads on them reach past its south and north edges, on M3 by 17 nm, where its abstract stops. The tops close M3 over each of the lane's pad columns for 24 nm past both edges. Wire ends above the south lanes of 2.1's and 4.0's tops stood 14 nm from such pads before, under the kit's 18 nm; no gap on the six layouts is now under 18 nm, and none at the lanes' edges under 25 nm. The three tops are routed again; the lanes, the tops' placements and all netlists are those of run r31.
+- Every layout keeps a signal wire on the track beside each M3 pad of the grid's via stacks 21 nm from the pad's 34 nm end, where the kit asks 25 nm and the technology LEF that the router follows 18 (Oranmore-RGX README, Open items and known weaknesses). ``make metal-spacing`` fails on it.
+
+``make signoff`` in a working build of e2d937b gave SIGNOFF PASS on all eight configurations with the record compared (run r33), and the own checks passed but ``make metal-spacing``. The lanes give run r31's figures. The tops' figures moved as below.
+
+.. list-table:: The tops' sign-off and own-check figures against run r31
+   :header-rows: 1
+
+   * - figure
+     - 2.1, 850 MHz
+     - 2.1, 1 GHz
+     - 3.0
+     - 4.0
+   * - setup, top (ps)
+     - +197.5 (+196.5)
+     - +21.0 (+20.0)
+     - +43.3 (+43.9)
+     - +186.9 (+184.4)
+   * - flat setup (ps)
+     - +189.25 (+189.56)
+     - +12.75 (+13.06)
+     - +22.12 (+22.12)
+     - +68.80 (+68.80)
+   * - hold, top and flat (ps)
+     - +6.2, +6.81 (the same)
+     - +6.2, +6.81 (the same)
+     - +6.4, +6.63 (the same)
+     - +7.2, +7.49 (the same)
+   * - workload power, top (mW)
+     - 335.35 (335.36)
+     - 360.09 (360.10)
+     - 336.37 (336.37)
+     - 323.80 (323.81)
+   * - port skew, top (ps)
+     - 9.3 (9.7)
+     - 9.3 (9.7)
+     - 27.3 (25.9)
+     - 12.3 (12.7)
+   * - lane clock pins at SS (ps)
+     - 240.6 to 246.5 (240.4 to 246.4)
+     - the same
+     - 249.0 to 262.3 (247.2 to 261.2)
+     - 252.5 to 264.4 (252.7 to 264.6)
+
 Lane repair
 -----------
 

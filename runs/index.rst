@@ -369,3 +369,14 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - ``-``
      - ``-``
      - ``-``
+   * - r33
+     - all
+     - e2d937b
+     - metal edge spacing over whole layouts (``make metal-spacing``), the tops' M3 closed over the lanes' pad columns and routed again, and ``make signoff`` in a working build: SIGNOFF PASS on all eight configurations with the record compared, own checks passing but the metal spacing's M3.S.2 (21 nm against 25 nm beside every via pad)
+     - +15.8 (2.1 lane, 1 GHz), +21.0 (2.1 top, 1 GHz), +12.75 flat; 3.0 +32.2, +43.3, +22.12 flat; 4.0 +22.1, +186.9, +68.80 flat
+     - 0
+     - +7.5, +6.2, +6.81 flat (2.1); +6.0, +6.4, +6.63 flat (3.0); +7.3, +7.2, +7.49 flat (4.0)
+     - 0
+     - 0 in the router; M3.S.2 in all six layouts (``make metal-spacing``)
+     - 3,380 (2.1 lane), 5,363 (2.1 top)
+     - compared and passed in all eight configurations

@@ -1,6 +1,6 @@
 .. Written by scripts/rst_table.py from lanes.tsv; regenerate, do not edit.
 
-.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r31)
+.. list-table:: Each lane's clock pin and port paths, flat, functional mode (run r33)
    :header-rows: 1
 
    * - placement
@@ -11,58 +11,58 @@
      - hold FF (ps)
      - at pin
    * - ``u_lane0``
-     - 244.5
-     - 165.8
-     - 339.4
+     - 244.7
+     - 166.0
+     - 340.7
      - ``in_ready``
-     - 25.0
+     - 24.7
      - ``sts_page_error``
    * - ``u_lane1``
-     - 244.5
-     - 165.8
-     - 274.6
+     - 244.7
+     - 165.9
+     - 275.2
      - ``in_ready``
-     - 21.5
+     - 21.1
      - ``sts_page_done``
    * - ``u_lane2``
-     - 246.4
+     - 246.5
      - 167.7
-     - 130.2
+     - 131.7
      - ``in_ready``
      - 38.5
      - ``in_data[31]``
    * - ``u_lane3``
-     - 246.4
-     - 167.6
-     - 269.2
+     - 246.5
+     - 167.7
+     - 268.4
      - ``in_ready``
-     - 26.8
+     - 27.0
      - ``out_data[23]``
    * - ``u_lane4``
-     - 240.4
-     - 161.5
-     - 202.1
+     - 240.6
+     - 161.7
+     - 200.0
      - ``out_valid``
-     - 52.1
-     - ``in_data[49]``
+     - 53.1
+     - ``in_data[51]``
    * - ``u_lane5``
-     - 240.4
-     - 161.6
-     - 263.2
+     - 240.7
+     - 161.8
+     - 260.1
      - ``rst_n``
-     - 47.9
+     - 49.4
      - ``out_data[24]``
    * - ``u_lane6``
-     - 240.9
-     - 162.3
-     - 165.1
+     - 241.1
+     - 162.4
+     - 162.7
      - ``rst_n``
-     - 57.0
+     - 57.3
      - ``tbl_addr[6]``
    * - ``u_lane7``
-     - 241.0
-     - 162.3
-     - 86.0
+     - 241.2
+     - 162.4
+     - 81.8
      - ``in_ready``
-     - 56.6
+     - 56.5
      - ``in_data[22]``
