@@ -55,7 +55,7 @@ Result
 
 The three tops were routed with M3 closed over the lanes' pad columns (commit 4c4cd26; the commits after it up to e2d937b change no flow file). Their detailed routing ended with no violation, and ``make metal-spacing`` finds no gap under 18 nm on any of the six layouts and nothing on M4 and M5. It still fails all six on M3.S.2: 1,189, 1,015 and 894 markers in the 2.1, 3.0 and 4.0 lanes, and 1,961, 1,359 and 1,422 in the tops' own wiring, all at 21 nm.
 
-``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=5`` in the working build gave SIGNOFF PASS on rgx_lane, rgx_lane_ghz, rgx_lane_compact and rgx_lane_table256 (29 checks each) and on rgx_top, rgx_top_ghz, rgx_top_compact and rgx_top_table256 (30 each), every record row met. The lanes' figures equal run r31's. The own checks that follow passed: ``checks`` (2.1 at 1 GHz, flat +12.75 ps setup and +6.81 ps hold), ``checks-850`` (+189.25 ps), ``checks-compact`` (+22.12 and +6.63 ps, spare report passing), ``checks-compact-clock-bad`` (failing as it should), ``checks-table256`` (+68.80 and +7.49 ps) and ``loop-reports``; ``make metal-spacing`` failed as above. ``make integration-tables RUN=r33`` wrote the Integration notes' tables again from these layouts, with flat timing and the clock report passing.
+``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_JOBS=5`` in the working build gave SIGNOFF PASS on rgx_lane, rgx_lane_ghz, rgx_lane_compact and rgx_lane_table256 (29 checks each) and on rgx_top, rgx_top_ghz, rgx_top_compact and rgx_top_table256 (30 each), every record row met. The lanes' figures equal run r31's. The own checks that follow passed: ``checks`` (2.1 at 1 GHz, flat +12.75 ps setup and +6.81 ps hold), ``checks-850`` (+189.25 ps), ``checks-compact`` (+22.12 and +6.63 ps, spare report passing), ``checks-compact-clock-bad`` (failing as it should), ``checks-table256`` (+68.80 and +7.49 ps) and ``loop-reports``; ``make metal-spacing``, the last step, failed as above, so ``make signoff`` exited 2. ``make integration-tables RUN=r33`` wrote the Integration notes' tables again from these layouts, with flat timing and the clock report passing.
 
 .. list-table:: The tops' figures, run r33 (run r31)
    :header-rows: 1
@@ -102,3 +102,44 @@ The three tops were routed with M3 closed over the lanes' pad columns (commit 4c
      - ``-``
 
 CI (``.ci/run`` on a clean clone of e2d937b with an empty home folder, beside two tops' sign-off runs): 77 passed, 0 failed, 1,164 s. A CI run on 09cebc5, with the pads grown, failed ``spares-placed`` (the placed 2.1 top's spare share 3.52% of logic cells, at most 3.5%), since the lane's routed views that the top is placed against had changed with the pads; three of its function steps were stopped from outside and are not counted.
+
+Excerpts
+--------
+
+The sign-off command's verdicts and one layout's metal edge spacing summary, from the run's log:
+
+::
+
+   SIGNOFF PASS rgx_lane_table256: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rgx_lane_ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rgx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rgx_lane_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rgx_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rgx_top_ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rgx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rgx_top_table256: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   metal edge spacing rgx_top: build/checks/metal_spacing/rgx_top/markers.lyrdb
+     M1.S.1   pass      0 markers (at least 18 nm)
+     M1.S.2   pass      0 markers (at least 25 nm)
+     M1.S.3   pass      0 markers (at least 27 nm)
+     M1.S.4   pass      0 markers (at least 31 nm)
+     M1.S.5   pass      0 markers (at least 31 nm)
+     M1.S.6   pass      0 markers (at least 20 nm)
+     M2.S.1   pass      0 markers (at least 18 nm)
+     M2.S.2   pass      0 markers (at least 25 nm)
+     M2.S.3   pass      0 markers (at least 27 nm)
+     M2.S.4   pass      0 markers (at least 31 nm)
+     M2.S.5   pass      0 markers (at least 31 nm)
+     M2.S.6   pass      0 markers (at least 20 nm)
+     M3.S.1   pass      0 markers (at least 18 nm)
+     M3.S.2   FAIL   3150 markers, narrowest 21.0 nm (at least 25 nm)
+     M3.S.3   pass      0 markers (at least 27 nm)
+     M3.S.4   pass      0 markers (at least 31 nm)
+     M3.S.5   pass      0 markers (at least 31 nm)
+     M3.S.6   pass      0 markers (at least 20 nm)
+     M4.S.1   pass      0 markers (at least 24 nm)
+     M4.S.2   pass      0 markers (at least 40 nm)
+     M5.S.1   pass      0 markers (at least 24 nm)
+     M5.S.2   pass      0 markers (at least 40 nm)
+   FAIL metal edge spacing rgx_top
