@@ -1,9 +1,9 @@
 Oranmore-RGX Integration Notes
 ==============================
 
-Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.1 runs at 1 GHz, and the same GDS is signed off at 850 MHz as well. Release 3.0 is a compact derivative of 457.49 x 297.54 um for 850 MHz, with the same function (Release 3.0 below). Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
+Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.1 runs at 1 GHz, and the same GDS is judged at 850 MHz as well. Release 3.0 is a compact derivative of 457.49 x 297.54 um for 850 MHz, with the same function (Release 3.0 below). Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
 
-The layouts of all three builds are new since the lane repair after release 4.0 (Oranmore-RGX Specification, Throughput and Lane). The ports, registers, ``ID``, modes, outlines, macros, bump sites and port budgets are unchanged, so software cannot tell a repaired block from an earlier one. Every mask is new, and the pins keep their edges and order at other positions, as the tables below give. One ``make signoff`` from a clean checkout of 603756a gave SIGNOFF PASS on all eight configurations, with the own checks passing (run r31). The tops were then routed again with M3 closed over the lanes' pad columns past the lanes' south and north edges, and ``make signoff`` in a working build of e2d937b gave SIGNOFF PASS on all eight configurations with the record compared (run r33). The lanes, the tops' placements and the pins are unchanged. The generated tables come from run r33's layouts. Other figures name their run, and where none is named they are run r31's, which the new routing moved by at most 2.5 ps of the tops' setup, 1.4 ps of port skew, 1.8 ps at a lane clock pin and 0.01 mW of power (Oranmore-RGX Release Notes, Metal edge spacing).
+The layouts of all three builds are new since the lane repair after release 4.0 (Oranmore-RGX Specification, Throughput and Lane). The ports, registers, ``ID``, modes, outlines, macros, bump sites and port budgets are unchanged, so software cannot tell a repaired block from an earlier one. Every mask is new, and the pins keep their edges and order at other positions, as the tables below give. The layouts of these notes are not signed off. ``make signoff`` fails at its last step, ``make metal-spacing``, on every level, at the kit's M3.S.2: a signal wire on the track beside each M3 pad of the grid's via stacks stands 21 nm from the pad's end, against 25 nm (Oranmore-RGX README, Open items and known weaknesses). Nor has it run from a clean checkout since the tops were routed again with M3 closed over the lanes' pad columns past the lanes' south and north edges. In a working build of e2d937b it gave SIGNOFF PASS on all eight configurations with the record compared, and every own check before ``make metal-spacing`` passed (run r33). The last clean ``make signoff`` that passed is run r31 (603756a), on the tops' earlier routing and before ``make metal-spacing`` existed. The lanes, the tops' placements and the pins are unchanged. The generated tables come from run r33's layouts. Other figures name their run, and where none is named they are run r31's, which the new routing moved by at most 2.5 ps of the tops' setup, 1.4 ps of port skew, 1.8 ps at a lane clock pin and 0.01 mW of power (Oranmore-RGX Release Notes, Metal edge spacing).
 
 Hand-off views
 --------------
@@ -23,7 +23,7 @@ Release 2.1 is one layout of each level, built at 1 GHz. Every view but the func
      - written by
    * - GDS
      - ``build/<level>/eco/eco.gds``, the lanes merged into the top's
-     - sign-off DRC on the command's draw of windows, LVS by tracing and routing, at each level; the kit's M1 to M3 spacing rules and the M4 and M5 least gaps over the whole of each level (``make metal-spacing``)
+     - sign-off DRC on the command's draw of windows, LVS by tracing and routing, at each level; the kit's M1 to M3 spacing rules and the M4 and M5 least gaps over the whole of each level (``make metal-spacing``), which every level fails at M3.S.2: 21 nm against 25 nm beside the grid's M3 via pads
      - the kit's other rules outside the sign-off command's windows; the SRAM macros, which have no layout
      - the ECO stage and the GDS merge
    * - LEF
@@ -114,7 +114,7 @@ A scan load takes 1,827 shift cycles (2.0: 1,817), because each lane has more re
 Release 3.0
 -----------
 
-Release 3.0 is a compact derivative of 2.1: the same netlists, function, registers, ports, modes and macros on a smaller lane and a smaller die, laid out and signed off at 850 MHz only (Oranmore-RGX Specification, Release 3.0). ``ID`` reads ``0x52475804`` as in 2.1 and 2.0, so software cannot tell the derivative from 2.1. Its masks are all new. Its views are written by ``make handoff`` beside 2.1's, from ``build/rgx_lane_compact`` and ``build/rgx_top_compact``, with the same file names inside them. Its functional SDC is the 850 MHz one (``<level>_func.sdc``); there is no 1 GHz view.
+Release 3.0 is a compact derivative of 2.1: the same netlists, function, registers, ports, modes and macros on a smaller lane and a smaller die, laid out and judged at 850 MHz only (Oranmore-RGX Specification, Release 3.0). ``ID`` reads ``0x52475804`` as in 2.1 and 2.0, so software cannot tell the derivative from 2.1. Its masks are all new. Its views are written by ``make handoff`` beside 2.1's, from ``build/rgx_lane_compact`` and ``build/rgx_top_compact``, with the same file names inside them. Its functional SDC is the 850 MHz one (``<level>_func.sdc``); there is no 1 GHz view.
 
 .. list-table:: Outlines
    :header-rows: 1

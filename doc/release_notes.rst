@@ -13,7 +13,7 @@ The kit's M1 to M3 spacing rules are measured over the whole of each layout, edg
 - The lane's rails and the via pads on them reach past its south and north edges, on M3 by 17 nm, where its abstract stops. The tops close M3 over each of the lane's pad columns for 24 nm past both edges. Wire ends above the south lanes of 2.1's and 4.0's tops stood 14 nm from such pads before, under the kit's 18 nm; no gap on the six layouts is now under 18 nm, and none at the lanes' edges under 25 nm. The three tops are routed again; the lanes, the tops' placements and all netlists are those of run r31.
 - Every layout keeps a signal wire on the track beside each M3 pad of the grid's via stacks 21 nm from the pad's 34 nm end, where the kit asks 25 nm and the technology LEF that the router follows 18 (Oranmore-RGX README, Open items and known weaknesses). ``make metal-spacing`` fails on it.
 
-``make signoff`` in a working build of e2d937b gave SIGNOFF PASS on all eight configurations with the record compared (run r33), and the own checks passed but ``make metal-spacing``. The lanes give run r31's figures. The tops' figures moved as below.
+The layouts with the tops routed again are not signed off: ``make signoff`` fails at its last step, ``make metal-spacing``, on the miss above, and it has not run from a clean checkout of them (Oranmore-RGX README, Releases). In a working build of e2d937b it gave SIGNOFF PASS on all eight configurations with the record compared, and every own check before ``make metal-spacing`` passed (run r33). The lanes give run r31's figures. The tops' figures moved as below.
 
 .. list-table:: The tops' sign-off and own-check figures against run r31
    :header-rows: 1
@@ -63,7 +63,7 @@ After release 4.0 two defects of the lane were mended in the RTL that all three 
 - The lane searches one byte a cycle on incompressible pages. The parser takes up to two literals a cycle and a length extension's run of 255s in one, and a page's start and end go with its first and last operations, so a page of 4,096 literals costs 4,096 cycles and eight lanes search 8.0 bytes a cycle (``bench-incompressible``, 7.961 before).
 - 2.1's lane holds port registers found through four cells. 4.0's lane gives the copy datapath 0.55 of the width between its macros. The outer feedthrough stations of 2.1's and 4.0's tops stand 5 um from the die edge, and 2.1's station 1 3 um from the spine's edges, which keeps the rows in front of the feedthrough pins for their wires. 3.0's top builds its set trees with leaf clusters of at most 60 um, as 4.0's does, and places a spare group in front of its feedthrough channel's south mouth, where a hold cell of its first layout stood 40.42 um from the nearest group.
 
-The repaired RTL is signed off in one ``make signoff`` from a clean checkout of 603756a (run r31): SIGNOFF PASS on all eight configurations with the record compared, and the own checks passing. 2.1's lane tree misses the Clock section's depth, spread and macro leads (265.5 ps below the pin against 220, leads down to 14.1 ps at SS and 6.6 ps at FF), which 2.1's clock report does not hold as limits. A leaf whose flops stand on both sides of a state macro column is routed round the column's end (run r31).
+One ``make signoff`` from a clean checkout of 603756a gave SIGNOFF PASS on all eight configurations of the repaired RTL with the record compared, and the own checks of that commit passed (run r31). It ran before ``make metal-spacing`` existed, its layouts hold the M3 misses of Metal edge spacing, and the tops have since been routed again, so the layouts of the tree are not signed off (Metal edge spacing). 2.1's lane tree misses the Clock section's depth, spread and macro leads (265.5 ps below the pin against 220, leads down to 14.1 ps at SS and 6.6 ps at FF), which 2.1's clock report does not hold as limits. A leaf whose flops stand on both sides of a state macro column is routed round the column's end (run r31).
 
 .. list-table:: Sign-off figures against the layouts before the repair (runs r25, r27 and r29)
    :header-rows: 1

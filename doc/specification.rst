@@ -1050,7 +1050,7 @@ The gates stand where release 2.0 had one buffer a macro. Each gate is taken off
 
 At the top the latest lane clock pin must arrive within 280 ps at SS. In release 2.0 it read 288.0 ps in flat timing with the 5% late derate, which is 275.7 ps without it. Each column tap drove two lane clock pins of 20.3 fF each, most of it the lane's own port net, which ran 130 um of wire to three root buffers of the lane's tree and to the macros' branch buffer. A ``BUFx12f`` at the lane's clock pin now drives those four, so the pin takes 3.4 fF and the tap drives two such pins and its wire. The buffer adds about 18 ps inside the lane, and the lane pins arrive about 14 ps earlier. The column taps also take their fastest size first, and the other columns are brought to the latest of them. A larger trunk buffer does not help, since ``BUFx24`` is slower than ``BUFx16f`` below about 65 fF of load, and the trunk's stages drive 15 to 50 fF.
 
-The lane's depth below its pin grows by the buffer, to 216.7 and 221.8 ps on the last two trial tops against the Clock section's 220 ps, while the pins gain more than that (run r24). The layouts signed off in run r33 miss both budgets together: the lane's deepest flop lies 265.6 ps below its pin, and the latest pin and the deepest flop take 512.1 ps of their 500 ps sum.
+The lane's depth below its pin grows by the buffer, to 216.7 and 221.8 ps on the last two trial tops against the Clock section's 220 ps, while the pins gain more than that (run r24). The layouts of run r33 miss both budgets together: the lane's deepest flop lies 265.6 ps below its pin, and the latest pin and the deepest flop take 512.1 ps of their 500 ps sum.
 
 The top's sinks are now aimed at the lanes' mean sink arrival, where they led it by 10 ps. The lead served the far lanes' scan inputs, which the stage registers of release 2.0 took over, and it placed the top's port reference 10 to 13 ps before the flat one. The feedthrough inputs, which pass three to five hold cells at the top, then met setup at the top and missed it by up to 8 ps in flat timing (run r24).
 
