@@ -658,6 +658,6 @@ The runs are those of the top testbench ``rgx_top_tb`` and the lane bench ``rgx_
      - medium
      - Open: the pads drawn 37 nm tall end it, but as written broke the LEF's end-of-line keep-out at 24 wire ends of 4.0's lane.
      - ``make metal-spacing``
-     - fails on all six layouts and stands in ``signoff/pending``, see run r33
+     - fails on all six layouts and stands in ``signoff/pending``, see runs r33 and r34
 
 The review left two points to the design. The strap widths and pitches behind the 1.0% and 2.0% drop shares are set in the power-grid scripts and checked by the drop analysis at each level. The beat and record formats are defined in the Oranmore-RGX Interface.

@@ -3,7 +3,7 @@ Oranmore-RGX Integration Notes
 
 Oranmore-RGX is delivered as one hardened block, ``rgx_top``, of 492.05 x 332.10 um in ASAP7. It contains eight placements of the hardened lane ``rgx_lane``. One layout serves two speed grades: release 2.1 runs at 1 GHz, and the same GDS is judged at 850 MHz as well. Release 3.0 is a compact derivative of 457.49 x 297.54 um for 850 MHz, with the same function (Release 3.0 below). Its ports, formats, registers and reset behaviour are defined in the Oranmore-RGX Interface, and its floorplan, clocking and budgets are derived in the Oranmore-RGX Specification. These notes list what the chip integrator receives and what the chip must provide.
 
-The layouts of all three builds are new since the lane repair after release 4.0 (Oranmore-RGX Specification, Throughput and Lane). The ports, registers, ``ID``, modes, outlines, macros, bump sites and port budgets are unchanged, so software cannot tell a repaired block from an earlier one. Every mask is new, and the pins keep their edges and order at other positions, as the tables below give. The layouts of these notes are not signed off. ``make signoff`` fails at its last step, ``make metal-spacing``, on every level, at the kit's M3.S.2: a signal wire on the track beside each M3 pad of the grid's via stacks stands 21 nm from the pad's end, against 25 nm (Oranmore-RGX README, Open items and known weaknesses). Nor has it run from a clean checkout since the tops were routed again with M3 closed over the lanes' pad columns past the lanes' south and north edges. In a working build of e2d937b it gave SIGNOFF PASS on all eight configurations with the record compared, and every own check before ``make metal-spacing`` passed (run r33). The last clean ``make signoff`` that passed is run r31 (603756a), on the tops' earlier routing and before ``make metal-spacing`` existed. The lanes, the tops' placements and the pins are unchanged. The generated tables come from run r33's layouts. Other figures name their run, and where none is named they are run r31's, which the new routing moved by at most 2.5 ps of the tops' setup, 1.4 ps of port skew, 1.8 ps at a lane clock pin and 0.01 mW of power (Oranmore-RGX Release Notes, Metal edge spacing).
+The layouts of all three builds are new since the lane repair after release 4.0 (Oranmore-RGX Specification, Throughput and Lane). The ports, registers, ``ID``, modes, outlines, macros, bump sites and port budgets are unchanged, so software cannot tell a repaired block from an earlier one. Every mask is new, and the pins keep their edges and order at other positions, as the tables below give. The layouts of these notes are not signed off. ``make signoff`` fails at its last step, ``make metal-spacing``, on every level, at the kit's M3.S.2: a signal wire on the track beside each M3 pad of the grid's via stacks stands 21 nm from the pad's end, against 25 nm (Oranmore-RGX README, Open items and known weaknesses). The tops are routed with M3 closed over the lanes' pad columns past the lanes' south and north edges, and one ``make signoff`` from a clean checkout of c8c4156 gave SIGNOFF PASS on all eight configurations with the record compared, and every own check before ``make metal-spacing`` passed (run r34, whose layouts and figures equal run r33's). The last clean ``make signoff`` that passed whole is run r31 (603756a), on the tops' earlier routing and before ``make metal-spacing`` existed. The lanes, the tops' placements and the pins are unchanged. The generated tables come from run r33's layouts, which run r34 rebuilt byte for byte. Other figures name their run, and where none is named they are run r31's, which the new routing moved by at most 2.5 ps of the tops' setup, 1.4 ps of port skew, 1.8 ps at a lane clock pin and 0.01 mW of power (Oranmore-RGX Release Notes, Metal edge spacing).
 
 Hand-off views
 --------------

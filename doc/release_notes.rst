@@ -13,7 +13,7 @@ The kit's M1 to M3 spacing rules are measured over the whole of each layout, edg
 - The lane's rails and the via pads on them reach past its south and north edges, on M3 by 17 nm, where its abstract stops. The tops close M3 over each of the lane's pad columns for 24 nm past both edges. Wire ends above the south lanes of 2.1's and 4.0's tops stood 14 nm from such pads before, under the kit's 18 nm; no gap on the six layouts is now under 18 nm, and none at the lanes' edges under 25 nm. The three tops are routed again; the lanes, the tops' placements and all netlists are those of run r31.
 - Every layout keeps a signal wire on the track beside each M3 pad of the grid's via stacks 21 nm from the pad's 34 nm end, where the kit asks 25 nm and the technology LEF that the router follows 18 (Oranmore-RGX README, Open items and known weaknesses). ``make metal-spacing`` fails on it.
 
-The layouts with the tops routed again are not signed off: ``make signoff`` fails at its last step, ``make metal-spacing``, on the miss above, and it has not run from a clean checkout of them (Oranmore-RGX README, Releases). In a working build of e2d937b it gave SIGNOFF PASS on all eight configurations with the record compared, and every own check before ``make metal-spacing`` passed (run r33). The lanes give run r31's figures. The tops' figures moved as below.
+The layouts with the tops routed again are not signed off: one ``make signoff`` from a clean checkout of c8c4156 gave SIGNOFF PASS on all eight configurations with the record compared, and every own check before its last step passed, but ``make metal-spacing`` fails on the miss above (run r34, whose layouts and figures equal those that run r33 built in a working build). The lanes give run r31's figures. The tops' figures moved as below.
 
 .. list-table:: The tops' sign-off and own-check figures against run r31
    :header-rows: 1

@@ -380,3 +380,14 @@ One row a run that decided something. Slack is in ps at SS (setup) and FF (hold)
      - 0 in the router; M3.S.2 in all six layouts (``make metal-spacing``)
      - 3,380 (2.1 lane), 5,363 (2.1 top)
      - compared and passed in all eight configurations
+   * - r34
+     - all
+     - c8c4156
+     - one ``make signoff`` from a clean checkout of run r33's layouts (DEFs byte for byte run r33's): SIGNOFF PASS on all eight configurations with the record compared, own checks passing, ``make metal-spacing`` failing on M3.S.2 (21 nm against 25 nm beside every via pad), exit 2; not signed off
+     - as run r33
+     - 0
+     - as run r33
+     - 0
+     - 0 in the router; M3.S.2 in all six layouts (``make metal-spacing``)
+     - 3,380 (2.1 lane), 5,363 (2.1 top)
+     - compared and passed in all eight configurations
